@@ -1,0 +1,447 @@
+kirkby-pme specification
+========================
+
+kirkby-pme is the reciprocal-space convolution engine of a molecular dynamics
+accelerator. It takes two real charge grids from the charge-spreading tiles,
+transforms both to reciprocal space, forms the interlaced average, multiplies
+by the influence function G and returns two real potential grids. Grid A is the
+plain grid and grid B the grid shifted by half a cell on all three axes. Each
+axis has 16 or 32 points, set over APB.
+
+The process is ASAP7. The core clock ``clk`` runs at 1.41 GHz (709 ps) at SS,
+0.63 V, 100 C, and the APB clock ``pclk`` at 100 MHz, asynchronous to it. The
+die holds one engine: eight identical slices (``pme_slice``) around a shared top
+(``pme_top``).
+
+This document is the design's own definition. Port-level behaviour, the
+register map and the outcome of colliding requests are in the interface
+document (*kirkby-pme interface*). Floorplan, clocking and budgets are in the
+physical plan (*kirkby-pme physical plan*).
+
+Notation
+--------
+
+- ``Nx``, ``Ny``, ``Nz``: points per axis, each 16 or 32. ``lx``, ``ly``,
+  ``lz`` are their base-2 logarithms.
+- ``P = Nz/8``: planes per slice (2 or 4), ``pz = lz - 3``.
+- ``R = Ny/8``: y rows per region (2 or 4).
+- ``mx = lx - 1``: bits of the word index within a row (a row has ``Nx/2``
+  words of two bins).
+- ``n = mx + ly + pz``: bits of a word address within one grid of one slice
+  (8 to 11).
+- ``sat(v)`` clamps to the signed 32-bit range [-2^31, 2^31 - 1].
+- ``rnd(v, k)`` is ``(v + 2^(k-1)) >>> k`` (round half up, arithmetic shift),
+  on a value wide enough to hold the sum exactly.
+
+Data formats
+------------
+
+Points and bins
+~~~~~~~~~~~~~~~
+
+An input point is a 32-bit two's-complement number. A bin is complex, 32 bits
+real and 32 bits imaginary. A 128-bit SRAM word holds the two bins of
+neighbouring x positions ``2m`` and ``2m + 1``:
+
+=========  ================
+bits       field
+=========  ================
+31:0       bin 0, real
+63:32      bin 0, imaginary
+95:64      bin 1, real
+127:96     bin 1, imaginary
+=========  ================
+
+A grid-in or potential-out beat holds eight points of one row, consecutive in
+x, point ``i`` in bits ``32i+31:32i``. When loaded, the beat becomes four words
+with zero imaginary parts.
+
+Influence function
+~~~~~~~~~~~~~~~~~~
+
+A G value is 32 bits: an unsigned 18-bit mantissa in bits 17:0 and a right
+shift in bits 22:18 (0 to 15; 16 to 31 are reserved and act as 15). Bits 31:23
+are ignored. The value it stands for is ``mantissa * 2^-(17 + shift)``.
+
+Coefficients
+~~~~~~~~~~~~
+
+Twiddles and phase factors are read from a quarter-wave table of 17 entries,
+``Q[k] = round(65536 * cos(2 pi k / 64))`` for ``k = 0..16`` (``Q[0] = 65536``,
+``Q[16] = 0``). An angle is a 6-bit index ``u`` in 1/64 turn. With
+``q = u >> 4`` and ``r = u & 15``:
+
+===  ==============  ==============
+q    cos(u)          sin(u)
+===  ==============  ==============
+0    Q[r]            Q[16 - r]
+1    -Q[16 - r]      Q[r]
+2    -Q[r]           -Q[16 - r]
+3    Q[16 - r]       -Q[r]
+===  ==============  ==============
+
+The coefficient for angle ``u`` is ``c(u) = cos(u) - i sin(u)``, that is
+``exp(-2 pi i u / 64)``, and ``conj(c(u)) = cos(u) + i sin(u)``. Both parts fit
+18-bit two's complement, with one fraction of 2^16.
+
+Arithmetic
+----------
+
+Every operation of the engine is one of the following, applied to one bin. The
+complex product of a 32-bit bin ``x`` and an 18-bit coefficient ``w`` is
+formed exactly:
+
+- real: ``x.re * w.re - x.im * w.im``
+- imaginary: ``x.re * w.im + x.im * w.re``
+
+and ``mul(x, w, k) = (sat(rnd(real, k)), sat(rnd(imag, k)))``.
+
+==================  ==============================================================
+operation           result
+==================  ==============================================================
+DIF butterfly       ``a' = sat(rnd(a + b, 1))``, ``d = sat(rnd(a - b, 1))``, ``b' = mul(d, w, 16)``
+DIT butterfly       ``t = mul(b, w, 16)``, ``a' = sat(rnd(a + t, 1))``, ``b' = sat(rnd(a - t, 1))``
+phase product       ``mul(x, w, 16)``
+influence product   ``mul(d, (g, 0), 17 + shift)`` with ``d = sat(rnd(a - b, 1))`` and ``g`` the unsigned mantissa
+==================  ==============================================================
+
+The real and imaginary parts are rounded and saturated separately. Round to
+nearest with saturation is needed because a full-scale row (``0x7FFFFFFF``
+beside ``0x80000000``) rounds to 2^31 in ``a - b``, and because ``Q[8]`` at 45
+degrees gives ``|w|`` just over one.
+
+Transform
+---------
+
+A forward transform along one axis of length ``N`` is a radix-2
+decimation-in-frequency FFT of ``log2 N`` stages, on data in natural order,
+leaving the result in bit-reversed order. A stage with half-size ``h`` (``h``
+from ``N/2`` down to 1) pairs positions ``i`` and ``i + h`` with
+``i mod 2h < h`` and uses the DIF butterfly with
+``w = c((i mod h) * 32 / h)``.
+
+An inverse transform along one axis is a radix-2 decimation-in-time FFT on data
+in bit-reversed order, leaving natural order. Its stages run with ``h`` from 1
+up to ``N/2``, pair the same positions and use the DIT butterfly with
+``w = conj(c((i mod h) * 32 / h))``.
+
+Every stage divides by two, so the forward transform of a grid carries a factor
+``2^-(lx + ly + lz)`` and the inverse transform is the normalized inverse DFT.
+The frequency index stored at position ``i`` of an axis is
+``k = bitrev(i)``, taken as signed: ``k >= N/2`` stands for ``k - N``, so the
+Nyquist bin takes ``-N/2``.
+
+The job runs the axes in the order x, y, z forward and z, y, x inverse. Each
+stage of one grid is followed by the same stage of the other grid.
+
+Spectral step
+~~~~~~~~~~~~~
+
+For each bin with signed indices ``kx``, ``ky``, ``kz`` the phase index is
+
+``u = (kx * 32 / Nx + ky * 32 / Ny + kz * 32 / Nz) mod 64``
+
+and the half-cell factor is ``p = c(u) = exp(-i pi (kx/Nx + ky/Ny + kz/Nz))``.
+The step runs as three sub-passes over every bin, each one a single lane
+operation:
+
+=========  ============================  ================================
+sub-pass   operation                     result
+=========  ============================  ================================
+1          phase product on B, ``-p``    ``B <- mul(B, -p, 16)`` (``T``)
+2          influence product, A and T    ``A <- mul(sat(rnd(A - T, 1)), G, 17 + shift)`` (``U``)
+3          phase product on A, conj(p)   ``B <- mul(A, conj(p), 16)``
+=========  ============================  ================================
+
+So ``U = G (A + p B) / 2`` is written to A and ``conj(p) U`` to B. The negated
+factor ``-p`` has both parts negated, which is exact.
+
+Exponent
+~~~~~~~~
+
+Each grid has a signed exponent: the common exponent after averaging, plus the
+right shifts of that grid's inverse stages, minus the number of inverse
+stages. The common exponent after averaging is the number of forward shifts.
+A potential equals the output value times ``2^exponent``. In this revision
+every stage shifts by one, so both exponents equal ``lx + ly + lz`` (14 for
+32x32x16). The final revision, with block scaling, keeps the definition. Its
+first forward stage of each grid always shifts right by one, counted in the
+exponent, because no flags exist yet for that stage, and each grid's flags are
+cleared at the start of every job.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Every phase is free of bank conflicts by construction with one or two lanes,
+as the traversals below show, so the slice has no grant loop and no lane ever
+stalls. A bank crossbar assertion checks this in simulation. A third lane would
+not fit the traversal and would need an arbiter.
+
+Data placement
+--------------
+
+Each slice ``s`` (0 to 7) owns planes ``z = s P .. s P + P - 1`` for the xy
+passes. A grid occupies ``2^n`` words in a slice, at word address
+
+``a = (zl << (ly + mx)) | (y << mx) | m``
+
+in the *load layout*, with ``zl`` the local plane, ``y`` the row and ``m`` the
+word within the row. Region ``j`` (0 to 7) of a slice is the set of words whose
+row lies in ``j R .. j R + R - 1``, that is ``y >> (ly - 3) = j``. The three
+region bits lie at address bits ``mx + ly - 3`` to ``mx + ly - 1``.
+
+Banks
+~~~~~
+
+Each grid has eight banks of 256 words. Word ``a`` is in bank ``b`` at row
+``a >> 3``, where bit ``k`` of ``b`` is the XOR of every address bit ``a[i]``
+with ``i mod 3 = k``. Bank ``b`` of grid A and bank ``b`` of grid B form pair
+``b`` and share one write bus and one read bus, so in a cycle a pair takes at
+most one read and at most one write, on different banks.
+
+G has four banks of 256 words. G value ``g`` of spectrum word ``a``, bin ``e``
+(0 or 1), lies in G bank ``{a[2], a[0]}``, row ``a >> 3``, field
+``2 a[1] + e`` of the word (field ``f`` in bits ``32f+31:32f``).
+
+Transposes
+~~~~~~~~~~
+
+A transpose moves each grid in eight rounds. In round ``r`` slice ``s`` sends
+its region ``s ^ r`` to slice ``s ^ r`` and receives region ``s`` of that
+slice, writing the ``k``-th word received into the address of the ``k``-th
+word it sent in that round. After the forward transpose, region ``j`` of slice
+``s`` holds plane group ``j`` (planes ``j P .. j P + P - 1``) of rows
+``s R .. s R + R - 1``: the *transposed layout*. The word at address
+``(zl, j, yo, m)`` then holds ``z = j P + zl``, ``y = s R + yo``. The exchange
+is its own inverse, so the inverse transpose by the same rule restores the load
+layout.
+
+We use an exchange by XOR rather than a rotation, because the transposed layout
+then keeps the z index in contiguous address bits and one rule serves both
+directions. A rotation leaves a reflected layout, and the inverse must then
+rotate the other way.
+
+The ``k``-th word of round ``r``, with ``k`` counting from 0 within the round,
+has the address built as follows. Its region bits are ``s ^ r``. The remaining
+address bits from bit 3 upwards, skipping the region bits, take the bits of
+``k >> 3`` in ascending order. Address bits 2 to 0 are then set so that bit
+``i`` of ``k`` equals bit ``i`` of the bank of ``(address with region bits r)``.
+The sender and the receiver build the same word order, because both use ``r``
+and ``k`` alone. In every slice the bank of the ``k``-th word is
+``k[2:0] ^ B(s)``, with ``B(s)`` the bank contribution of region bits ``s``.
+
+Schedule
+--------
+
+=============  ======================================================  ============
+phase          work in each slice                                       cycles (32x32x16, 2 lanes)
+=============  ======================================================  ============
+load           4,096 beats in all, one beat a cycle, four words a beat  4,096
+forward xy     2 grids x 2 planes x 5,120 butterflies on two lanes      10,240
+transpose      2 grids x 1,024 words, one word a cycle                  2,048
+forward z      2 grids x 4,096 butterflies                              4,096
+spectral       3 sub-passes x 1,024 words, a word a lane every 2 cycles 3,072
+inverse z      as forward z                                             4,096
+transpose      as forward                                               2,048
+inverse xy     as forward xy                                            10,240
+unload         4,096 beats                                              4,096
+total                                                                   44,032
+=============  ======================================================  ============
+
+The specification's limit is 56,000 cycles from the first grid-in word to the
+last potential-out word, which leaves about 12,000 cycles for phase changes and
+pipeline drain.
+
+Lanes and their streams
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane reads one word a cycle, writes one word a cycle and forms one complex
+product a cycle. Every write goes to the address read exactly ``L`` cycles
+before, with ``L mod 4 = 2``. A DIF or DIT stage whose pair lies in different
+words reads the pair ``p`` and ``q`` in consecutive cycles, forms the
+butterfly of bin 0 and then of bin 1, and writes ``p'`` (the two ``a'``) and
+``q'`` (the two ``b'``). The last x stage forward and the first x stage inverse
+pair the two bins of one word.
+
+Stage traversal. A stage of an FFT pass flips address bit ``e`` between the
+pair (within-word stages use ``e = 0`` and take each word alone). Let ``f`` and
+``g`` be the two address bits among 0, 1 and 2 whose residues mod 3 are
+``(e + 1) mod 3`` and ``(e + 2) mod 3``. Lane ``l`` at its stream cycle ``t``
+reads the address in which
+
+- every address bit other than ``e``, ``f``, ``g`` takes the bits of
+  ``t >> 2`` in ascending order of position,
+- ``e``, ``f`` and ``g`` are chosen so that bank bit ``e mod 3`` equals ``t[0]``,
+  bank bit ``f mod 3`` equals ``t[1]`` and bank bit ``g mod 3`` equals ``l``.
+
+A pair is therefore read at ``t[0] = 0`` and ``t[0] = 1`` with the same other
+bits. At every cycle the two lanes read banks that differ in bit ``g mod 3``,
+and the writes of that cycle, read ``L`` cycles earlier, differ from the reads
+in bit ``f mod 3``. The four accesses always reach four different banks of one
+grid, so no FFT stage has a bank conflict. With one lane, ``g`` takes the top
+bit of the stream count instead of the lane number.
+
+Spectral traversal. Each lane takes one word every two cycles. At stream cycle
+``t`` lane ``l`` takes the word whose bits other than 1 and 2 take the bits of
+``t >> 2`` in ascending order, with address bits 1 and 2 set so that bank bit 1
+equals ``t[1]`` and bank bit 2 equals ``l``. Sub-passes 1 and 3 read at
+``t[0] = 0`` and write ``L`` cycles later. Sub-pass 2 reads A at ``t[0] = 0``,
+T (grid B, the same address) at ``t[0] = 1``, and the G word at
+``t[1:0] = 0``, which covers this word and the next one of the lane. The writes
+differ from the reads in bank bit 1, and the lanes in bank bit 2.
+
+Load and unload
+~~~~~~~~~~~~~~~
+
+Grid-in beats arrive in the order x fastest, then y, then z, grid A before
+grid B. Beat ``i`` of a grid holds row ``y``, plane ``z`` and words
+``m = 4w .. 4w + 3`` of that row. It goes to slice ``z / P`` and is written at
+four addresses that differ in bits 0 and 1, which lie in four different banks.
+Potential-out beats leave in the same order, grid A first. An unload beat reads
+four banks in one cycle.
+
+The influence function arrives on grid-in after the load command, as
+``Nx Ny Nz / 8`` beats: slice 0's share first, then slice 1's and so on. A
+slice's share is its G values in order of G stream index
+
+``((a >> 3) << 4) | (a[2] << 3) | (a[0] << 2) | (a[1] << 1) | e``
+
+for spectrum word ``a`` of the transposed layout and bin ``e``, so a beat fills
+two G words, which lie in different G banks.
+
+Phase changes
+~~~~~~~~~~~~~
+
+A slice starts a command at once when it follows an FFT stage command of the
+other grid in the same pass. Before any other command it waits until every
+write of the previous one has been made. All slices receive the same commands
+in the same cycle and their timing depends on no data, so they stay in
+lockstep, which the crossbar relies on.
+
+Slice
+-----
+
+================  ====================  =========================================================
+unit              module                job
+================  ====================  =========================================================
+bank scheduler    ``pme_bank_sched``    command decode, address generation for every phase, the bank map, the write-address delay line, load, unload and transpose ports
+butterfly lanes   ``pme_lane`` (LANES)  DIF and DIT butterflies, phase and influence products, round and saturate
+multiplier        ``pme_cmul``          pipelined 32x18 complex multiplier, coefficient signed or unsigned
+phase generator   ``pme_phase_gen``     signed frequency indices of each bin from its address, phase index ``u``
+spectral step     ``pme_spectral``      sub-pass sequencing, coefficient selection, G field selection
+bank crossbar     ``pme_bank_xbar``     registered paths between lanes, ports and the 20 SRAM wrappers, the pair buses
+quarter-wave ROM  ``pme_quarter_wave``  the 17-entry table and its quadrant logic
+================  ====================  =========================================================
+
+``LANES`` is the sizing parameter, 2 as planned. The traversals above serve one
+or two lanes. Wrappers: ``pme_sram_256x128`` (the macro), ``pme_clock_gate``
+(ICG with a test enable), ``pme_sync`` (two-flop synchronizer).
+
+Top
+---
+
+===================  ====================  =======================================================
+unit                 module                job
+===================  ====================  =======================================================
+transpose crossbar   ``pme_xbar``          eight 128-bit ports, exchange by XOR, round from its own word count, 4 cycles from slice output register to slice input register
+sequencer            ``pme_seq``           job state machine, commands to all slices in lockstep, slice clock enables, cycle counter, exponents, status
+APB3 register file   ``pme_apb_regs``      pclk domain registers and both crossings
+grid-in path         ``pme_gin``           input register at the west edge, beat count, a registered chain along the strip with a valid per slice
+potential-out path   ``pme_pout``          equal-latency merge chain from the slices, output FIFO with a credit to the slices
+resets               ``pme_reset_sync``    one synchronizer per reset, reset pipeline to the slices
+===================  ====================  =======================================================
+
+Slice commands
+~~~~~~~~~~~~~~
+
+``seq_cmd[15:0]`` is qualified by ``seq_cmd_valid`` (one bit for each slice).
+A slice pulses ``seq_done`` for one cycle when it has issued every read of the
+command (load and G load: received every beat of its share).
+
+=======  =========================================================
+bits     field
+=======  =========================================================
+3:0      op: 1 load (both grids), 2 G load, 3 FFT stage, 4 transpose, 5 spectral 1, 6 spectral 2, 7 spectral 3, 8 unload; 0 is no operation
+4        grid (0 A, 1 B)
+5        inverse
+7:6      axis (0 x, 1 y, 2 z)
+10:8     stage, as ``log2 h``
+13:11    size: bit 11 ``Nx = 32``, bit 12 ``Ny = 32``, bit 13 ``Nz = 32``
+15:14    stage shift of the final revision, not read in this revision
+=======  =========================================================
+
+Job
+~~~
+
+1. With the engine enabled and G loaded, ``gin_ready`` is high. The first
+   accepted beat starts the job and the cycle count.
+2. Load: both grids, ``Nx Ny Nz / 4`` beats in all.
+3. Forward x, then y stages, each grid in turn; transpose A, then B; forward z.
+4. Spectral sub-passes 1, 2, 3.
+5. Inverse z, transpose A and B, inverse y, inverse x.
+6. Unload: grid A from slices 0 to 7, then grid B.
+7. The job ends when the last potential-out beat is accepted. The cycle count,
+   exponents and status cross to the register file.
+
+The cycle count runs from the cycle in which the first grid-in word is accepted
+to the cycle in which the last potential-out word is accepted, both included.
+The testbench prints it as ``FIGURE pair_cycles N``.
+
+Clocks, resets and modes
+------------------------
+
+- ``clk``: 709 ps. ``pclk``: 10 ns, asynchronous to ``clk``.
+- Modes ``func`` (``scan_en = 0``, ``scan_mode = 0``) and ``shift``
+  (``scan_en = 1``, ``scan_mode = 1``, both clocks at 10 ns).
+- Every flop has a synchronous reset or none. ``rst_n`` and ``presetn`` are
+  asserted low, asynchronous at the pin, and each passes a synchronizer into its
+  own domain. A reset clears only its own domain.
+- The domain's synchronized reset is ORed into the enable of every functional
+  clock gate, because a synchronous reset acts only on a clock edge.
+- Clock gates: one at each slice's clock entry, enabled by the sequencer
+  during a job or a G load; below it one per lane and one for the spectral
+  unit; gates that synthesis infers on register enables. SRAM chip enables are
+  low when a bank is not accessed. In the top, the crossbar and the output chain
+  are gated outside their phases. Every gate takes ``scan_en`` on its test
+  enable.
+- Full scan, with chains per clock domain and no lockup latches. The scan ports
+  stand in the RTL at both levels, outputs tied low until stitching.
+
+Slice ports
+-----------
+
+Every slice output is driven by a register, and every slice input is
+registered at the slice edge, except ``rst_n``, which arrives synchronous and
+registered from the top's reset pipeline.
+
+=================  =====  =====  ===============================================================
+port               dir    width  description
+=================  =====  =====  ===============================================================
+clk                in     1      core clock
+rst_n              in     1      synchronous reset, asserted low
+slice_id           in     3      slice number, tied at the top
+gin_data           in     256    grid-in beat, a shared bus along the strip
+gin_valid          in     1      the beat on ``gin_data`` is this slice's
+pout_data          out    256    potential-out beat
+pout_valid         out    1      potential-out beat valid
+pout_ready         in     1      credit: the slice may start an unload beat in a cycle in which this is high
+xb_out_data        out    128    transpose word sent
+xb_out_valid       out    1      transpose word valid
+xb_in_data         in     128    transpose word received
+xb_in_valid        in     1      transpose word received valid
+seq_cmd_valid      in     1      command valid
+seq_cmd            in     16     command
+seq_done           out    1      one-cycle pulse when a command's reads are issued
+seq_clk_en         in     1      enable of the clock gate at the slice's clock entry
+scale_flag         out    2      block-scaling flags of the final revision, 0 in this revision
+scan_en            in     1      scan shift enable
+scan_mode          in     1      scan mode
+scan_in            in     2      scan chain inputs
+scan_out           out    2      scan chain outputs, 0 until stitching
+=================  =====  =====  ===============================================================
+
+The crossbar takes exactly 4 cycles from a slice's ``xb_out_data`` register to
+the receiving slice's ``xb_in_data`` register, with three registers in the top.
+The potential-out merge chain has the same latency from every slice, so beats
+keep their order when one slice follows another. The top raises ``pout_ready``
+only while its FIFO has room for every beat that can still be in flight.
