@@ -1,0 +1,100 @@
+# MODE SELECTION
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# CLOCKS
+if {$mode eq "shift"} {
+    create_clock -name clk -period 10000 [get_ports clk]
+} else {
+    create_clock -name clk -period 709 [get_ports clk]
+}
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 21 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# MODE
+if {$mode eq "func"} {
+    # Function holds both test pins low.
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Shift holds scan_mode high; scan_en stays free and is timed below, because it also
+    # switches between shift and capture at speed of the 10 ns clocks.
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 2.0 [get_ports gin_ready]
+set_load 8.0 [get_ports {pout_data* pout_valid}]
+set_load 5.0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_load 2.0 [get_ports scan_out*]
+
+source /opt/signoff/sdc.tcl
+set core_edge [at_mean_arrival clk]
+set apb_edge [at_mean_arrival pclk]
+
+# GRID-IN
+set_input_delay {*}$core_edge -max 285 [get_ports {gin_data* gin_valid}]
+set_input_delay {*}$core_edge -min 0 [get_ports {gin_data* gin_valid}]
+set_output_delay {*}$core_edge -max 285 [get_ports gin_ready]
+set_output_delay {*}$core_edge -min 0 [get_ports gin_ready]
+
+# POTENTIAL-OUT
+set_input_delay {*}$core_edge -max 355 [get_ports pout_ready]
+set_input_delay {*}$core_edge -min 0 [get_ports pout_ready]
+set_output_delay {*}$core_edge -max 355 [get_ports {pout_data* pout_valid}]
+set_output_delay {*}$core_edge -min 0 [get_ports {pout_data* pout_valid}]
+
+# APB
+set apb_inputs [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_input_delay {*}$apb_edge -max 4000 $apb_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_inputs
+set_output_delay {*}$apb_edge -max 4000 $apb_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_outputs
+
+# SCAN
+# Chains 0 to 17 shift on clk and chain 18 on pclk, each with a third of the shift period at the pins.
+set core_chains {}
+foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17} {
+    lappend core_chains scan_in\[$bit\]
+}
+set_input_delay {*}$core_edge -max 3300 [get_ports $core_chains]
+set_input_delay {*}$core_edge -min 0 [get_ports $core_chains]
+set_output_delay {*}$core_edge -max 3300 [get_ports [string map {scan_in scan_out} $core_chains]]
+set_output_delay {*}$core_edge -min 0 [get_ports [string map {scan_in scan_out} $core_chains]]
+set_input_delay {*}$apb_edge -max 3300 [get_ports {scan_in[18]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[18]}]
+set_output_delay {*}$apb_edge -max 3300 [get_ports {scan_out[18]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[18]}]
+if {$mode eq "shift"} {
+    set_input_delay {*}$core_edge -max 3300 [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
+    set_input_delay {*}$apb_edge -max 3300 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_edge -min 0 -add_delay [get_ports scan_en]
+} else {
+    # Scan data is dead while scan_en is low, and shift mode times these pins against the 10 ns clocks.
+    set_false_path -from [get_ports scan_in*]
+    set_false_path -to [get_ports scan_out*]
+}
+
+# RESETS
+# Both resets are asynchronous at the pin and reach only their domain's synchronizer, so each is bounded
+# to one core period instead of being timed to a clock edge.
+set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# CLOCK CROSSINGS
+# Every clk to pclk path is a synchronizer input or a held word qualified by a synchronized request, so it is
+# bounded to one core period to keep the words settled well ahead of the request, and has no hold check.
+set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 709 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

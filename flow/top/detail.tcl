@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] load.tcl]
+open_stage 5_repair
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS
+set reports $build/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/placed_wns.txt
+report_tns -digits 1 >> $reports/placed_wns.txt
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/placed_setup.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/placed_electrical.txt
+report_design_area > $reports/placed_area.txt
+report_cell_usage > $reports/placed_cells.txt
+
+save_stage 6_detail
+write_def $build/placed.def
