@@ -1,0 +1,301 @@
+kirkby-pme design review
+========================
+
+The plan of kirkby-pme was reviewed against the requirements before any design
+work, by reviewers who had no part in it. Every finding came with a failing
+case worked through the plan, and the plan was changed as stated below. A
+second review of the plan followed, and the architecture changes made since
+were reviewed the same way. The design that came out of it is defined in
+*kirkby-pme specification*, *kirkby-pme interface* and *kirkby-pme physical
+plan*.
+
+Each entry names the test or run that covers it. Those are listed with their
+state at the end.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - 32x32x16 with the plan's rotation. The k-th word received is written
+       where the k-th word sent was, so region j of slice s ends up holding
+       plane group (2s - j) mod 8. In slice 0 a z pass that assumes a rotation
+       pairs z14 with z6 and scrambles the spectrum.
+     - serious
+     - The reflection was first written into the plan. Superseded by the
+       exchange by XOR (second review, case 1).
+     - model float check, ``+test=fullscale`` (asymmetric case)
+   * - 2
+     - Power-up with ``rst_n`` low for 100 cycles. The sequencer leaves reset
+       on the third edge and closes the slice and output-chain gates, whose
+       registers then never see a reset edge. ``pout_valid`` can leave reset
+       high with garbage behind it.
+     - serious
+     - The synchronized reset is ORed into the enable of every functional
+       clock gate. The minimum reset length covers the synchronizer, the
+       reset pipeline, the gate latency and one more cycle.
+     - ``+test=xcheck`` in the four-state simulator, ``+test=reset_core``
+   * - 3
+     - An influence-load write raises its request and ``rst_n`` then falls for
+       10 us. The APB side cannot see the core reset, so ``apb_pready`` stays
+       low for about 1,000 ``pclk`` cycles, and the core then runs the stale
+       command.
+     - serious
+     - The core's reset state crosses into ``pclk`` on its own synchronizer.
+       While it is set, core commands end with ``apb_pslverr`` and drop their
+       request. Out of reset the core waits to see the request low. The core
+       reset is at least 3 ``pclk`` cycles long.
+     - ``+test=reset_sweep`` (a core reset in each cycle of a command's
+       crossing), ``+test=reset_core`` and ``+test=reset_apb`` (an access in
+       the first cycle after each reset)
+   * - 4
+     - Trial synthesis at 42,000 cells a slice. The rule "nearest 300,000 in
+       all" picks one lane (252,000 against 364,000), which needs 75,776
+       cycles against the specification's 56,000.
+     - serious
+     - ``LANES`` is 2 unless a level outgrows what sign-off fits. A size
+       that misses the estimate is corrected in the documents, not padded.
+       Three lanes are no longer supported (change B below).
+     - ``+test=workload`` cycle figure at the chosen ``LANES``
+   * - 5
+     - Ten SRAMs at 266 wires each and about 810 port wires, some 3,470 in
+       all, cross the near SRAM row's inner edge on M5, with M3 only in the
+       pin channels. That is 80 to 85% of the tracks, over capacity after the
+       usual global-route derating.
+     - serious
+     - Each pin channel pairs a grid-A and a grid-B bank on one write bus and
+       one read bus, which brings the crossing to about 2,200 wires. Every
+       SRAM row edge is held to 70% of its tracks, and a rotated-column
+       fallback is named.
+     - slice global-route congestion run
+   * - 6
+     - About 10,000 flops grow by 0.073 um2 each in the scan swap (DFFHQNx1 to
+       SDFHx1). An outline set for 59% on the synthesized area starts at 64
+       to 68%, and the final drop at 68 to 72%.
+     - serious
+     - The outline is computed on the scan-replaced cell area.
+     - flow check of utilization after the scan swap
+   * - 7
+     - With bank bit 0 taken as w0 XOR w1, words 0 and 3 of every grid-in beat
+       share a bank. No lane runs during load and the slice has no grid-in
+       ready, so a word is lost.
+     - moderate
+     - The bank map is free of conflicts for the four words of a grid-in beat,
+       the two of a G beat and the four of an unload beat, at every grid size.
+       Load is no longer arbitrated.
+     - model conflict counter, bank crossbar assertion
+   * - 8
+     - ``x[0] = 0x7FFFFFFF`` beside ``x[16] = 0x80000000``. Half of ``a - b``
+       rounds to 2^31 and wraps to -2^31. The averaging step with ``p = -1``
+       and the 45 degree twiddle, whose magnitude is just over one, do the
+       same.
+     - moderate
+     - Every rounded butterfly and spectral output saturates to the signed
+       32-bit range.
+     - ``+test=fullscale``, model float check
+   * - 9
+     - A 60 ps lead of buffers at SS is about 33 ps at FF, while the
+       typical-only SRAM view keeps its 50 ps hold. With 8 ps of hold
+       uncertainty the SRAM inputs miss hold by up to 7 ps, and repair adds up
+       to 2,760 buffers a slice.
+     - moderate
+     - The SRAM clock lead is at least 45 ps at FF, set and checked at the
+       fast corner, and the pin channels keep room for hold buffers.
+     - SRAM input hold at FF in the first routed slice
+   * - 10
+     - SDFHx1 in LVT at SS has about 90 ps of clock to output and 25 ps of
+       setup. With 21 ps of uncertainty and 5% OCV on the data and on the
+       uncommon clock path, about 525 ps are left inside a slice and 500 ps
+       across the top, not the plan's 590 ps.
+     - moderate
+     - Pipelines are cut to 525 and 500 ps (*kirkby-pme physical plan*, Stage
+       budget).
+     - timing of the first placed slice at SS
+   * - 11
+     - The kit's SRAM model writes ``wd_in OR mem``, so an in-place write of -1
+       sets every bit for good and the project's simulations fail at the first
+       in-place stage. Separately, the rule "no read of a bank not written in
+       the same job" forbids reading G, which is kept across jobs.
+     - minor
+     - Every simulation uses a plain-write model behind ``pme_sram_256x128``,
+       named as the macro's model at sign-off. The rule is now that no word is
+       read before its first write after reset, and G is kept until reloaded.
+     - ``+test=two_jobs`` (two jobs on one G load)
+
+The review did not call one case. Clock insertion from a west-edge pin was
+estimated at 570 to 670 ps in LVT buffers against the specification's 650 ps.
+The clock pin moved to the north edge over the channel between north slices 1
+and 2, which shortens the longest top route from about 730 to 575 um with the
+estimated outline (*kirkby-pme physical plan*, Clocks). The first clock tree
+decides it.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - failing case
+     - severity
+     - outcome
+     - covered by
+   * - 1
+     - The inverse transpose run by the forward rotation sends regions to the
+       wrong slice. The rotation leaves a reflected layout, and a second pass
+       by the same rule sends the data that region s + r holds, which came
+       from slice s - r, on to slice s + r.
+     - serious
+     - Fixed. The transposes exchange by XOR (in round r slice s swaps region
+       s ^ r with slice s ^ r), which is its own inverse and keeps the z index
+       in contiguous address bits.
+     - model float check (direct DFT on asymmetric data), ``+test=fullscale``
+       (asymmetric case)
+   * - 2
+     - With block scaling an inverse stage can shift by 0, 1 or 2, so a fixed
+       exponent gives the wrong potential scale.
+     - moderate
+     - Not built yet (final revision). The specification defines a signed
+       exponent: the common exponent after averaging, plus that grid's
+       inverse shifts, minus its inverse stages. It gives ``lx + ly + lz`` in
+       this revision.
+     - model float check (this revision), final revision's tests
+   * - 3
+     - A reset of one domain alone leaves the register file and the core with
+       different enable and size values.
+     - serious
+     - Fixed in the interface. The core's reset state clears the register
+       file's copies. After ``presetn`` alone the register file sends a
+       settings command, which the core takes once idle.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``
+   * - 4
+     - The outcome of a size or influence-load command during a job was
+       undefined.
+     - moderate
+     - Fixed. Core commands are refused with ``apb_pslverr`` while a job or an
+       influence load is active. When a command and the first grid beat meet
+       in one cycle, the beat wins.
+     - ``+test=stalls`` (APB run)
+   * - 5
+     - With block scaling the first forward stage has no flags to choose its
+       shift from.
+     - moderate
+     - Not built yet (final revision). The specification now says that the
+       first forward stage of each grid always shifts by one and counts it,
+       and that the flags are cleared at the start of every job.
+     - final revision's tests
+
+Architecture changes since the plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 30 22 22
+
+   * - #
+     - change
+     - failing case it answers
+     - remaining risk
+     - covered by
+   * - A
+     - Transposes exchange by XOR instead of rotating.
+     - Second review, case 1. The rotation's inverse misroutes regions, and
+       its reflected layout splits the z index across address bits.
+     - The bank of the k-th word of a round is ``k[2:0] ^ B(s)``, so the
+       slice's read-to-write delay in a transpose must not be a multiple of 8.
+     - model float check on asymmetric data, model conflict counter,
+       ``+test=fullscale`` (asymmetric case)
+   * - B
+     - No grant loop. Every phase (FFT stages, spectral sub-passes,
+       transposes, load, unload, G load) is free of bank conflicts by
+       construction with one or two lanes, through the XOR bank map and the
+       traversals in the specification.
+     - The plan's one-cycle grant loop ran from the lanes' requests through a
+       grant over 20 banks back to the lane stalls, across the central
+       channel, and is on the requirements' risk list. Load could not stall
+       at all (first review, case 7).
+     - A third lane does not fit the traversals and would need an arbiter, so
+       three lanes are not supported.
+     - bank crossbar assertion (every bench run), model conflict counter
+       (every phase and grid size, one and two lanes)
+   * - C
+     - The spectral step runs as three sub-passes (``T = -pB`` into B,
+       ``U = G (A - T)/2`` into A, ``conj(p) U`` into B), each a single lane
+       operation. The G word layout lets both lanes read G in one cycle.
+     - The plan formed three complex products a bin in one pass, reading A, B
+       and G and writing A and B for each bin. Two lanes then met on the pair
+       buses, which only the grant loop could resolve.
+     - None known. The step keeps the plan's 3,072 cycles at 32x32x16.
+     - model conflict counter, model float check, ``+test=workload``,
+       ``+test=sizes``
+
+Tests and runs named above
+--------------------------
+
+None of these has run yet. The bench's run names are those of the testbench
+as it is being written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - test or run
+     - what it shows
+     - state
+   * - model float check
+     - the reference model against a floating-point transform, including a
+       direct 3D DFT on asymmetric data, scaled by the exponent
+     - planned, this milestone
+   * - model conflict counter
+     - bank and pair-bus conflicts over every phase and grid size, with one
+       and two lanes (zero required)
+     - planned, this milestone
+   * - bank crossbar assertion
+     - no two accesses reach one bank, and no pair takes two reads or two
+       writes, in any bench run
+     - planned, this milestone
+   * - ``+test=workload``
+     - a 32x32x16 pair, the cycle figure against 56,000, and activity for
+       power
+     - planned, this milestone
+   * - ``+test=sizes``, ``+test=two_jobs``, ``+test=fullscale``
+     - grid sizes and size changes, two jobs on one G load, full-scale rows
+       and an asymmetric case
+     - planned, this milestone
+   * - ``+test=stalls``
+     - ``pout_ready`` and grid-in gaps, refused commands, a command against
+       the first grid beat, APB traffic during a job
+     - planned, this milestone
+   * - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
+       ``+test=reset_sweep``
+     - each reset alone and both together in mid-traffic at the minimum
+       length, and a core reset in each cycle of a command's crossing
+     - planned, this milestone
+   * - ``+test=idle``
+     - idle activity for the power figure
+     - planned, this milestone
+   * - ``+test=xcheck`` in the four-state simulator
+     - no control output is unknown after reset
+     - planned, this milestone
+   * - slice global-route congestion run
+     - overflow and the congestion map at the SRAM row edges, recorded in
+       runs/
+     - planned, this milestone (first placement)
+   * - timing of the first placed slice at SS
+     - stage budget with scan flops, clock gates, OCV and uncertainty
+     - planned, this milestone (first placement)
+   * - flow check of utilization after the scan swap
+     - starting utilization against 59%
+     - planned, this milestone
+   * - SRAM input hold at FF
+     - the SRAM clock lead and hold at the macro inputs, recorded in runs/
+     - planned, next milestone (first routed slice)
