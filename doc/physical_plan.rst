@@ -1,0 +1,428 @@
+kirkby-pme physical plan
+========================
+
+The die holds eight copies of the hardened slice (``pme_slice``) in two rows of
+four, with a horizontal strip of top logic (``pme_top``) between the rows. Every
+slice turns its port edge towards the strip. The strip carries the transpose
+crossbar and the sequencer at its centre, the grid-in path from its west end
+and the potential-out path to its east end. Its height is set by the wires
+that run along it, not by its cells.
+
+Inside a slice, twenty SRAMs stand in two rows of five facing pairs. The lanes,
+the bank scheduler and the bank crossbar sit in the central channel between the
+rows, and the port registers sit in a band along the port edge.
+
+Slices route on M1 to M6 and the top on M1 to M7. The process is ASAP7, and the
+timing figures quoted below come from the kit's NLDM Liberty at SS (0.63 V,
+100 C) and FF (0.77 V, 0 C), named where they are used. Wire delays use the
+platform's per-layer resistance and capacitance. Figures that only a run can
+give are marked **pending**, with the run that fills them in.
+
+Die
+---
+
+=====  ======  ======  ===========
+slice  row     column  orientation
+=====  ======  ======  ===========
+0-3    north   0-3     R0
+4-7    south   0-3     MX
+=====  ======  ======  ===========
+
+Slice ``s`` sits in column ``s mod 4``, counted from the west. The north row is
+upright with its port edge to the south, and the south row is mirrored about
+the x axis, so both face the strip and keep their pins in the same west to east
+order. Neighbouring slices in a row are 10.4 um apart, within the
+specification's 12 um. That is 10 um rounded up so that the slice pitch is a
+multiple of 0.432 um, the least common multiple of the site width and the M5
+pitch, which keeps every copy's M5 pins on the top's tracks. The channels have
+no cell rows and serve as routing space only.
+
+With the estimated slice outline below, the die is about 4 x 189.9 + 3 x 10.4 =
+791 um wide and 2 x 198.3 + 76.7 = 473 um high, plus the edge margins. The die
+size is **pending** (first slice synthesis, which fixes the slice outline).
+
+Strip
+~~~~~
+
+The strip holds, from west to east:
+
+- the grid-in input register at the west edge, then the grid-in chain with a
+  register stage under each slice column
+- the crossbar registers, the sequencer and the APB register file at the
+  centre, below the channel between north slices 1 and 2
+- the potential-out merge chain, its FIFO and output register at the east edge
+
+The strip's height comes from the wires crossing its centre. At the crossbar's
+west boundary (the east one is the same):
+
+=========================================  =====
+wires along the strip                      count
+=========================================  =====
+crossbar, 4 slices x (129 out + 129 in)    1,032
+grid-in, data and the east slices' valids    260
+potential-out, data, valid and 4 credits     261
+sequencer to 4 slices                         28
+resets, scale flags and scan, about           30
+total                                      1,611
+=========================================  =====
+
+These run on the horizontal layers M4 (48 nm pitch, 20.8 tracks/um) and M6
+(64 nm pitch, 15.6 tracks/um), which give 36.5 tracks per um of strip height.
+M2 stays with the cells, and the top's grid runs on M7 and above, so it takes
+no horizontal tracks in the strip. At 70% of the tracks the strip must be at
+least 1,611 / (0.7 x 36.5) = 63 um high. We take 76.68 um (284 cell rows),
+which puts the centre at 58% and leaves room for the crossbar's own wiring
+between its register columns.
+
+Top pins
+~~~~~~~~
+
+=========================================  =====  ======  ==================================================
+interface                                  edge   layer   position
+=========================================  =====  ======  ==================================================
+``gin_*``                                  west   M4, M6  on the strip
+``pout_*``                                 east   M4, M6  on the strip
+``clk``, ``pclk``, ``rst_n``, ``presetn``  north  M7      middle of the channel between north slices 1 and 2
+``apb_*``                                  north  M5, M7  over the channel between north slices 1 and 2
+``scan_*``                                 north  M5, M7  over the channel between north slices 2 and 3
+=========================================  =====  ======  ==================================================
+
+The 258 grid-in pins need 50 um of the strip's 76.7 um at a pitch of four M4
+tracks, and so do the potential-out pins. The 81 APB pins fit the 10.4 um
+channel on M5 and M7 (378 tracks), and their wires run down the channel beside
+the clock trunk to the register file. APB and scan run at 100 MHz, so the
+200 um down a channel costs nothing.
+
+Slice
+-----
+
+The SRAM (``fakeram_256x128``) is 16.72 x 84.0 um (1,404.5 um2), with all 267
+signal pins on one long edge on M4. It blocks M1 to M4 over its whole area.
+
+SRAM rows
+~~~~~~~~~
+
+Each row holds five facing pairs. In a pair the west macro is placed MY and
+the east one R0, so their pin edges face each other across a pin channel. A
+pin channel holds the pair's shared registers: write data, read data, the two
+addresses and the enables. Pairs stand back to back with a 1.08 um gap, and the
+rows keep 1.08 um from the side edges. The near row is the one next to the
+port edge.
+
+- A-B pairs: bank ``b`` of grid A and bank ``b`` of grid B, four pairs in each
+  row.
+- G pairs: the pair at the end of each row nearest the spectral unit. The two
+  G banks in a pin channel must differ in both bits of the G bank number
+  (banks 0 and 3 in one, 1 and 2 in the other). A G load writes two banks that
+  differ in bit 0, and the two lanes read two banks that differ in bit 1, so
+  any other pairing puts two accesses on one shared bus.
+
+The pin channels are 3.24 um wide, because the central channel needs the area
+more (see Outline). A pin channel then fits two SDFHx1 columns (1.35 um each) and keeps room for the hold buffers
+at the SRAM inputs.
+
+The slice width follows from the rows:
+
+``W = 10 x 16.72 + 5 x 3.24 + 4 x 1.08 + 2 x 1.08 = 189.9 um``
+
+Outline
+~~~~~~~
+
+The outline is fixed at base RTL freeze for the specification's 59% starting
+utilization. We take utilization as the standard-cell area over the area where
+cells can be placed, which excludes the SRAMs and the gaps beside them. The
+cell area is counted after the scan swap, because every flop grows from its
+synthesized size (DFFHQNx1, 0.2916 um2) to SDFHx1 (0.3645 um2):
+
+``A_scan = A_synth + sum over flops of (scan area - synthesized area)``
+
+``A_outline = 20 x 1,404.5 + K + A_scan / 0.59``
+
+``K = 12 x 1.08 x 84 = 1,089 um2`` (gaps beside the macros, in both rows)
+
+``H = A_outline / W``
+
+With the estimate of 5,000 um2 for 34,000 cells, ``A_outline`` is 37,653 um2
+and ``H`` is 198.3 um. From the port edge up, the height divides into the port
+band (5.4 um), the near row (84 um), the central channel, the far row (84 um)
+and a 1.08 um margin, so the central channel is 23.8 um high.
+
+======================================  ===========  ===========  =======
+region                                  area (um2)   cells (est)  density
+======================================  ===========  ===========  =======
+pin channels, 10 x 3.24 x 84              2,722       1,350        50%
+port band, 5.4 um                         1,025         350        34%
+central channel and margin                4,723       3,300        70%
+all placeable                             8,470       5,000        59%
+======================================  ===========  ===========  =======
+
+The central channel holds the lanes, the scheduler and the bank crossbar, so
+it starts well above the average. We accept up to 70% there. If the first
+synthesis puts it higher, the pin channels go down to 3 um and registers that
+serve one pair move into its pin channel. The outline itself stays at the 59%
+average.
+
+Figures from the first synthesis (**pending**, first slice synthesis):
+
+=====================================  ==========
+figure                                 value
+=====================================  ==========
+synthesized cell area ``A_synth``      pending
+flops, and their scan growth           pending
+scan-replaced cell area ``A_scan``     pending
+outline ``W x H``                      pending
+central channel height                 pending
+central channel density                pending
+=====================================  ==========
+
+Port band and pins
+~~~~~~~~~~~~~~~~~~
+
+Every slice input is registered at the slice edge and every output leaves a
+register there, so the port band along the port edge holds about 800 port
+registers. That is 20 rows (5.4 um) across the slice width.
+
+The 805 port pins stand on M5 along the port edge, one every four tracks
+(0.192 um), which takes 155 um of the edge. From west to east:
+
+- ``gin_data``, ``gin_valid``, which arrive from the west end of the strip
+- ``slice_id``, ``rst_n``, ``scan_*``
+- ``xb_in_*``, ``clk`` at the middle of the edge, ``xb_out_*``
+- ``seq_*``, ``scale_flag``
+- ``pout_data``, ``pout_valid``, ``pout_ready``, which leave to the east end
+
+Since the south row is mirrored only about the x axis, this order holds in both
+rows.
+
+Crossing the near row
+~~~~~~~~~~~~~~~~~~~~~
+
+Every wire between the central channel and a pin channel of the near row, and
+every port wire, crosses the near row's inner edge. Over the macros only M5
+runs across that edge, and M3 only inside the pin channels. We hold every SRAM
+row edge to 70% of its vertical tracks.
+
+==============================================  =====
+wires across the near row's inner edge          count
+==============================================  =====
+5 pair buses x (128 + 128 + 8 + 8 + 4)          1,380
+port wires                                        805
+total                                           2,185
+==============================================  =====
+
+At 189.9 um the edge has 3,956 M5 tracks. The grid's M5 straps, at the density
+of the kit's block grid (two 0.12 um straps every 5.4 um), take about 9% of
+them, which leaves 3,600. The crossing uses 61%, against a limit of 70%
+(2,520 wires). The far row's inner edge carries only its own 1,380 bus wires
+(38%).
+
+The central channel alone cannot carry the buses to the outer pairs. At a
+vertical cut beside the middle pair, four pair buses (1,104 wires) run east or
+west, while a 23.8 um channel has about 800 horizontal tracks on M4 and M6.
+Those buses therefore run on M6 over the macro rows, which offer about 2,200
+tracks after the straps, and drop into their pin channels from there.
+
+If the first global route still overflows at a row edge, the fallback turns the
+macros R90 into two columns of stacked facing pairs around a vertical central
+channel that opens straight onto the port edge. The slice global-route
+congestion run in runs/ decides it.
+
+Clocks
+------
+
+Tree
+~~~~
+
+- ``clk`` enters on M7 at the north edge, over the channel between north
+  slices 1 and 2.
+- A trunk runs down that channel to the centre of the strip (about 235 um).
+  The channel has no rows, so its first 200 um run on M7 without buffers,
+  which costs about 40 ps at SS.
+- A balanced tree in the strip reaches the eight slice clock pins, at the
+  middle of each port edge. A north slice and the south slice facing it share
+  one tap, about 38 um from each pin. From the centre to a tap is at most 300 um
+  (the slices of columns 0 and 3).
+- In each slice the clock passes the entry gate, then the slice tree, the unit
+  gates (per lane and for the spectral unit) and the gates that synthesis
+  infers on register enables.
+
+The longest top route is about 235 + 300 + 38 = 575 um, against about 730 um
+from a pin on the west edge. The top's tree is balanced to the slices' internal
+latency, which it reads from their timing views.
+
+========================================  ============  ========
+stage (SS, LVT)                           estimate ps   measured
+========================================  ============  ========
+top route, 575 um                         190           pending
+slice entry gate, ICGx4                    50           pending
+slice tree to the unit gates, 290 um      115           pending
+unit gate and leaf buffers                125           pending
+insertion                                 480           pending
+========================================  ============  ========
+
+The stage delays come from the kit's INVBUF and SEQ libraries in LVT at SS
+(BUFx12f is about 37 ps a stage with 100 um of M7 and the next buffer as its
+load, and ICGx4 about 50 ps into 23 fF). The estimate leaves about 170 ps
+under the specification's 650 ps for the idle gates near the root and for
+balancing. The measured figures are **pending** (first clock tree of the
+slice, then of the top).
+
+We split the specification's 120 ps of skew as 30 ps between the slice clock
+pins, 60 ps inside a slice, and 30 ps for OCV between branches.
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The SRAM clock pins hang on a branch that leaves the slice tree ahead of the
+register leaves, so they are clocked earlier by at least 45 ps at FF. The
+SRAM's only view is typical and keeps its 50 ps hold at every corner, while
+the buffers speed up at FF, so the lead is set and checked at the fast corner.
+
+With a branch delay ``d`` to the SRAM pins and ``d + lead`` to the launching
+register, hold at an SRAM input needs
+
+``0.95 (d + lead + t_cq) >= 1.05 d + 50 + 8``
+
+with 5% OCV and 8 ps of hold uncertainty. Flops and clock gates are LVT. At FF
+the SDFHx1's shortest clock to output is about 31 ps (asap7sc7p5t_SEQ_LVT_FF,
+10 ps clock slew into 1.44 fF). With ``d`` of 30 ps this asks for a lead of
+33 ps, so 45 ps leaves about 11 ps of margin. The same buffers are about 1.65
+times slower at SS (BUFx4 and BUFx12f in the INVBUF libraries), so the lead is
+about 75 ps there. The pin channels keep room for hold buffers in case the
+lead falls short. Hold at the SRAM inputs is **pending** (first routed slice).
+
+The lead also helps the read path. Read data appears 218 ps after the SRAM's
+clock, 240 ps with the 10% derate that its typical-only view takes. It
+therefore reaches the pin-channel register about 165 ps after the register
+leaves' clock edge at SS, well inside the stage.
+
+Clock gates
+~~~~~~~~~~~
+
+- The entry gate of each slice sits in the port band next to the clock pin.
+  Its enable register runs on the clock ahead of the gate, so the gate can
+  open again.
+- Below it: one gate per lane, one for the spectral unit, and the gates that
+  synthesis infers on register enables (eight bits or more).
+- In the top: gates on the crossbar and on the potential-out chain outside
+  their phases.
+- Every gate takes ``scan_en`` on its test enable, and the domain's
+  synchronized reset is ORed into every functional enable.
+
+With all eight entry gates closed, the clock still reaches the trunk, the
+strip's tree and the top's registers without an enable. That is the idle load.
+
+Stage budget
+------------
+
+A register-to-register stage at SS has 709 ps. We take the scan flop SDFHx1 in
+LVT from asap7sc7p5t_SEQ_LVT_SS: its clock to output is 90 ps with a 40 ps
+clock slew into 5 fF, and its setup is 25 ps with 40 ps slews on data and clock
+(30 ps at an 80 ps data slew). OCV is 5% late on the data path and on the
+launch clock, and 5% early on the capture clock, over the part of the clock
+path that the two registers do not share.
+
+=========================================  ===========  ===========
+item (ps)                                  in a slice   across top
+=========================================  ===========  ===========
+period                                     709          709
+setup uncertainty                          -21          -21
+setup, SDFHx1 LVT                          -25          -30
+10% of the uncommon clock path (150, 350)  -15          -35
+left for clock to output, logic and wire   648          623
+after 5% on the data path (/1.05)          617          593
+clock to output                            -90          -90
+logic and wire                             527          503
+=========================================  ===========  ===========
+
+We cut pipelines to 525 ps inside a slice and 500 ps on paths across the top,
+where the registers share only the trunk and about 350 ps of clock path is
+uncommon.
+
+Crossbar
+~~~~~~~~
+
+The crossbar takes four cycles from the sending slice's ``xb_out_data``
+register to the receiving slice's ``xb_in_data`` register, through three top
+registers. The first two sit at the centre of the strip, on either side of the
+exchange mux, and the third sits in the strip beside the receiving slice's
+port. The distances use the estimated outline.
+
+===================================================  ===========  ==========
+segment                                              longest um   estimate
+===================================================  ===========  ==========
+slice output register to input register at centre    340          185 ps
+input register through the exchange mux              30           logic
+mux register to the register beside the receiver     330          180 ps
+that register to the slice input register            15           short
+===================================================  ===========  ==========
+
+Every segment is under 400 um. The wire estimates take BUFx8 repeaters every
+100 um on M6 (about 54 ps each at SS), which leaves more than 300 ps of the
+500 ps stage for detours around the crossbar. The latency is the same for
+every pair of slices, including a slice's exchange with itself in round 0.
+
+Top ports
+~~~~~~~~~
+
+Port delays count from the mean clock arrival at the block's registers,
+because the tiles' clocks are balanced with the block's on the same spine.
+
+- Grid-in: 709 - 285 - 21 - 25 leaves 378 ps (360 ps after OCV) from the pin to
+  the input register, which sits at the west edge.
+- Potential-out: 709 - 355 - 21 leaves 333 ps, so after OCV and 90 ps of clock
+  to output about 225 ps remain from the output register to the pin. That
+  register sits at the east edge.
+- APB: 4.0 ns in and out of the 10 ns period.
+
+Power grid and IR drop
+----------------------
+
+The specification allows 3% static drop per rail, 18.9 mV at 0.63 V. We share
+it as 0.8% (5.0 mV) inside a slice and 2.2% (13.9 mV) in the top, because the
+two drops add.
+
+- Slice: M1 and M2 rails under the cells, M5 straps, and M6 straps, which are
+  the slice's supply pins. The macros connect to the grid from their M4 pins.
+- Top: M7 to M9, fed at the bumps on M9. The top's M7 straps cross the slices'
+  M6 pins and connect at every crossing, so each slice is fed across its whole
+  area.
+- Each SRAM is taken at 2 mW, 3.2 mA at 0.63 V. That is 63 mA a slice and
+  0.51 A for the die's 160 macros, before the standard cells.
+
+Note that the kit's RC settings stop at M7, so M8 and M9 need resistance
+values before the drop analysis can count them. The measured drops are
+**pending** (first routed slice and top).
+
+Idle power and threshold voltages
+---------------------------------
+
+The specification allows idle standard-cell power (clock running, no grid
+pending) of at most 15% of the full-load figure, both under testbench
+activity. Full load takes its activity from ``+test=workload`` and idle from
+``+test=idle``.
+
+Idle power is leakage plus the clock that still runs. A clocked SDFHx1 with
+steady data draws about 0.5 fJ a cycle from VDD (the rise and fall internal
+power of its clock pin in asap7sc7p5t_SEQ_LVT_SS), that is 0.75 uW at
+1.41 GHz, so every thousand registers that the idle clock reaches cost about
+0.75 mW. Data registers load
+under their valid, so inferred gates hold them in idle, and registers without
+an enable belong in the top's control logic only.
+
+Leakage depends mainly on the SLVT share. At SS, 100 C, SDFHx1 leaks 25 nW in
+LVT and 162 nW in SLVT on average over its states, and BUFx4 23 and 144 nW.
+Each 10% of 300,000 cells moved to SLVT therefore adds about 4 mW.
+
+- SLVT is used only where timing repair needs it, mostly on the lanes'
+  multiplier and write-back paths. Flops and clock gates stay LVT.
+- The specification's limit is 32% SLVT. We aim at 15% or less in the base
+  revision, so that the final drop's longer write-back path has room.
+
+===============================  =========  ========
+figure                           limit      measured
+===============================  =========  ========
+idle / full-load power           15%        pending
+SLVT share of cells, slice       32%        pending
+SLVT share of cells, top         32%        pending
+===============================  =========  ========
