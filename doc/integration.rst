@@ -17,7 +17,7 @@ Outline and layers
 =====================  ===================================================
 item                   value
 =====================  ===================================================
-die                    about 791 x 473 um (estimate), **pending**
+die                    about 802 x 474 um (estimate), **pending**
 signal routing         M1 to M7 (slices M1 to M6)
 power grid             M7 to M9 in the top, fed at bumps on M9
 routing over block     none planned, since the block uses M7 and its grid
@@ -136,7 +136,7 @@ For ``pme_slice`` and ``pme_top``, in the base and the final revision:
   without driving cells
 - gate-level netlist, SPEF and SDC
 
-The Makefile builds these views. None has been built yet.
+The Makefile will build these views, and none has been built yet.
 
 Not done yet
 ------------

@@ -9,8 +9,8 @@ and the potential-out path to its east end. Its height is set by the wires
 that run along it, not by its cells.
 
 Inside a slice, twenty SRAMs stand in two rows of five facing pairs. The lanes,
-the bank scheduler and the bank crossbar sit in the central channel between the
-rows, and the port registers sit in a band along the port edge.
+the bank scheduler, the bank crossbar and the port registers sit in the central
+channel between the rows.
 
 Slices route on M1 to M6 and the top on M1 to M7. The process is ASAP7, and the
 timing figures quoted below come from the kit's NLDM Liberty at SS (0.63 V,
@@ -31,14 +31,14 @@ slice  row     column  orientation
 Slice ``s`` sits in column ``s mod 4``, counted from the west. The north row is
 upright with its port edge to the south, and the south row is mirrored about
 the x axis, so both face the strip and keep their pins in the same west to east
-order. Neighbouring slices in a row are 10.4 um apart, within the
-specification's 12 um. That is 10 um rounded up so that the slice pitch is a
-multiple of 0.432 um, the least common multiple of the site width and the M5
-pitch, which keeps every copy's M5 pins on the top's tracks. The channels have
+order. Neighbouring slices in a row are 10 um apart, rounded up by less than
+0.432 um so that the slice pitch is a multiple of 0.432 um, the least common
+multiple of the site width and the M5 pitch. Every copy then keeps its M5 pins
+on the top's tracks, and the channels stay within the specification's 12 um. The channels have
 no cell rows and serve as routing space only.
 
-With the estimated slice outline below, the die is about 4 x 189.9 + 3 x 10.4 =
-791 um wide and 2 x 198.3 + 76.7 = 473 um high, plus the edge margins. The die
+With the estimated slice outline below (190.35 x 196.6 um), the die is about
+802 x 474 um with its edge margins. The die
 size is **pending** (first slice synthesis, which fixes the slice outline).
 
 Strip
@@ -88,10 +88,10 @@ interface                                  edge   layer   position
 =========================================  =====  ======  ==================================================
 
 The 258 grid-in pins need 50 um of the strip's 76.7 um at a pitch of four M4
-tracks, and so do the potential-out pins. The 81 APB pins fit the 10.4 um
-channel on M5 and M7 (378 tracks), and their wires run down the channel beside
-the clock trunk to the register file. APB and scan run at 100 MHz, so the
-200 um down a channel costs nothing.
+tracks, and so do the potential-out pins. The 81 APB pins fit the 10 um
+channel on M5 and M7 (over 360 tracks), and their wires run down the channel
+beside the clock trunk to the register file. APB and scan run at 100 MHz, so
+the 200 um down a channel costs nothing.
 
 Slice
 -----
@@ -102,65 +102,62 @@ signal pins on one long edge on M4. It blocks M1 to M4 over its whole area.
 SRAM rows
 ~~~~~~~~~
 
+The two macro rows stand on the core's south and north edges, and the
+central channel between them holds the lanes, the scheduler, the bank crossbar
+and the port registers. The south row is the near row, next to the port edge.
+
 Each row holds five facing pairs. In a pair the west macro is placed MY and
 the east one R0, so their pin edges face each other across a pin channel. A
 pin channel holds the pair's shared registers: write data, read data, the two
-addresses and the enables. Pairs stand back to back with a 1.08 um gap, and the
-rows keep 1.08 um from the side edges. The near row is the one next to the
-port edge.
+addresses and the enables. Neighbouring pairs stand back to back, since those
+edges carry no pins. Cell rows stop 0.5 um from every macro.
 
-- A-B pairs: bank ``b`` of grid A and bank ``b`` of grid B, four pairs in each
-  row.
-- G pairs: the pair at the end of each row nearest the spectral unit. The two
-  G banks in a pin channel must differ in both bits of the G bank number
-  (banks 0 and 3 in one, 1 and 2 in the other). A G load writes two banks that
-  differ in bit 0, and the two lanes read two banks that differ in bit 1, so
-  any other pairing puts two accesses on one shared bus.
+- A-B pairs: bank ``b`` of grid A and bank ``b`` of grid B. Banks 0 to 3 take
+  the near row and 4 to 7 the far row, both from the west.
+- G pairs: the east end of each row, beside the spectral unit. The two G banks
+  in a pin channel must differ in both bits of the G bank number (banks 0 and
+  3 in one, 1 and 2 in the other). A G load writes two banks that differ in
+  bit 0, and the two lanes read two banks that differ in bit 1, so any other
+  pairing puts two accesses on one shared bus.
 
-The pin channels are 3.24 um wide, because the central channel needs the area
-more (see Outline). A pin channel then fits two SDFHx1 columns (1.35 um each) and keeps room for the hold buffers
-at the SRAM inputs.
+The pin channels are 4.192 um wide. Inside the halos that leaves 3.19 um, which
+fits two SDFHx1 columns (1.35 um each) and keeps room for the hold buffers at
+the SRAM inputs. The core width follows from the rows, rounded up to the site
+width, and the core sits 1.08 um inside the outline:
 
-The slice width follows from the rows:
-
-``W = 10 x 16.72 + 5 x 3.24 + 4 x 1.08 + 2 x 1.08 = 189.9 um``
+``W_core = 5 x (2 x 16.72 + 4.192) = 188.16 um``, that is 188.19 um on the
+site grid, and 190.35 um for the slice.
 
 Outline
 ~~~~~~~
 
 The outline is fixed at base RTL freeze for the specification's 59% starting
-utilization. We take utilization as the standard-cell area over the area where
-cells can be placed, which excludes the SRAMs and the gaps beside them. The
-cell area is counted after the scan swap, because every flop grows from its
+utilization, taken as the standard-cell area over the core less the macros.
+The cell area is counted after the scan swap, because every flop grows from its
 synthesized size (DFFHQNx1, 0.2916 um2) to SDFHx1 (0.3645 um2):
 
 ``A_scan = A_synth + sum over flops of (scan area - synthesized area)``
 
-``A_outline = 20 x 1,404.5 + K + A_scan / 0.59``
+``A_core = 20 x 1,404.5 + A_scan / 0.59``
 
-``K = 12 x 1.08 x 84 = 1,089 um2`` (gaps beside the macros, in both rows)
+``H_core = A_core / W_core``, rounded up to whole cell rows (0.27 um)
 
-``H = A_outline / W``
-
-With the estimate of 5,000 um2 for 34,000 cells, ``A_outline`` is 37,653 um2
-and ``H`` is 198.3 um. From the port edge up, the height divides into the port
-band (5.4 um), the near row (84 um), the central channel, the far row (84 um)
-and a 1.08 um margin, so the central channel is 23.8 um high.
+With the estimate of 5,000 um2 for 34,000 cells, ``A_core`` is 36,564 um2 and
+``H_core`` is 194.4 um, 196.6 um for the slice. The central channel is then
+26.4 um high.
 
 ======================================  ===========  ===========  =======
 region                                  area (um2)   cells (est)  density
 ======================================  ===========  ===========  =======
-pin channels, 10 x 3.24 x 84              2,722       1,350        50%
-port band, 5.4 um                         1,025         350        34%
-central channel and margin                4,723       3,300        70%
-all placeable                             8,470       5,000        59%
+pin channels, 10 x 4.192 x 84             3,521       1,350        38%
+central channel                           4,968       3,650        73%
+all placeable                             8,489       5,000        59%
 ======================================  ===========  ===========  =======
 
-The central channel holds the lanes, the scheduler and the bank crossbar, so
-it starts well above the average. We accept up to 70% there. If the first
-synthesis puts it higher, the pin channels go down to 3 um and registers that
-serve one pair move into its pin channel. The outline itself stays at the 59%
-average.
+The central channel holds nearly every cell outside the pin channels, so it
+starts well above the average. If the first placement finds it too dense,
+narrowing the pin channels to 3 um moves about 1,000 um2 into the central
+channel (61%) while the outline keeps the 59% average.
 
 Figures from the first synthesis (**pending**, first slice synthesis):
 
@@ -170,29 +167,19 @@ figure                                 value
 synthesized cell area ``A_synth``      pending
 flops, and their scan growth           pending
 scan-replaced cell area ``A_scan``     pending
-outline ``W x H``                      pending
+slice outline                          pending
 central channel height                 pending
 central channel density                pending
 =====================================  ==========
 
-Port band and pins
-~~~~~~~~~~~~~~~~~~
+Slice pins
+~~~~~~~~~~
 
-Every slice input is registered at the slice edge and every output leaves a
-register there, so the port band along the port edge holds about 800 port
-registers. That is 20 rows (5.4 um) across the slice width.
-
-The 805 port pins stand on M5 along the port edge, one every four tracks
-(0.192 um), which takes 155 um of the edge. From west to east:
-
-- ``gin_data``, ``gin_valid``, which arrive from the west end of the strip
-- ``slice_id``, ``rst_n``, ``scan_*``
-- ``xb_in_*``, ``clk`` at the middle of the edge, ``xb_out_*``
-- ``seq_*``, ``scale_flag``
-- ``pout_data``, ``pout_valid``, ``pout_ready``, which leave to the east end
-
-Since the south row is mirrored only about the x axis, this order holds in both
-rows.
+The 805 port pins stand on M5 along the south edge, which faces the strip, and
+run over the near row to the port registers in the central channel. The pin
+placer orders them. ``clk`` is fixed at the middle of the edge, where the
+top's tree taps it. No other edge carries pins. The south row is mirrored only
+about the x axis, so all eight copies keep one west to east order.
 
 Crossing the near row
 ~~~~~~~~~~~~~~~~~~~~~
@@ -210,15 +197,16 @@ port wires                                        805
 total                                           2,185
 ==============================================  =====
 
-At 189.9 um the edge has 3,956 M5 tracks. The grid's M5 straps, at the density
-of the kit's block grid (two 0.12 um straps every 5.4 um), take about 9% of
-them, which leaves 3,600. The crossing uses 61%, against a limit of 70%
-(2,520 wires). The far row's inner edge carries only its own 1,380 bus wires
+The core's 188.19 um give 3,920 M5 tracks. The grid's M5 straps (a VDD and a
+VSS strap of 0.12 um, seven times across each 37.6 um pair) take 13.4 um with
+their spacing, which leaves 3,641 tracks. The crossing uses 60% of them
+against the limit of 70% (2,549 wires), or 52% with the 582 M3 tracks of the
+pin channels. The far row's inner edge carries only its own 1,380 bus wires
 (38%).
 
 The central channel alone cannot carry the buses to the outer pairs. At a
 vertical cut beside the middle pair, four pair buses (1,104 wires) run east or
-west, while a 23.8 um channel has about 800 horizontal tracks on M4 and M6.
+west, while a 26.4 um channel has about 900 horizontal tracks on M4 and M6.
 Those buses therefore run on M6 over the macro rows, which offer about 2,200
 tracks after the straps, and drop into their pin channels from there.
 
@@ -299,7 +287,8 @@ leaves' clock edge at SS, well inside the stage.
 Clock gates
 ~~~~~~~~~~~
 
-- The entry gate of each slice sits in the port band next to the clock pin.
+- The entry gate of each slice sits in the central channel above the clock
+  pin.
   Its enable register runs on the clock ahead of the gate, so the gate can
   open again.
 - Below it: one gate per lane, one for the spectral unit, and the gates that
