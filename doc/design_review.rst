@@ -241,8 +241,8 @@ Architecture changes since the plan
 Tests and runs named above
 --------------------------
 
-None of these has run yet. The bench's run names are those of the testbench
-as it is being written.
+None of these has run yet. The testbench and its runs are written and wait
+for the RTL, and the rest are planned.
 
 .. list-table::
    :header-rows: 1
@@ -266,26 +266,26 @@ as it is being written.
    * - ``+test=workload``
      - a 32x32x16 pair, the cycle figure against 56,000, and activity for
        power
-     - planned, this milestone
+     - written, not run yet
    * - ``+test=sizes``, ``+test=two_jobs``, ``+test=fullscale``
      - grid sizes and size changes, two jobs on one G load, full-scale rows
        and an asymmetric case
-     - planned, this milestone
+     - written, not run yet
    * - ``+test=stalls``
      - ``pout_ready`` and grid-in gaps, refused commands, a command against
        the first grid beat, APB traffic during a job
-     - planned, this milestone
+     - written, not run yet
    * - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
        ``+test=reset_sweep``
      - each reset alone and both together in mid-traffic at the minimum
        length, and a core reset in each cycle of a command's crossing
-     - planned, this milestone
+     - written, not run yet
    * - ``+test=idle``
      - idle activity for the power figure
-     - planned, this milestone
+     - written, not run yet
    * - ``+test=xcheck`` in the four-state simulator
      - no control output is unknown after reset
-     - planned, this milestone
+     - written, not run yet
    * - slice global-route congestion run
      - overflow and the congestion map at the SRAM row edges, recorded in
        runs/
