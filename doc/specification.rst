@@ -82,7 +82,7 @@ q    cos(u)          sin(u)
 
 The coefficient for angle ``u`` is ``c(u) = cos(u) - i sin(u)``, that is
 ``exp(-2 pi i u / 64)``, and ``conj(c(u)) = cos(u) + i sin(u)``. Both parts fit
-18-bit two's complement, with one fraction of 2^16.
+18-bit two's complement, with 16 fraction bits (one is 2^16).
 
 Arithmetic
 ----------
@@ -201,7 +201,10 @@ most one read and at most one write, on different banks.
 
 G has four banks of 256 words. G value ``g`` of spectrum word ``a``, bin ``e``
 (0 or 1), lies in G bank ``{a[2], a[0]}``, row ``a >> 3``, field
-``2 a[1] + e`` of the word (field ``f`` in bits ``32f+31:32f``).
+``2 a[1] + e`` of the word (field ``f`` in bits ``32f+31:32f``). G banks 0 and
+3 share one pin channel's buses, and so do G banks 1 and 2, because a G load
+writes two banks that differ in bit 0 and the two lanes read two banks that
+differ in bit 1.
 
 Transposes
 ~~~~~~~~~~
@@ -229,6 +232,9 @@ address bits from bit 3 upwards, skipping the region bits, take the bits of
 The sender and the receiver build the same word order, because both use ``r``
 and ``k`` alone. In every slice the bank of the ``k``-th word is
 ``k[2:0] ^ B(s)``, with ``B(s)`` the bank contribution of region bits ``s``.
+The delay from reading the ``k``-th word to writing the ``k``-th word received
+is the same in every slice and is not a multiple of 8, so a read and a write
+never meet on one bank.
 
 Schedule
 --------
@@ -410,9 +416,13 @@ Clocks, resets and modes
 Slice ports
 -----------
 
-Every slice output is driven by a register, and every slice input is
-registered at the slice edge, except ``rst_n``, which arrives synchronous and
-registered from the top's reset pipeline.
+Every slice output is driven by a register. Every data and control input is
+registered at the slice edge. The exceptions are ``clk``, ``slice_id`` (tied),
+the scan ports, and ``rst_n``, which arrives synchronous and registered from
+the top's reset pipeline. The ``seq_clk_en`` register runs on the clock ahead
+of the entry gate, so that the gate can reopen. The grid-in chain in the top
+delays a beat by more than the enable's path to the entry gate, so the first
+beat of a job finds the slice clock running.
 
 =================  =====  =====  ===============================================================
 port               dir    width  description
