@@ -57,7 +57,7 @@ address  name      access  reset        fields
 0x010    EXP_A     RO      0x00000000   signed exponent of grid A, last job
 0x014    EXP_B     RO      0x00000000   signed exponent of grid B, last job
 0x018    CYCLES    RO      0x00000000   cycle count of the last job
-0x01C    JOBS      RO      0x00000000   jobs completed since the core reset, 16 bits
+0x01C    JOBS      RO      0x00000000   jobs completed since the core reset, 16 bits, wrapping to 0
 =======  ========  ======  ===========  ==================================================
 
 STATUS fields:
@@ -99,8 +99,8 @@ Operation
 Influence load. A write of 1 to ``CMD.load_g`` while the core is idle starts
 the load. ``gin_ready`` is then high until ``Nx Ny Nz / 8`` beats of G have been
 accepted, in the order given in *kirkby-pme specification*, Load and unload.
-STATUS.g_valid is then set. A change of SIZE clears it, and so does a core
-reset.
+STATUS.g_valid is then set. Every taken write of SIZE clears it, even with
+an unchanged value, and so do the settings command and a core reset.
 
 Job. With CTRL.enable set, STATUS.g_valid set and no job active, ``gin_ready``
 is high. The first accepted beat starts a job: ``Nx Ny Nz / 4`` beats, grid A
@@ -120,7 +120,7 @@ Requests that meet
 case                                                       outcome
 =========================================================  ======================================================
 core command while a job or influence load is active       refused with ``apb_pslverr``, no effect
-core command and the first grid beat in one cycle          the beat is accepted and the job starts; the command is refused
+command reaching the core with the first grid beat        the beat is accepted and the job starts; the command is refused
 CTRL.enable cleared between jobs                           ``gin_ready`` falls, no new job starts
 SIZE changed while idle                                    taken; G must be loaded again before the next job
 CMD.load_g while the core is in reset                      ``apb_pslverr``, no effect
