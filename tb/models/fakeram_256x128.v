@@ -1,0 +1,27 @@
+// Plain-write simulation model of the fakeram_256x128 macro.
+module fakeram_256x128 (
+  output reg  [127:0] rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [127:0] wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [127:0] memory [0:255];
+
+  // A write replaces the whole word.
+  always @(posedge clk) begin
+    if (ce_in && we_in)
+      memory[addr_in] <= wd_in;
+  end
+
+  // The read port is loaded only by a read. This model holds rd_out while the
+  // macro is deselected and during a write, where the macro's own data is not
+  // defined.
+  always @(posedge clk) begin
+    if (ce_in && !we_in)
+      rd_out <= memory[addr_in];
+  end
+
+endmodule
