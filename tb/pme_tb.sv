@@ -548,8 +548,7 @@ module pme_tb;
   task automatic write_size(input logic [31:0] value, output logic error);
     apb_write(ADDR_SIZE, value, error);
     if (!error) begin
-      if (value != size_now)
-        g_valid_maybe = 1'b0;
+      g_valid_maybe = 1'b0;
       size_now = value;
     end
   endtask
@@ -1121,7 +1120,7 @@ module pme_tb;
     enable_maybe = 1'b1;
     wait_job(0, job_limit());
     check_results(0, STATUS_CORE_RESET | STATUS_BUSY | STATUS_G_LOADING, 8'h00);
-    poll_status(STATUS_ENABLED | STATUS_BUSY, 8'h00, "after the settings command");
+    poll_status(STATUS_ENABLED | STATUS_G_VALID | STATUS_BUSY, 8'h00, "after the settings command");
     enable_maybe = 1'b0;
     expect_read(ADDR_CTRL, 32'h0, "CTRL after the settings command");
     expect_read(ADDR_SIZE, 32'h0, "SIZE after the settings command");
@@ -1140,7 +1139,7 @@ module pme_tb;
     enable_maybe = 1'b1;
     wait_job(1, job_limit());
     check_results(1, STATUS_CORE_RESET | STATUS_BUSY | STATUS_G_LOADING, 8'h00);
-    poll_status(STATUS_ENABLED | STATUS_BUSY, 8'h00, "after the second settings command");
+    poll_status(STATUS_ENABLED | STATUS_G_VALID | STATUS_BUSY, 8'h00, "after the second settings command");
     enable_maybe = 1'b0;
     read_case("s161616");
     push_influence();
