@@ -48,42 +48,43 @@ module pme_gin (
   end
 
   // BEAT COUNT AND READY
+  // gin_valid arrives late in the cycle, so it only selects between values formed from registers. The
+  // input register's 256 enables take their own copy of ready, apart from the count's.
   reg         ready_q;
+  reg         capture_ready;
   reg         job_mode;
   reg         g_mode;
   reg  [12:0] beat;
 
   wire accept = gin_valid && ready_q;
-  wire last_beat = (job_mode && (beat == last_job_beat)) || (g_mode && (beat == last_g_beat));
+  wire capture = gin_valid && capture_ready;
+  wire counting = job_mode || g_mode;
+  wire final_beat = (job_mode && (beat == last_job_beat)) || (g_mode && (beat == last_g_beat));
+  wire [12:0] next_beat = beat + 13'd1;
+  wire ready_d = accept ? !final_beat : (counting || gload_q || open_q);
 
   always @(posedge clk) begin
     if (reset) begin
       ready_q <= 1'b0;
+      capture_ready <= 1'b0;
       job_mode <= 1'b0;
       g_mode <= 1'b0;
       beat <= 13'd0;
       job_start <= 1'b0;
     end else begin
-      job_start <= 1'b0;
+      ready_q <= ready_d;
+      capture_ready <= ready_d;
+      job_start <= accept && !counting;
 
-      if ((job_mode || g_mode) && accept && last_beat) begin
-        ready_q <= 1'b0;
+      if (accept && final_beat) begin
         job_mode <= 1'b0;
         g_mode <= 1'b0;
         beat <= 13'd0;
-      end else if (job_mode || g_mode) begin
-        ready_q <= 1'b1;
-        beat <= beat + {12'd0, accept};
       end else if (accept) begin
-        ready_q <= 1'b1;
-        job_mode <= 1'b1;
-        beat <= 13'd1;
-        job_start <= 1'b1;
-      end else if (gload_q) begin
-        ready_q <= 1'b1;
+        job_mode <= job_mode || !g_mode;
+        beat <= next_beat;
+      end else if (!counting && gload_q) begin
         g_mode <= 1'b1;
-      end else begin
-        ready_q <= open_q;
       end
     end
   end
@@ -110,7 +111,7 @@ module pme_gin (
   reg [2:0]   chain_dest  [0:WEST_STAGE];
 
   always @(posedge clk) begin
-    if (accept) begin
+    if (capture) begin
       chain_data[0] <= gin_data;
       chain_dest[0] <= dest;
     end

@@ -19,16 +19,16 @@ module pme_pout (
 );
 
   // FIFO SIZE
-  // A credit granted in cycle c reaches the slices in c + 2 and their beat reaches the FIFO count
-  // UNLOAD_LATENCY + 3 cycles later, so UNLOAD_LATENCY + 5 credits can be in flight beyond the count.
-  // A credit is granted while the count leaves room for all of them. At full rate every beat is
-  // counted for two cycles (FIFO, then output register), so the memory holds UNLOAD_LATENCY + 6
-  // beats and the output register one more. The slice gives pout_valid at its pin 8 cycles after
-  // pout_ready at its pin.
+  // A credit granted in cycle c reaches the slices in c + 2, and their beat is written into the FIFO
+  // UNLOAD_LATENCY + 2 cycles later, so UNLOAD_LATENCY + 5 credits can be in flight beyond the
+  // count. A credit is granted while the count leaves room for all of them. At full rate every beat
+  // is counted for two cycles (memory, then output register), so the memory holds UNLOAD_LATENCY + 5
+  // beats, with the output and skid registers two more. The slice gives pout_valid at its pin
+  // 8 cycles after pout_ready at its pin.
   localparam UNLOAD_LATENCY = 8;
   localparam CREDIT_LOOP = UNLOAD_LATENCY + 5;
-  localparam DEPTH = UNLOAD_LATENCY + 6;
-  localparam CAPACITY = DEPTH + 1;
+  localparam DEPTH = UNLOAD_LATENCY + 5;
+  localparam CAPACITY = DEPTH + 2;
 
   function integer bits_for;
     input integer value;
@@ -40,8 +40,7 @@ module pme_pout (
     end
   endfunction
 
-  localparam POINTER_BITS = bits_for(DEPTH - 1);
-  localparam FILL_BITS = bits_for(CAPACITY);
+  localparam COUNT_BITS = bits_for(CAPACITY);
 
   // CLOCK GATE
   reg  enable_q;
@@ -107,48 +106,96 @@ module pme_pout (
   end
 
   // FIFO
-  reg  [255:0]            memory [0:DEPTH - 1];
-  reg  [POINTER_BITS-1:0] write_pointer;
-  reg  [POINTER_BITS-1:0] read_pointer;
-  reg  [FILL_BITS-1:0]    fill;              // beats in the memory and the output register
-  reg                     out_valid;
-  reg  [255:0]            out_data;
+  // One-hot pointers, so the head is an AND-OR of the entries. Each 64-bit quarter of the data has its
+  // own copy of the read pointer and of the skid flag, to keep the fan-out of every select at 64.
+  reg  [255:0]          memory [0:DEPTH - 1];
+  reg  [DEPTH-1:0]      write_select;
+  reg  [DEPTH-1:0]      read_select [0:3];
+  reg  [COUNT_BITS-1:0] stored;               // beats in the memory
+  reg  [255:0]          head;
 
-  wire out_accept = out_valid && pout_ready;
-  wire memory_empty = (fill == {{(FILL_BITS - 1){1'b0}}, out_valid});
-  wire out_load = !memory_empty && (!out_valid || pout_ready);
+  integer entry;
+  integer quarter;
+
+  always @* begin
+    head = 256'd0;
+    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+      for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+        head[quarter * 64 +: 64] = head[quarter * 64 +: 64] |
+                                   (memory[entry][quarter * 64 +: 64] & {64{read_select[quarter][entry]}});
+      end
+    end
+  end
 
   always @(posedge gated_clk) begin
-    if (merged_valid) begin
-      memory[write_pointer] <= merged_data;
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin
+      if (merged_valid && write_select[entry]) begin
+        memory[entry] <= merged_data;
+      end
     end
-    if (out_load) begin
-      out_data <= memory[read_pointer];
+  end
+
+  // OUTPUT AND SKID REGISTERS
+  // pout_ready arrives late in the cycle, so the FIFO moves a beat out whenever the skid register is
+  // free, and pout_ready only decides whether the output register takes it or the skid register does.
+  reg                   out_valid;
+  reg  [255:0]          out_data;
+  reg                   skid_valid;
+  reg  [3:0]            skid_select;          // copies of skid_valid, one per quarter
+  reg  [255:0]          skid_data;
+
+  wire                  pop = !skid_valid && (stored != 0);
+  wire                  out_accept = out_valid && pout_ready;
+  wire                  out_load = out_accept ? (skid_valid || pop) : (!out_valid && pop);
+  wire                  skid_next = out_accept ? 1'b0 : (skid_valid || (out_valid && pop));
+
+  always @(posedge gated_clk) begin
+    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+      if (out_load) begin
+        out_data[quarter * 64 +: 64] <= skid_select[quarter] ? skid_data[quarter * 64 +: 64] : head[quarter * 64 +: 64];
+      end
+    end
+    if (pop && out_valid) begin
+      skid_data <= head;
     end
   end
 
   always @(posedge gated_clk) begin
     if (reset) begin
-      write_pointer <= 0;
-      read_pointer <= 0;
-      fill <= 0;
+      write_select <= {{(DEPTH - 1){1'b0}}, 1'b1};
+      stored <= 0;
       out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_select <= 4'd0;
     end else begin
       if (merged_valid) begin
-        write_pointer <= (write_pointer == DEPTH - 1) ? 0 : write_pointer + 1'b1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
-      if (out_load) begin
-        read_pointer <= (read_pointer == DEPTH - 1) ? 0 : read_pointer + 1'b1;
+      if (merged_valid && !pop) begin
+        stored <= stored + 1'b1;
+      end else if (pop && !merged_valid) begin
+        stored <= stored - 1'b1;
       end
-      out_valid <= out_load || (out_valid && !pout_ready);
-      fill <= fill + {{(FILL_BITS - 1){1'b0}}, merged_valid} - {{(FILL_BITS - 1){1'b0}}, out_accept};
+      out_valid <= out_accept ? (skid_valid || pop) : (out_valid || pop);
+      skid_valid <= skid_next;
+      skid_select <= {4{skid_next}};
     end
   end
 
-  // A write into a full FIFO means the slice's unload latency outgrew UNLOAD_LATENCY.
+  always @(posedge gated_clk) begin
+    for (quarter = 0; quarter < 4; quarter = quarter + 1) begin
+      if (reset) begin
+        read_select[quarter] <= {{(DEPTH - 1){1'b0}}, 1'b1};
+      end else if (pop) begin
+        read_select[quarter] <= {read_select[quarter][DEPTH-2:0], read_select[quarter][DEPTH-1]};
+      end
+    end
+  end
+
+  // A write into a full memory means the slice's unload latency outgrew UNLOAD_LATENCY.
   always @(posedge gated_clk) begin
     if (!reset) begin
-      assert (!(merged_valid && (fill == CAPACITY) && !out_accept))
+      assert (!(merged_valid && (stored == DEPTH) && !pop))
         else $error("potential-out FIFO overflow");
     end
   end
@@ -165,16 +212,20 @@ module pme_pout (
       west_ready <= 1'b0;
       east_ready <= 1'b0;
     end else begin
-      credit <= (fill <= CAPACITY - CREDIT_LOOP);
+      credit <= (stored + out_valid + skid_valid <= CAPACITY - CREDIT_LOOP);
       west_ready <= credit;
       east_ready <= credit;
     end
   end
 
   // LAST BEAT OF THE JOB
+  // Accepted beats are counted a cycle later, to keep pout_ready out of the counter.
   reg  [2:0]  size_q;
   reg  [12:0] last_index;
+  reg         accepted;
   reg  [12:0] out_count;
+
+  wire        final_beat = (out_count == last_index);
 
   always @(posedge clk) begin
     size_q <= size;
@@ -183,13 +234,15 @@ module pme_pout (
 
   always @(posedge gated_clk) begin
     if (reset) begin
+      accepted <= 1'b0;
       out_count <= 13'd0;
       last <= 1'b0;
     end else begin
-      last <= out_accept && (out_count == last_index);
-      if (out_accept && (out_count == last_index)) begin
+      accepted <= out_accept;
+      last <= accepted && final_beat;
+      if (accepted && final_beat) begin
         out_count <= 13'd0;
-      end else if (out_accept) begin
+      end else if (accepted) begin
         out_count <= out_count + 13'd1;
       end
     end

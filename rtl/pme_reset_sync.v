@@ -4,8 +4,14 @@ module pme_reset_sync (
   input  wire       pclk,
   input  wire       rst_n,         // pin, asynchronous
   input  wire       presetn,       // pin, asynchronous
-  output reg        core_reset,    // clk domain, active high
   output reg        apb_reset,     // pclk domain, active high
+
+  // clk domain, one register for each unit and each slice, so each can sit beside its loads
+  output reg        seq_reset,
+  output reg        regs_reset,
+  output reg        gin_reset,
+  output reg        pout_reset,
+  output reg        xbar_reset,
   output reg  [7:0] slice_rst_n
 );
 
@@ -26,18 +32,17 @@ module pme_reset_sync (
   );
 
   // DOMAIN RESETS
-  always @(posedge clk) begin
-    core_reset <= !core_rst_n_sync;
-  end
-
   always @(posedge pclk) begin
     apb_reset <= !apb_rst_n_sync;
   end
 
-  // SLICE RESET PIPELINE
-  // One register per slice, so each can sit at its slice's port edge.
   always @(posedge clk) begin
-    slice_rst_n <= {8{!core_reset}};
+    seq_reset <= !core_rst_n_sync;
+    regs_reset <= !core_rst_n_sync;
+    gin_reset <= !core_rst_n_sync;
+    pout_reset <= !core_rst_n_sync;
+    xbar_reset <= !core_rst_n_sync;
+    slice_rst_n <= {8{core_rst_n_sync}};
   end
 
 endmodule

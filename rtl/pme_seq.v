@@ -76,9 +76,11 @@ module pme_seq (
   // registers later; the hold runs one cycle beyond that.
   localparam [2:0] HOLD_CYCLES = 3'd4;
 
-  // The first grid beat is seen two cycles after it is accepted and the last potential-out beat
-  // three cycles after, so the count starts at one to count both end cycles.
-  localparam [31:0] CYCLE_COUNT_START = 32'd1;
+  // The count runs from the cycle after the first grid beat is seen, two cycles after it was accepted,
+  // and is taken four cycles after the last potential-out beat was accepted. Starting at zero, it
+  // then holds the cycles from the one accepting the first beat to the one accepting the last, both
+  // included.
+  localparam [31:0] CYCLE_COUNT_START = 32'd0;
 
   // INPUT REGISTERS
   reg        start_seen;
@@ -115,7 +117,10 @@ module pme_seq (
   reg  [2:0]  hold_timer;
   reg         xbar_release;
   reg         output_done;
-  reg  [31:0] cycle_count;
+  reg  [15:0] count_low;
+  reg  [15:0] count_high;
+  reg         count_carry;
+  reg         job_closing;
   reg  [31:0] cycles;
   reg  [3:0]  exponent;
   reg  [15:0] jobs;
@@ -268,9 +273,6 @@ module pme_seq (
     endcase
   end
 
-  wire next_transpose = (next_phase == PHASE_FORWARD_TRANSPOSE) || (next_phase == PHASE_INVERSE_TRANSPOSE);
-  wire in_transpose = (phase == PHASE_FORWARD_TRANSPOSE) || (phase == PHASE_INVERSE_TRANSPOSE);
-
   reg [3:0] phase_d;
 
   always @* begin
@@ -309,7 +311,7 @@ module pme_seq (
       output_done <= 1'b0;
     end else begin
       phase <= phase_d;
-      seq_clk_en <= {8{phase_d != PHASE_IDLE}};
+      seq_clk_en <= {8{job_begin || gload_begin || ((phase != PHASE_IDLE) && !settle_end && !job_end)}};
       job_open <= (phase == PHASE_IDLE) && enabled && g_valid && !command_pending && !start_seen;
       seq_cmd_valid <= 8'd0;
       gload_start <= 1'b0;
@@ -374,19 +376,20 @@ module pme_seq (
       // Transpose B starts without a clear, because words of transpose A may still be in flight when
       // it is issued; the count has wrapped to zero by then. The clock stops only when the command after
       // transpose B is done, which the slice starts after its last transpose write.
-      if (advance && next_transpose && !in_transpose) begin
+      if (issue && (op == OP_TRANSPOSE) && !grid) begin
         xbar_enable <= 1'b1;
         xbar_clear <= 1'b1;
       end
-      if (advance && in_transpose && !next_transpose) begin
+      if (issue && xbar_enable && (op != OP_TRANSPOSE)) begin
         xbar_release <= 1'b1;
-      end else if (advance && xbar_release) begin
+      end
+      if (advance && xbar_release) begin
         xbar_release <= 1'b0;
         xbar_enable <= 1'b0;
       end
 
       // potential-out clock
-      if (advance && (next_phase == PHASE_UNLOAD) && (phase != PHASE_UNLOAD)) begin
+      if (issue && (op == OP_UNLOAD)) begin
         pout_enable <= 1'b1;
       end
       if (job_end) begin
@@ -442,23 +445,37 @@ module pme_seq (
   end
 
   // JOB FIGURES
+  // The cycle count carries between its halves through a register, so it stops at the job's end and
+  // is taken one cycle later, when any carry has arrived.
+  wire counting = busy && !job_end;
+
   always @(posedge clk) begin
-    if (reset) begin
-      cycles <= 32'd0;
-      exponent <= 4'd0;
-      jobs <= 16'd0;
-    end else if (job_end) begin
-      cycles <= cycle_count;
-      exponent <= 4'd12 + size[0] + size[1] + size[2];
-      jobs <= jobs + 16'd1;
+    if (job_begin) begin
+      count_low <= CYCLE_COUNT_START[15:0];
+      count_high <= CYCLE_COUNT_START[31:16];
+      count_carry <= 1'b0;
+    end else begin
+      if (counting) begin
+        count_low <= count_low + 16'd1;
+      end
+      count_carry <= counting && (count_low == 16'hFFFF);
+      count_high <= count_high + {15'd0, count_carry};
     end
   end
 
   always @(posedge clk) begin
-    if (job_begin) begin
-      cycle_count <= CYCLE_COUNT_START;
-    end else if (busy) begin
-      cycle_count <= cycle_count + 32'd1;
+    if (reset) begin
+      job_closing <= 1'b0;
+      cycles <= 32'd0;
+      exponent <= 4'd0;
+      jobs <= 16'd0;
+    end else begin
+      job_closing <= job_end;
+      if (job_closing) begin
+        cycles <= {count_high, count_low};
+        exponent <= 4'd12 + size[0] + size[1] + size[2];
+        jobs <= jobs + 16'd1;
+      end
     end
   end
 

@@ -29,8 +29,12 @@ module pme_top (
 );
 
   // RESETS
-  wire       core_reset;
   wire       apb_reset;
+  wire       seq_reset;
+  wire       regs_reset;
+  wire       gin_reset;
+  wire       pout_reset;
+  wire       xbar_reset;
   wire [7:0] slice_rst_n;
 
   pme_reset_sync u_reset_sync (
@@ -38,8 +42,12 @@ module pme_top (
     .pclk        (pclk),
     .rst_n       (rst_n),
     .presetn     (presetn),
-    .core_reset  (core_reset),
     .apb_reset   (apb_reset),
+    .seq_reset   (seq_reset),
+    .regs_reset  (regs_reset),
+    .gin_reset   (gin_reset),
+    .pout_reset  (pout_reset),
+    .xbar_reset  (xbar_reset),
     .slice_rst_n (slice_rst_n)
   );
 
@@ -64,7 +72,7 @@ module pme_top (
     .apb_pready      (apb_pready),
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (regs_reset),
     .command_pending (command_pending),
     .command_target  (command_target),
     .command_value   (command_value),
@@ -89,7 +97,7 @@ module pme_top (
 
   pme_seq u_seq (
     .clk             (clk),
-    .reset           (core_reset),
+    .reset           (seq_reset),
     .command_pending (command_pending),
     .command_target  (command_target),
     .command_value   (command_value),
@@ -117,7 +125,7 @@ module pme_top (
 
   pme_gin u_gin (
     .clk         (clk),
-    .reset       (core_reset),
+    .reset       (gin_reset),
     .rst_n       (rst_n),
     .gin_data    (gin_data),
     .gin_valid   (gin_valid),
@@ -139,7 +147,7 @@ module pme_top (
 
   pme_pout u_pout (
     .clk         (clk),
-    .reset       (core_reset),
+    .reset       (pout_reset),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (pout_enable),
@@ -162,7 +170,7 @@ module pme_top (
 
   pme_xbar u_xbar (
     .clk       (clk),
-    .reset     (core_reset),
+    .reset     (xbar_reset),
     .scan_en   (scan_en),
     .enable    (xbar_enable),
     .clear     (xbar_clear),

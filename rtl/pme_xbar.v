@@ -34,25 +34,28 @@ module pme_xbar (
 
   // ROUND
   // All slices send in lockstep, so port 0 counts the words. A grid holds 2^n words in a slice and a
-  // round moves 2^(n-3), so the round is count bits n-1 to n-3, with n = lx + ly + lz - 4.
+  // round moves 2^(n-3), so the round is count bits n-1 to n-3, with n = lx + ly + lz - 4. Each output
+  // port keeps its own copy of the round, taken from the next count, to keep the select's fan-out small.
   reg  [10:0] count;
-  reg  [2:0]  round;
+  reg  [2:0]  round [0:7];
+  reg  [2:0]  next_round;
+  wire [10:0] next_count = clear ? 11'd0 : count + {10'd0, input_valid[0]};
   wire [1:0]  size_bits = size[0] + size[1] + size[2];
 
   always @* begin
     case (size_bits)
-      2'd0:    round = count[7:5];
-      2'd1:    round = count[8:6];
-      2'd2:    round = count[9:7];
-      default: round = count[10:8];
+      2'd0:    next_round = next_count[7:5];
+      2'd1:    next_round = next_count[8:6];
+      2'd2:    next_round = next_count[9:7];
+      default: next_round = next_count[10:8];
     endcase
   end
 
   always @(posedge gated_clk) begin
-    if (reset || clear) begin
+    if (reset) begin
       count <= 11'd0;
-    end else if (input_valid[0]) begin
-      count <= count + 11'd1;
+    end else begin
+      count <= next_count;
     end
   end
 
@@ -62,18 +65,20 @@ module pme_xbar (
     for (port = 0; port < 8; port = port + 1) begin : g_port
       always @(posedge gated_clk) begin
         input_data[port] <= in_data[port * 128 +: 128];
-        exchange_data[port] <= input_data[port ^ round];
+        exchange_data[port] <= input_data[port ^ round[port]];
         output_data[port] <= exchange_data[port];
       end
 
       always @(posedge gated_clk) begin
         if (reset) begin
+          round[port] <= 3'd0;
           input_valid[port] <= 1'b0;
           exchange_valid[port] <= 1'b0;
           output_valid[port] <= 1'b0;
         end else begin
+          round[port] <= next_round;
           input_valid[port] <= in_valid[port];
-          exchange_valid[port] <= input_valid[port ^ round];
+          exchange_valid[port] <= input_valid[port ^ round[port]];
           output_valid[port] <= exchange_valid[port];
         end
       end
