@@ -25,18 +25,17 @@ module pme_bank_sched #(
   output reg  [LANES-1:0][7:0]  g_rd_row,
 
   // write ports, stage 0
-  output wire [3:0]             wr_valid,
+  output wire [3:0][7:0]        wr_pair,           // one-hot, with the write valid
   output wire                   wr_grid,
   output wire                   wr_load,
   output wire                   wr_transpose,
-  output wire [3:0][2:0]        wr_bank,
   output wire [3:0][7:0]        wr_row,
   output wire [LANES-1:0][1:0]  wr_tap,
   output wire                   g_wr_valid,
   output wire                   g_wr_a2,
   output wire [7:0]             g_wr_row,
 
-  // lane stream control, stage 6 with the lane input word
+  // lane stream control, stage 5 with the lane input word
   output wire [LANES-1:0][1:0]  lane_rd_tap,
   output wire [LANES-1:0]       lane_valid,
   output wire [LANES-1:0][2:0]  lane_op,
@@ -46,7 +45,7 @@ module pme_bank_sched #(
   output wire                   lane_conj,
   output wire                   lane_spectral,
   output wire [1:0]             spectral_kind,
-  output wire [2:0]             spectral_size,     // stage 4
+  output wire [2:0]             spectral_size,     // stage 3
   output wire [LANES-1:0][10:0] spectral_address,
   output wire [LANES-1:0]       spectral_g_load,
 
@@ -100,14 +99,14 @@ module pme_bank_sched #(
     next_residue = (r == 2'd2) ? 2'd0 : r + 2'd1;
   endfunction
 
+  function automatic residue_bit(input [2:0] bits, input [1:0] r);
+    residue_bit = (r == 2'd0) ? bits[0] : (r == 2'd1) ? bits[1] : bits[2];
+  endfunction
+
   // Stage traversal: bits of s fill every position but e and the two low
   // positions of the other residues, which then set the bank to {lane, t1, t0}.
-  function automatic [10:0] fft_address(input [8:0] s, input t0, input t1, input lane_bit,
-                                        input [3:0] e, input [1:0] e_residue);
+  function automatic [10:0] fft_base(input [8:0] s, input [3:0] e, input [1:0] e_residue);
     reg [10:0] a;
-    reg [2:0]  parity;
-    reg [1:0]  f;
-    reg [1:0]  g;
     integer    j;
     begin
       a = 11'd0;
@@ -119,14 +118,32 @@ module pme_bank_sched #(
       end
       if (e >= 4'd3)
         a[{2'b00, e_residue}] = s[0];
+      fft_base = a;
+    end
+  endfunction
+
+  function automatic [10:0] fft_address(input [10:0] base, input [2:0] parity, input t0, input t1,
+                                        input lane_bit, input [3:0] e, input [1:0] e_residue);
+    reg [10:0] a;
+    reg [1:0]  f;
+    reg [1:0]  g;
+    begin
+      a = base;
       f = next_residue(e_residue);
       g = next_residue(f);
-      parity = bank_of(a);
-      a[e] = t0 ^ parity[e_residue];
-      a[{2'b00, f}] = t1 ^ parity[f];
-      a[{2'b00, g}] = lane_bit ^ parity[g];
+      a[e] = t0 ^ residue_bit(parity, e_residue);
+      a[{2'b00, f}] = t1 ^ residue_bit(parity, f);
+      a[{2'b00, g}] = lane_bit ^ residue_bit(parity, g);
       fft_address = a;
     end
+  endfunction
+
+  function automatic [2:0] fft_bank(input t0, input t1, input lane_bit, input [1:0] e_residue);
+    case (e_residue)
+      2'd0:    fft_bank = {lane_bit, t1, t0};
+      2'd1:    fft_bank = {t1, t0, lane_bit};
+      default: fft_bank = {t0, lane_bit, t1};
+    endcase
   endfunction
 
   // Transpose word order: kk fills the bits from 3 upwards around the region bits
@@ -152,19 +169,15 @@ module pme_bank_sched #(
   endfunction
 
   // Spectral traversal: bank bit 1 from t1, bank bit 2 from the lane
-  function automatic [10:0] spectral_address_of(input [9:0] s, input t1, input lane_bit);
+  function automatic [10:0] spectral_base(input [9:0] s);
     reg [10:0] a;
-    reg [2:0]  parity;
     integer    j;
     begin
       a = 11'd0;
       a[0] = s[0];
       for (j = 3; j < 11; j = j + 1)
         a[j] = s[j-2];
-      parity = bank_of(a);
-      a[1] = t1 ^ parity[1];
-      a[2] = lane_bit ^ parity[2];
-      spectral_address_of = a;
+      spectral_base = a;
     end
   endfunction
 
@@ -291,19 +304,27 @@ module pme_bank_sched #(
     end
   end
 
-  always @(posedge clk) begin
+  reg  [11:0] t_next;
+
+  always @* begin
     if ((state == IDLE) && accept)
-      t <= 12'd0;
+      t_next = 12'd0;
     else if (advance)
-      t <= t + 12'd1;
+      t_next = t + 12'd1;
+    else
+      t_next = t;
   end
+
+  always @(posedge clk)
+    t <= t_next;
 
   // ADDRESS GENERATION
   wire [9:0]  s_all = t[11:2];
   wire [9:0]  s_fft_mask = (10'd1 << (c_n - 4'd3)) - 10'd1;
   wire [9:0]  s_spectral_mask = (10'd1 << (c_n - 4'd2)) - 10'd1;
-  wire        fft_lane_top = t[c_n - 4'd1];
-  wire        spectral_lane_top = t[c_n];
+  wire [15:0] t_wide = {4'd0, t};
+  wire        fft_lane_top = t_wide[c_n - 4'd1];
+  wire        spectral_lane_top = t_wide[c_n];
   wire [9:0]  s_fft = (LANES == 1) ? (s_all & s_fft_mask) : s_all;
   wire [9:0]  s_spectral = (LANES == 1) ? (s_all & s_spectral_mask) : s_all;
 
@@ -315,17 +336,46 @@ module pme_bank_sched #(
   wire [10:0] xfer_base_own = transpose_base(k_word[7:3], slice_id ^ round, c_top);
   wire [10:0] xfer_base_round = transpose_base(k_word[7:3], round, c_top);
   wire [10:0] xfer_address = xfer_base_own | {8'd0, k_word[2:0] ^ bank_of(xfer_base_round)};
+  wire [2:0]  xfer_bank = k_word[2:0] ^ bank_of(transpose_base(5'd0, slice_id, c_top));
+
+  wire [10:0] fft_base_address = fft_base(s_fft[8:0], c_e, c_e_residue);
+  wire [2:0]  fft_parity = bank_of(fft_base_address);
+  wire        fft_swap = !c_within && residue_bit(fft_parity, c_e_residue);
+  wire [10:0] spectral_base_address = spectral_base(s_spectral);
+  wire [2:0]  spectral_parity = bank_of(spectral_base_address);
+
+  // with one lane, the top bit of the stream count stands for the lane number
+  wire [LANES-1:0] fft_lane_bit;
+  wire [LANES-1:0] spectral_lane_bit;
+
+  generate
+    for (genvar l = 0; l < LANES; l++) begin : g_lane_bit
+      assign fft_lane_bit[l]      = (LANES == 1) ? fft_lane_top : l[0];
+      assign spectral_lane_bit[l] = (LANES == 1) ? spectral_lane_top : l[0];
+    end
+  endgenerate
 
   // load and unload beats
   wire [11:0] beat_mask = (12'd1 << (c_n - 4'd2)) - 12'd1;
   wire [11:0] beat_word = t & beat_mask;
-  wire        load_grid = |(t & ~beat_mask);
+  wire [11:0] next_beat_word = t_next & beat_mask;
+
+  // The banks of the next grid-in beat are kept ready, because its words
+  // must be steered to their pairs in the cycle in which it arrives.
+  reg  [7:0]      load_row;
+  reg             load_grid;
+
+  always @(posedge clk) begin
+    load_row  <= next_beat_word[8:1];
+    load_grid <= |(t_next & ~beat_mask);
+  end
 
   reg  [3:0]             n_rd_valid;
   reg                    n_rd_grid;
   reg                    n_rd_unload;
   reg                    n_rd_transpose;
   reg  [3:0][10:0]       n_rd_address;
+  reg  [3:0][2:0]        n_rd_bank;
   reg  [LANES-1:0]       n_g_rd_valid;
   reg  [LANES-1:0]       n_lane_valid;
   reg  [2:0]             n_lane_op;
@@ -342,6 +392,7 @@ module pme_bank_sched #(
     n_rd_unload    = 1'b0;
     n_rd_transpose = 1'b0;
     n_rd_address   = '0;
+    n_rd_bank      = '0;
     n_g_rd_valid   = '0;
     n_lane_valid   = '0;
     n_lane_op      = LANE_DIF_PAIR;
@@ -355,12 +406,13 @@ module pme_bank_sched #(
       case (c_op)
         OP_FFT: begin
           for (int l = 0; l < LANES; l++) begin
-            n_rd_address[l] = fft_address(s_fft[8:0], t[0], t[1], (LANES == 1) ? fft_lane_top : l[0],
+            n_rd_address[l] = fft_address(fft_base_address, fft_parity, t[0], t[1], fft_lane_bit[l],
                                           c_e, c_e_residue);
+            n_rd_bank[l]    = fft_bank(t[0], t[1], fft_lane_bit[l], c_e_residue);
             n_rd_valid[l]   = 1'b1;
             n_lane_valid[l] = 1'b1;
             n_write[l]      = 1'b1;
-            if (!c_within && (n_rd_address[l][c_e] ^ t[0]))
+            if (fft_swap)
               n_tap[l] = t[0] ? TAP_SWAP_SECOND : TAP_SWAP_FIRST;
           end
           n_lane_op    = c_within ? (c_inverse ? LANE_DIT_WORD : LANE_DIF_WORD)
@@ -369,13 +421,16 @@ module pme_bank_sched #(
         end
         OP_TRANSPOSE: begin
           n_rd_address[0] = xfer_address;
+          n_rd_bank[0]    = xfer_bank;
           n_rd_valid[0]   = 1'b1;
           n_rd_transpose  = 1'b1;
           n_xfer_write    = 1'b1;
         end
         OP_PHASE_B, OP_INFLUENCE, OP_PHASE_A: begin
           for (int l = 0; l < LANES; l++) begin
-            n_rd_address[l] = spectral_address_of(s_spectral, t[1], (LANES == 1) ? spectral_lane_top : l[0]);
+            n_rd_address[l] = spectral_base_address | {8'd0, spectral_lane_bit[l] ^ spectral_parity[2],
+                                                       t[1] ^ spectral_parity[1], 1'b0};
+            n_rd_bank[l]    = {spectral_lane_bit[l], t[1], spectral_parity[0]};
             n_rd_valid[l]   = (c_op == OP_INFLUENCE) || !t[0];
             n_lane_valid[l] = n_rd_valid[l];
             n_write[l]      = !t[0];
@@ -389,8 +444,10 @@ module pme_bank_sched #(
                          (c_op == OP_INFLUENCE) ? KIND_INFLUENCE : KIND_PHASE_A;
         end
         OP_UNLOAD: begin
-          for (int j = 0; j < 4; j++)
+          for (int j = 0; j < 4; j++) begin
             n_rd_address[j] = {beat_word[8:0], j[1:0]};
+            n_rd_bank[j]    = bank_of({beat_word[8:0], j[1:0]});
+          end
           n_rd_valid  = {4{pout_ready}};
           n_rd_unload = pout_ready;
         end
@@ -446,7 +503,7 @@ module pme_bank_sched #(
     m0_size       <= c_size;
     m0_write_grid <= n_write_grid;
     for (int j = 0; j < 4; j++) begin
-      rd_bank[j] <= bank_of(n_rd_address[j]);
+      rd_bank[j] <= n_rd_bank[j];
       rd_row[j]  <= n_rd_address[j][10:3];
     end
     for (int l = 0; l < LANES; l++) begin
@@ -489,26 +546,26 @@ module pme_bank_sched #(
     end
   end
 
-  // LANE CONTROL PIPELINE, stages 1 to 6
-  reg  [LANES-1:0]        m_valid    [1:6];
-  reg  [2:0]              m_op       [1:6];
-  reg                     m_first    [1:6];
-  reg  [LANES-1:0][1:0]   m_tap      [1:6];
-  reg                     m_conj     [1:6];
-  reg  [1:0]              m_kind     [1:6];
-  reg  [LANES-1:0][5:0]   m_angle0   [1:6];
-  reg  [LANES-1:0][5:0]   m_angle1   [1:6];
-  reg  [LANES-1:0][10:0]  m_address  [1:4];
-  reg  [2:0]              m_size     [1:4];
-  reg  [LANES-1:0]        m_g_load   [1:4];
+  // LANE CONTROL PIPELINE, stages 1 to 5
+  reg  [LANES-1:0]        m_valid    [1:5];
+  reg  [2:0]              m_op       [1:5];
+  reg                     m_first    [1:5];
+  reg  [LANES-1:0][1:0]   m_tap      [1:5];
+  reg                     m_conj     [1:5];
+  reg  [1:0]              m_kind     [1:5];
+  reg  [LANES-1:0][5:0]   m_angle0   [1:5];
+  reg  [LANES-1:0][5:0]   m_angle1   [1:5];
+  reg  [LANES-1:0][10:0]  m_address  [1:3];
+  reg  [2:0]              m_size     [1:3];
+  reg  [LANES-1:0]        m_g_load   [1:3];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 1; k <= 6; k++)
+      for (int k = 1; k <= 5; k++)
         m_valid[k] <= '0;
     end else begin
       m_valid[1] <= m0_valid;
-      for (int k = 2; k <= 6; k++)
+      for (int k = 2; k <= 5; k++)
         m_valid[k] <= m_valid[k-1];
     end
   end
@@ -524,7 +581,7 @@ module pme_bank_sched #(
     m_address[1] <= m0_address;
     m_size[1]    <= m0_size;
     m_g_load[1]  <= g_rd_valid;
-    for (int k = 2; k <= 6; k++) begin
+    for (int k = 2; k <= 5; k++) begin
       m_op[k]     <= m_op[k-1];
       m_first[k]  <= m_first[k-1];
       m_tap[k]    <= m_tap[k-1];
@@ -533,28 +590,28 @@ module pme_bank_sched #(
       m_angle0[k] <= m_angle0[k-1];
       m_angle1[k] <= m_angle1[k-1];
     end
-    for (int k = 2; k <= 4; k++) begin
+    for (int k = 2; k <= 3; k++) begin
       m_address[k] <= m_address[k-1];
       m_size[k]    <= m_size[k-1];
       m_g_load[k]  <= m_g_load[k-1];
     end
   end
 
-  assign spectral_kind    = m_kind[6];
-  assign spectral_size    = m_size[4];
-  assign spectral_address = m_address[4];
-  assign spectral_g_load  = m_g_load[4];
-  assign lane_rd_tap      = m_tap[6];
-  assign lane_valid       = m_valid[6];
-  assign lane_first       = {LANES{m_first[6]}};
-  assign lane_conj        = m_conj[6];
-  assign lane_spectral    = (m_kind[6] != KIND_FFT);
-  assign lane_angle0      = m_angle0[6];
-  assign lane_angle1      = m_angle1[6];
+  assign spectral_kind    = m_kind[5];
+  assign spectral_size    = m_size[3];
+  assign spectral_address = m_address[3];
+  assign spectral_g_load  = m_g_load[3];
+  assign lane_rd_tap      = m_tap[5];
+  assign lane_valid       = m_valid[5];
+  assign lane_first       = {LANES{m_first[5]}};
+  assign lane_conj        = m_conj[5];
+  assign lane_spectral    = (m_kind[5] != KIND_FFT);
+  assign lane_angle0      = m_angle0[5];
+  assign lane_angle1      = m_angle1[5];
 
   generate
     for (genvar l = 0; l < LANES; l++) begin : g_lane_op
-      assign lane_op[l] = m_op[6];
+      assign lane_op[l] = m_op[5];
     end
   endgenerate
 
@@ -621,32 +678,56 @@ module pme_bank_sched #(
   assign writes_pending = pending_lane || pending_xfer;
 
   // WRITE PORTS
-  wire       load_write = beat_in && (c_op == OP_LOAD);
-  wire       xfer_write = d_xfer_write[LT];
-  wire [3:0] lane_write = {{(4-LANES){1'b0}}, d_write[L]};
+  // Pair selects leave registers as one-hot words, because each fans out to a
+  // 128-bit write bus mux in the crossbar.
+  reg             load_phase;
+  reg  [3:0][7:0] load_pair;
+  reg  [LANES-1:0][7:0] lane_pair;
+  reg  [7:0]      xfer_pair;
 
-  reg  [3:0][2:0] n_wr_bank;
+  always @(posedge clk) begin
+    if (!rst_n)
+      load_phase <= 1'b0;
+    else if ((state == IDLE) && accept)
+      load_phase <= (new_op == OP_LOAD);
+    else if (finish)
+      load_phase <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    for (int j = 0; j < 4; j++)
+      load_pair[j] <= 8'd1 << bank_of({next_beat_word[8:0], j[1:0]});
+    for (int l = 0; l < LANES; l++)
+      lane_pair[l] <= d_write[L-1][l] ? (8'd1 << d_bank[L-1][l]) : 8'd0;
+    xfer_pair <= d_xfer_write[LT-1] ? (8'd1 << d_bank[LT-1][0]) : 8'd0;
+  end
+
+  wire            load_write = load_phase && gin_valid;
+  wire            xfer_write = d_xfer_write[LT];
+  reg  [3:0][7:0] n_wr_pair;
   reg  [3:0][7:0] n_wr_row;
 
   always @* begin
     for (int j = 0; j < 4; j++) begin
-      n_wr_bank[j] = bank_of({beat_word[8:0], j[1:0]});
-      n_wr_row[j]  = beat_word[8:1];
-      if (xfer_write && (j == 0)) begin
-        n_wr_bank[j] = d_bank[LT][0];
-        n_wr_row[j]  = d_row[LT][0];
-      end else if (!load_write && (j < LANES)) begin
-        n_wr_bank[j] = d_bank[L][j];
-        n_wr_row[j]  = d_row[L][j];
+      n_wr_pair[j] = load_write ? load_pair[j] : 8'd0;
+      n_wr_row[j]  = load_row;
+      if (j < LANES) begin
+        n_wr_pair[j] = n_wr_pair[j] | lane_pair[j];
+        if (!load_phase)
+          n_wr_row[j] = d_row[L][j];
+      end
+      if (j == 0) begin
+        n_wr_pair[j] = n_wr_pair[j] | xfer_pair;
+        if (xfer_write)
+          n_wr_row[j] = d_row[LT][0];
       end
     end
   end
 
-  assign wr_valid     = load_write ? 4'b1111 : (lane_write | {3'd0, xfer_write});
-  assign wr_grid      = load_write ? load_grid : xfer_write ? d_grid[LT] : d_grid[L];
-  assign wr_load      = load_write;
+  assign wr_pair      = n_wr_pair;
+  assign wr_grid      = load_phase ? load_grid : xfer_write ? d_grid[LT] : d_grid[L];
+  assign wr_load      = load_phase;
   assign wr_transpose = xfer_write;
-  assign wr_bank      = n_wr_bank;
   assign wr_row       = n_wr_row;
   assign wr_tap       = d_tap[L];
 
@@ -659,7 +740,7 @@ module pme_bank_sched #(
 
   always @* begin
     pipe_busy = writes_pending | (|m0_valid);
-    for (int k = 1; k <= 6; k++)
+    for (int k = 1; k <= 5; k++)
       pipe_busy = pipe_busy | (|m_valid[k]);
     for (int k = 1; k <= L; k++)
       pipe_busy = pipe_busy | (|d_write[k]);

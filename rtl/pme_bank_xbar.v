@@ -18,11 +18,10 @@ module pme_bank_xbar #(
   input  wire [LANES-1:0][7:0]   g_rd_row,
 
   // write ports, stage 0
-  input  wire [3:0]              wr_valid,
+  input  wire [3:0][7:0]         wr_pair,        // one-hot, with the write valid
   input  wire                    wr_grid,
-  input  wire                    wr_load,
+  input  wire                    wr_load,        // the load phase: ports carry grid-in words
   input  wire                    wr_transpose,
-  input  wire [3:0][2:0]         wr_bank,
   input  wire [3:0][7:0]         wr_row,
   input  wire [LANES-1:0][1:0]   wr_tap,
   input  wire                    g_wr_valid,
@@ -39,7 +38,7 @@ module pme_bank_xbar #(
   input  wire [LANES-1:0][127:0] lane_out_word,
   input  wire [LANES-1:0]        lane_out_valid,
 
-  // G read buses, by G channel
+  // G pair read buses, stage 4
   output wire [1:0][127:0]       g_word,
 
   // slice outputs
@@ -90,7 +89,7 @@ module pme_bank_xbar #(
       assign tap_word[l] = chosen;
 
       always @(posedge clk) begin
-        if (rst_n && wr_valid[l] && !wr_load && !wr_transpose) begin
+        if (rst_n && (|wr_pair[l]) && !wr_load && !wr_transpose) begin
           assert (wr_tap[l] == TAP_SWAP_FIRST ? ok_pad :
                   wr_tap[l] == TAP_SWAP_SECOND ? delayed_ok[TAP_PAD + 2] : delayed_ok[TAP_PAD + 1])
             else $error("lane %0d result missing at its write slot", l);
@@ -133,7 +132,7 @@ module pme_bank_xbar #(
 
       for (genvar j = 0; j < 4; j++) begin : g_port
         assign read_select[j]  = rd_valid[j] && (rd_bank[j] == p);
-        assign write_select[j] = wr_valid[j] && (wr_bank[j] == p);
+        assign write_select[j] = wr_pair[j][p];
       end
 
       always @* begin
@@ -247,7 +246,6 @@ module pme_bank_xbar #(
       reg         side_2;
       reg         read_3;
       reg         side_3;
-      reg         read_4;
       reg         side_4;
       reg [127:0] rdata0_q;
       reg [127:0] rdata1_q;
@@ -273,7 +271,6 @@ module pme_bank_xbar #(
           we1    <= 1'b0;
           read_2 <= 1'b0;
           read_3 <= 1'b0;
-          read_4 <= 1'b0;
         end else begin
           ce0    <= write0 || read0;
           we0    <= write0;
@@ -281,7 +278,6 @@ module pme_bank_xbar #(
           we1    <= write1;
           read_2 <= rbus_valid[c];
           read_3 <= read_2;
-          read_4 <= read_3;
         end
       end
 
@@ -290,7 +286,8 @@ module pme_bank_xbar #(
         addr1  <= write1 ? wbus_row[c] : rbus_row[c];
         side_2 <= rbus_side[c];
         side_3 <= side_2;
-        side_4 <= side_3;
+        if (read_3)
+          side_4 <= side_3;
         if (wbus_valid[c])
           wdata <= wbus_word[c];
       end
@@ -313,7 +310,8 @@ module pme_bank_xbar #(
         .rdata (rdata1)
       );
 
-      // read data is registered before any mux
+      // Read data is registered before any mux. The read bus then runs to
+      // the central channel, where the lane, hold and output registers take it.
       always @(posedge clk) begin
         if (read_3 && !side_3)
           rdata0_q <= rdata0;
@@ -321,15 +319,7 @@ module pme_bank_xbar #(
           rdata1_q <= rdata1;
       end
 
-      // STAGE 5: CENTRAL READ REGISTER
-      reg [127:0] central;
-
-      always @(posedge clk) begin
-        if (read_4)
-          central <= side_4 ? rdata1_q : rdata0_q;
-      end
-
-      assign bus_word[c] = central;
+      assign bus_word[c] = side_4 ? rdata1_q : rdata0_q;
     end
   endgenerate
 
@@ -337,15 +327,15 @@ module pme_bank_xbar #(
   assign g_word[1] = bus_word[9];
 
   // READ RETURN
-  reg  [2:0]        return_bank [4][1:5];
-  reg  [5:1]        return_unload;
-  reg  [5:1]        return_transpose;
+  reg  [2:0]        return_bank [4][1:4];
+  reg  [4:1]        return_unload;
+  reg  [4:1]        return_transpose;
   reg  [3:0][127:0] port_read;
 
   always @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       return_bank[j][1] <= rd_bank[j];
-      for (int k = 2; k <= 5; k++)
+      for (int k = 2; k <= 4; k++)
         return_bank[j][k] <= return_bank[j][k-1];
     end
   end
@@ -355,14 +345,14 @@ module pme_bank_xbar #(
       return_unload    <= '0;
       return_transpose <= '0;
     end else begin
-      return_unload    <= {return_unload[4:1], rd_unload};
-      return_transpose <= {return_transpose[4:1], rd_transpose};
+      return_unload    <= {return_unload[3:1], rd_unload};
+      return_transpose <= {return_transpose[3:1], rd_transpose};
     end
   end
 
   always @* begin
     for (int j = 0; j < 4; j++)
-      port_read[j] = bus_word[{1'b0, return_bank[j][5]}];
+      port_read[j] = bus_word[{1'b0, return_bank[j][4]}];
   end
 
   // lane inputs: p of a swapped pair is taken as it arrives and q one cycle late
@@ -389,17 +379,17 @@ module pme_bank_xbar #(
       pout_valid   <= 1'b0;
       xb_out_valid <= 1'b0;
     end else begin
-      pout_valid   <= return_unload[5];
-      xb_out_valid <= return_transpose[5];
+      pout_valid   <= return_unload[4];
+      xb_out_valid <= return_transpose[4];
     end
   end
 
   always @(posedge clk) begin
-    if (return_unload[5]) begin
+    if (return_unload[4]) begin
       for (int j = 0; j < 4; j++)
         pout_data[64*j +: 64] <= {port_read[j][95:64], port_read[j][31:0]};
     end
-    if (return_transpose[5])
+    if (return_transpose[4])
       xb_out_data <= port_read[0];
   end
 

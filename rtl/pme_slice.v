@@ -26,16 +26,16 @@ module pme_slice #(
 );
 
   // PIPELINE LENGTHS
-  // The lane takes its word six cycles after the read address leaves the
+  // The lane takes its word five cycles after the read address leaves the
   // scheduler, and the result reaches the write port at least one cycle after
   // the lane gives it. The write side pads L up to 2 mod 4.
   localparam LANE_LATENCY = 8;
-  localparam READ_PATH    = 6;
+  localparam READ_PATH    = 5;
   localparam WRITE_PATH   = 1;
   localparam L_MIN        = READ_PATH + LANE_LATENCY + WRITE_PATH;
   localparam TAP_PAD      = (6 - (L_MIN % 4)) % 4;
   localparam L            = L_MIN + TAP_PAD;
-  localparam LT           = 10;  // read to xb_out 6, crossbar 4
+  localparam LT           = 9;   // read to xb_out 5, crossbar 4
 
   assign scale_flag = 2'b00;  // block-scaling flags of the final revision
   assign scan_out   = 2'b00;  // chains are stitched in the layout
@@ -102,11 +102,10 @@ module pme_slice #(
   wire [LANES-1:0]       g_rd_valid;
   wire [LANES-1:0][1:0]  g_rd_bank;
   wire [LANES-1:0][7:0]  g_rd_row;
-  wire [3:0]             wr_valid;
+  wire [3:0][7:0]        wr_pair;
   wire                   wr_grid;
   wire                   wr_load;
   wire                   wr_transpose;
-  wire [3:0][2:0]        wr_bank;
   wire [3:0][7:0]        wr_row;
   wire [LANES-1:0][1:0]  wr_tap;
   wire                   g_wr_valid;
@@ -149,11 +148,10 @@ module pme_slice #(
     .g_rd_valid       (g_rd_valid),
     .g_rd_bank        (g_rd_bank),
     .g_rd_row         (g_rd_row),
-    .wr_valid         (wr_valid),
+    .wr_pair          (wr_pair),
     .wr_grid          (wr_grid),
     .wr_load          (wr_load),
     .wr_transpose     (wr_transpose),
-    .wr_bank          (wr_bank),
     .wr_row           (wr_row),
     .wr_tap           (wr_tap),
     .g_wr_valid       (g_wr_valid),
@@ -196,11 +194,10 @@ module pme_slice #(
     .g_rd_valid     (g_rd_valid),
     .g_rd_bank      (g_rd_bank),
     .g_rd_row       (g_rd_row),
-    .wr_valid       (wr_valid),
+    .wr_pair        (wr_pair),
     .wr_grid        (wr_grid),
     .wr_load        (wr_load),
     .wr_transpose   (wr_transpose),
-    .wr_bank        (wr_bank),
     .wr_row         (wr_row),
     .wr_tap         (wr_tap),
     .g_wr_valid     (g_wr_valid),

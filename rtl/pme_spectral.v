@@ -5,13 +5,13 @@ module pme_spectral #(
   input  wire                   clk,
   input  wire [2:0]             slice_id,
 
-  // stage 4 of the lane streams
+  // stage 3 of the lane streams
   input  wire [2:0]             size,
   input  wire [LANES-1:0][10:0] address,
   input  wire [LANES-1:0]       g_load,        // the word's G read is one stage ahead of its bus
-  input  wire [1:0][127:0]      g_word,        // G pair read buses, stage 5
+  input  wire [1:0][127:0]      g_word,        // G pair read buses, stage 4
 
-  // stage 6, with the lane input word
+  // stage 5, with the lane input word
   input  wire [1:0]             kind,          // 1 phase on B, 2 influence, 3 phase on A
   input  wire                   use_spectral,
   input  wire [LANES-1:0][5:0]  fft_angle0,
@@ -44,23 +44,23 @@ module pme_spectral #(
 
       // The G word read at t[1:0] = 0 serves this word and the lane's next
       // one, in fields 2 a1 and 2 a1 + 1.
-      reg         g_load_5;
-      reg         g_pair_5;
+      reg         g_load_4;
+      reg         g_pair_4;
+      reg         field_high_4;
       reg         field_high_5;
-      reg         field_high_6;
       reg [127:0] g_hold;
 
       always @(posedge clk) begin
-        g_load_5     <= g_load[l];
-        g_pair_5     <= address[l][2] ^ address[l][0];
-        field_high_5 <= address[l][1];
-        field_high_6 <= field_high_5;
-        if (g_load_5)
-          g_hold <= g_word[g_pair_5];
+        g_load_4     <= g_load[l];
+        g_pair_4     <= address[l][2] ^ address[l][0];
+        field_high_4 <= address[l][1];
+        field_high_5 <= field_high_4;
+        if (g_load_4)
+          g_hold <= g_word[g_pair_4];
       end
 
-      assign lane_g0[l]     = field_high_6 ? g_hold[95:64] : g_hold[31:0];
-      assign lane_g1[l]     = field_high_6 ? g_hold[127:96] : g_hold[63:32];
+      assign lane_g0[l]     = field_high_5 ? g_hold[95:64] : g_hold[31:0];
+      assign lane_g1[l]     = field_high_5 ? g_hold[127:96] : g_hold[63:32];
       assign lane_angle0[l] = use_spectral ? phase0 : fft_angle0[l];
       assign lane_angle1[l] = use_spectral ? phase1 : fft_angle1[l];
       assign lane_conj[l]   = use_spectral ? (kind == KIND_PHASE_A) : fft_conj;
