@@ -1,4 +1,4 @@
-# MODE SELECTION
+# MODE
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -18,7 +18,7 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# MODE
+# TEST PINS
 if {$mode eq "func"} {
     # Function holds both test pins low.
     set_case_analysis 0 [get_ports scan_mode]
@@ -63,7 +63,7 @@ set_output_delay {*}$apb_edge -min 0 $apb_outputs
 # SCAN
 # Chains 0 to 17 shift on clk and chain 18 on pclk, each with a third of the shift period at the pins.
 set core_chains {}
-foreach bit {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17} {
+for {set bit 0} {$bit < 18} {incr bit} {
     lappend core_chains scan_in\[$bit\]
 }
 set_input_delay {*}$core_edge -max 3300 [get_ports $core_chains]
@@ -86,14 +86,19 @@ if {$mode eq "shift"} {
 }
 
 # RESETS
-# Both resets are asynchronous at the pin and reach only their domain's synchronizer, so each is bounded
-# to one core period instead of being timed to a clock edge.
-set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Each reset is asynchronous at its pin and feeds its domain's synchronizer. Through one gate it also
+# holds the stream outputs (rst_n) or apb_pready (presetn) low from the start of a reset, so each is
+# bounded instead of timed to a clock edge. rst_n gets two core periods, because it crosses about
+# 640 um from the north pin to the east and west stream pins; presetn gets half the APB period, which
+# leaves apb_pready 1 ns inside its 4.0 ns output budget.
+set_max_delay 1418 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
-# Every clk to pclk path is a synchronizer input or a held word qualified by a synchronized request, so it is
-# bounded to one core period to keep the words settled well ahead of the request, and has no hold check.
+# Every path between clk and pclk ends at a synchronizer or at a held word qualified by a synchronized
+# request. Each is bounded to one core period, which keeps the words settled well ahead of the request,
+# and has no hold check.
 set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 709 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -23,7 +23,12 @@ TOP_HALO    ?= 2.16
 TOP_TAP     ?= TAPCELL_ASAP7_75t_L
 
 # PLACEMENT
-TOP_DENSITY ?= 0.5
+# Guides hold grid-in's input stage to the west end, the output FIFO to the east end and the
+# crossbar's exchange stage with the sequencer to the centre (widths in um).
+TOP_DENSITY      ?= 0.5
+TOP_EDGE_GUIDE   ?= 30
+TOP_FIFO_GUIDE   ?= 80
+TOP_CENTRE_GUIDE ?= 80
 
 # Four threads on cores of their own while the slice runs share the machine
 TOP_THREADS ?= 4
@@ -32,7 +37,8 @@ TOP_CPUS    ?= 11-14
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_SYNTH=$(TOP_SYNTH) \
 	LEF_FILES='$(TOP_LEFS)' LIB_FILES='$(TOP_LIBS)' SIGNOFF_MODE=func \
 	CHANNEL_WIDTH=$(TOP_CHANNEL) STRIP_HEIGHT=$(TOP_STRIP) STRIP_HALO=$(TOP_HALO) TAP_CELL=$(TOP_TAP) \
-	PLACE_DENSITY=$(TOP_DENSITY) DONT_USE='$(SYNTH_DONT_USE)'
+	PLACE_DENSITY=$(TOP_DENSITY) EDGE_GUIDE=$(TOP_EDGE_GUIDE) FIFO_GUIDE=$(TOP_FIFO_GUIDE) \
+	CENTRE_GUIDE=$(TOP_CENTRE_GUIDE) DONT_USE='$(SYNTH_DONT_USE)'
 top_layout = mkdir -p $(TOP_DIR)/logs && $(top_env) taskset -c $(TOP_CPUS) env $(pnr_run)
 top_stage = flow/top/load.tcl $(TOP_SDC) flow/top.mk
 
@@ -69,9 +75,11 @@ $(TOP_DIR)/6_detail.odb $(TOP_DIR)/placed.def: $(TOP_DIR)/5_repair.odb flow/top/
 	$(top_layout) flow/top/detail.tcl 2>&1 | tee $(TOP_DIR)/logs/6_detail.log; test $${PIPESTATUS[0]} -eq 0
 
 # CHECKS
-check-top: $(TOP_DIR)/6_detail.odb
-	TOP_CHECK_DB=$< $(top_layout) flow/top/check_floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/check.log; \
-	test $${PIPESTATUS[0]} -eq 0
+# The floorplan check reads TOP_CHECK_DB, the placed database unless given another.
+TOP_CHECK_DB ?= $(TOP_DIR)/6_detail.odb
+check-top: export TOP_CHECK_DB := $(TOP_CHECK_DB)
+check-top: $(TOP_CHECK_DB) flow/top/check_floorplan.tcl
+	$(top_layout) flow/top/check_floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/check.log; test $${PIPESTATUS[0]} -eq 0
 
 early-top: $(TOP_DIR)/placed.def
 	signoff run $(TOP_SIGNOFF) --early $<

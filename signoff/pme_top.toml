@@ -1,0 +1,95 @@
+include = "signoff/pme_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/pme_top/synth/pme_top.v"
+def = "build/pme_top/placed.def"
+
+[[macro]]
+name = "pme_slice"
+lef = "build/pme_slice/views/pme_slice.lef"
+gds = "build/pme_slice/views/pme_slice.gds"
+lib = { slow = "build/pme_slice/views/pme_slice_slow.lib", typical = "build/pme_slice/views/pme_slice_typical.lib", fast = "build/pme_slice/views/pme_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pme_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pme_top.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both resets are asynchronous at the pin and each passes its own domain's synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan ports stand in the RTL with their outputs tied low, and the chains are stitched in layout"
+
+[[timing.port]]
+name = "gin_*"
+modes = ["shift"]
+input_ns = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2.0
+
+[[timing.port]]
+name = "pout_*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 3.3]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 3.3]
+load_ff = 2.0
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 3.3]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_mode"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "pclk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "presetn"
+driver = "BUFx4_ASAP7_75t_L"
