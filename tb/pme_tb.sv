@@ -108,7 +108,7 @@ module pme_tb;
     if (!finished) begin
       finished = 1'b1;
       $display("BENCH FAIL %s (test %s, core cycle %0d, %0.3f ns)", reason, test_name, cycle, $realtime);
-      $finish;
+      $fatal(1, "testbench check failed");
     end
   endtask
 
@@ -256,7 +256,7 @@ module pme_tb;
   // Outputs are sampled at the falling edge, where they hold the values that the next rising edge acts on.
   int unsigned cycle = 0;
   int core_reset_edges = 0;
-  logic judging = 1'b0;
+  logic judging = 1'b0;       // core outputs, from the end of the power-up reset
   logic grid_take = 1'b0;
   logic grid_flush = 1'b0;
   logic idle_check = 1'b0;
@@ -456,8 +456,10 @@ module pme_tb;
     apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
 
   // The register file enters its reset through a synchronizer, so apb_pready is judged from the third edge.
+  logic judging_apb = 1'b0;
+
   always @(negedge pclk) begin
-    if (judging) begin
+    if (judging_apb) begin
       if ($isunknown({apb_pready, apb_pslverr}))
         fail("apb_pready or apb_pslverr is unknown");
       if (apb_reset_edges >= 3 && apb_pready)
@@ -607,6 +609,16 @@ module pme_tb;
     end
   endtask
 
+  task automatic wait_gin_ready(input int limit, input string what);
+    int unsigned start;
+    start = cycle;
+    while (!gin_ready) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail({"gin_ready did not rise ", what});
+    end
+  endtask
+
   task automatic wait_grid_beats(input int beats, input int limit);
     int unsigned start;
     start = cycle;
@@ -660,15 +672,16 @@ module pme_tb;
         repeat (APB_RESET_CYCLES) @(posedge pclk);
         #(0.3 * pclk_period_ns);
         presetn = 1'b1;
+        judging_apb = 1'b1;
         apb_read(ADDR_STATUS, data, 1'b1);
       end
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk);
         #(0.4 * clk_period_ns);
         rst_n = 1'b1;
+        judging = 1'b1;
       end
     join
-    judging = 1'b1;
     poll_status(STATUS_ALL, 8'h00, "after power-up");
     expect_read(ADDR_CTRL, 32'h0, "CTRL after power-up");
     expect_read(ADDR_SIZE, 32'h0, "SIZE after power-up");
@@ -907,14 +920,13 @@ module pme_tb;
     int refused;
 
     grid_feed = 1'b0;
-    while (!gin_ready)
-      @(posedge clk);
+    wait_gin_ready(2000, "for a job with G loaded and enable set");
     fall_cycle = 0;
     fork
       write_ctrl(32'h0, error);
       begin
         @(apb_setup);
-        while (gin_ready)
+        while (gin_ready && cycle < apb_setup_cycle + 2000)
           @(posedge clk);
         fall_cycle = cycle;
       end
@@ -926,8 +938,7 @@ module pme_tb;
     taken = 0;
     refused = 0;
     for (int offset = fall_offset - 6; offset <= fall_offset + 1; offset++) begin
-      while (!gin_ready)
-        @(posedge clk);
+      wait_gin_ready(2000, "for a job with G loaded and enable set");
       grid_feed = 1'b0;
       queue_job();
       fork
@@ -961,7 +972,7 @@ module pme_tb;
 
   task automatic test_stalls();
     logic error;
-    logic [31:0] status;
+    int unsigned start;
     power_up();
     read_case("s161616");
     set_size();
@@ -998,16 +1009,23 @@ module pme_tb;
     pout_long_stall_permille = 2;
     read_case("s161616b");
     queue_job();
-    while (!grid_done)
+    start = cycle;
+    while (!grid_done) begin
       random_reads();
+      if (cycle - start > job_limit())
+        fail($sformatf("only %0d grid beats taken with gaps after %0d cycles", grid_beats_taken, job_limit()));
+    end
     refused_commands("just after the last grid beat");
     wait_pot_beats(40, job_limit());
     pout_stall_until = cycle + 2500;
     poll_status(STATUS_ALL, STATUS_BUSY | STATUS_DONE, "in a long potential-out stall");
     refused_commands("during a potential-out stall");
     unmapped_accesses();
-    while (jobs_done < jobs_queued)
+    while (jobs_done < jobs_queued) begin
       random_reads();
+      if (cycle - start > 3 * job_limit())
+        fail($sformatf("job not done with stalls after %0d cycles: %0d potential beats taken", 3 * job_limit(), pot_beats_taken));
+    end
     check_results(jobs_queued - 1, STATUS_ALL, STATUS_DONE);
 
     // pout_valid must rise while pout_ready is held low
@@ -1239,8 +1257,7 @@ module pme_tb;
     set_size();
     load_influence();
     enable();
-    while (!gin_ready)
-      @(posedge clk);
+    wait_gin_ready(2000, "for a job with G loaded and enable set");
     wait_cycles(2);
     idle_check = 1'b1;
     $display("FIGURE idle_from_ns %0.3f", $realtime);
@@ -1302,11 +1319,11 @@ module pme_tb;
   end
 
   // WATCHDOG
-  int watchdog_cycles = 400000;
+  int watchdog_cycles = 300000;
 
   initial begin : watchdog
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = 400000;
+      watchdog_cycles = 300000;
   end
 
   always @(posedge clk)
