@@ -1,0 +1,52 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {$mode ni {func shift}} { error "pme_slice.sdc: unknown mode $mode" }
+
+# CLOCK
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 709
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 21 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# MODE
+# Shift mode holds both scan controls high and function holds them low, so each mode times only its own paths.
+set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en scan_mode}]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its delays take twice the cells' derate at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# PORTS
+set reset [get_ports rst_n]
+set inputs [delete_from_list [all_inputs -no_clocks] $reset]
+set outputs [all_outputs]
+
+# Timing views are written without the drivers, which the model would otherwise fold into every arc.
+if {![info exists ::env(SDC_NO_DRIVERS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 2 $outputs
+
+# Every slice port is registered on both sides, and the top's wire takes 60% of the period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {0.6 * $period}]
+set_input_delay {*}$outside -max $budget $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# The reset leaves the top's reset pipeline from a register beside the slice and reaches every
+# register here unregistered, so its tree inside takes 70% of the period.
+set_input_delay {*}$outside -max [expr {0.3 * $period}] $reset
+set_input_delay {*}$outside -min 0 $reset

@@ -1,0 +1,104 @@
+# PLATFORM
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB     = $(PLATFORM_DIR)/lib/NLDM
+ASAP7_LEF     = $(PLATFORM_DIR)/lef
+
+# Cell libraries of one corner (SS, TT or FF) and threshold flavours, then the SRAM's typical-only view
+asap7_libs = $(foreach vt,$(2),$(addprefix $(ASAP7_LIB)/asap7sc7p5t_, \
+	AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib)) $(ASAP7_LIB)/fakeram_256x128.lib
+asap7_lefs = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(1),$(ASAP7_LEF)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef) \
+	$(ASAP7_LEF)/fakeram_256x128.lef
+
+# SLICE
+SLICE_VTS   ?= LVT RVT SLVT
+SLICE_DIR   ?= build/pme_slice
+SLICE_SDC    = constraints/pme_slice.sdc
+SLICE_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+SLICE_SYNTH  = $(SLICE_DIR)/synth/pme_slice.v
+SLICE_LIBS   = $(call asap7_libs,SS,$(SLICE_VTS))
+SLICE_LEFS   = $(call asap7_lefs,$(SLICE_VTS))
+SLICE_STAGE  = flow/slice/load.tcl $(SLICE_SDC) flow/slice.mk
+SLICE_SIGNOFF = signoff/pme_slice.toml
+SLICE_DENSITY ?= 0.70
+SLICE_HALO    ?= 0.27
+
+# Macros by their place in the hierarchy: grid A and grid B banks with their number, and the influence banks
+SLICE_GRID_A    ?= g_channel\[([0-7])\]\.u_sram0\.
+SLICE_GRID_B    ?= g_channel\[([0-7])\]\.u_sram1\.
+SLICE_INFLUENCE ?= g_channel\[[89]\]\.u_sram
+
+slice_env = SLICE_GRID_A='$(SLICE_GRID_A)' SLICE_GRID_B='$(SLICE_GRID_B)' SLICE_INFLUENCE='$(SLICE_INFLUENCE)' \
+	PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) SLICE_SYNTH=$(SLICE_SYNTH) \
+	LEF_FILES='$(SLICE_LEFS)' LIB_FILES='$(SLICE_LIBS)' SIGNOFF_MODE=func PLACE_DENSITY=$(SLICE_DENSITY) MACRO_HALO=$(SLICE_HALO)
+
+# Layout steps run on eight cores of their own, so that runs repeat exactly.
+SLICE_CPUS ?= 0-7
+slice_run = $(slice_env) taskset -c $(SLICE_CPUS) env $(pnr_run)
+slice_stage = mkdir -p $(SLICE_DIR)/logs && $(slice_run) flow/slice/$(1).tcl 2>&1 | tee $(SLICE_DIR)/logs/$(1).log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: synth-slice outline-slice floorplan-slice place-slice early-slice check-slice groute-slice views-slice equiv-slice
+
+# SYNTHESIS
+synth-slice: $(SLICE_SYNTH)
+$(SLICE_SYNTH): $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/slice.mk
+	mkdir -p $(SLICE_DIR)/synth $(SLICE_DIR)/logs
+	SYNTH_TOP=pme_slice SYNTH_FILES='$(SLICE_FILES)' SYNTH_LIBS='$(SLICE_LIBS)' SYNTH_LEFS='$(SLICE_LEFS)' \
+	SYNTH_SDC=$(SLICE_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SLICE_DIR)/synth SYNTH_STAGES=$(SLICE_DIR)/synth/stages \
+	SIGNOFF_MODE=func taskset -c $(SLICE_CPUS) env $(synth_run) 2>&1 | tee $(SLICE_DIR)/logs/synth.log; \
+	test $${PIPESTATUS[0]} -eq 0
+
+# The outline is derived from synthesis and committed, so later netlists are placed in the same die.
+outline-slice: $(SLICE_SYNTH)
+	$(call slice_stage,derive_outline)
+
+# FLOORPLAN, GRID AND SCAN FLOPS
+floorplan-slice: $(SLICE_DIR)/scan.odb
+$(SLICE_DIR)/floorplan.odb: $(SLICE_SYNTH) flow/slice/floorplan.tcl flow/slice/outline.tcl $(SLICE_STAGE)
+	$(call slice_stage,floorplan)
+$(SLICE_DIR)/grid.odb: $(SLICE_DIR)/floorplan.odb flow/slice/grid.tcl $(SLICE_STAGE)
+	$(call slice_stage,grid)
+$(SLICE_DIR)/scan.odb: $(SLICE_DIR)/grid.odb flow/slice/scan.tcl $(SLICE_STAGE)
+	$(call slice_stage,scan)
+
+# PLACEMENT
+place-slice: $(SLICE_DIR)/placed.def
+$(SLICE_DIR)/global.odb: $(SLICE_DIR)/scan.odb flow/slice/global.tcl $(SLICE_STAGE)
+	$(call slice_stage,global)
+$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/global.odb flow/slice/placed.tcl $(SLICE_STAGE)
+	$(call slice_stage,placed)
+$(SLICE_DIR)/placed.def: $(SLICE_DIR)/placed.odb flow/slice/write_def.tcl
+	$(call slice_stage,write_def)
+
+# VIEWS FOR THE TOP
+# Each corner's timing view comes from a session of its own; the abstract comes with the slow one.
+view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+views-slice: $(foreach corner,slow typical fast,$(SLICE_DIR)/views/pme_slice_$(corner).lib)
+$(SLICE_DIR)/views/pme_slice.lef: $(SLICE_DIR)/views/pme_slice_slow.lib
+$(SLICE_DIR)/views/pme_slice_%.lib: $(SLICE_DIR)/placed.odb flow/slice/views.tcl $(SLICE_STAGE)
+	$(slice_env) VIEW_CORNER=$* SDC_NO_DRIVERS=1 LIB_FILES='$(call asap7_libs,$(call view_corner,$*),$(SLICE_VTS))' \
+		taskset -c $(SLICE_CPUS) env $(pnr_run) flow/slice/views.tcl 2>&1 | tee $(SLICE_DIR)/logs/views_$*.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# CHECKS
+# Utilization bounds: the outline's 59% at the floorplan, and room for the clock tree after placement
+SLICE_UTIL_FLOORPLAN ?= 0.60
+SLICE_UTIL_PLACED    ?= 0.70
+check-slice: $(SLICE_DIR)/scan.odb $(SLICE_DIR)/placed.odb flow/check_floorplan.tcl
+	CHECK_STAGE=scan CHECK_UTILIZATION=$(SLICE_UTIL_FLOORPLAN) $(slice_run) flow/check_floorplan.tcl \
+		2>&1 | tee $(SLICE_DIR)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	CHECK_STAGE=placed CHECK_UTILIZATION=$(SLICE_UTIL_PLACED) $(slice_run) flow/check_floorplan.tcl \
+		2>&1 | tee $(SLICE_DIR)/logs/check_placed.log; test $${PIPESTATUS[0]} -eq 0
+
+# Equivalence of the synthesized netlist with the RTL
+equiv-slice: $(SLICE_SYNTH)
+	$(call equiv_run,pme_slice,$(SLICE_SYNTH),$(SLICE_DIR)/synth/stages,$(SLICE_FILES),$(SLICE_LIBS),$(shell realpath -m $(SLICE_DIR))/equiv)
+
+early-slice: $(SLICE_DIR)/placed.def
+	signoff run $(SLICE_SIGNOFF) --early $< --out build/signoff/pme_slice.early
+
+# Congestion at the near row's inner edge, from a global route of the placed slice
+groute-slice: $(SLICE_DIR)/placed.odb flow/slice/groute.tcl
+	$(call slice_stage,groute)
