@@ -32,6 +32,11 @@ if {$gate ne ""} {
     set_clock_gating -cells $gate -min_bits [setting SYNTH_CLOCK_GATE_MIN_BITS 8]
 }
 
+# HIERARCHY
+# Flat by default; a count by module keeps the named modules.
+set modules [setting SYNTH_KEEP_MODULES]
+if {$modules ne ""} { set_keep_hierarchy $modules }
+
 # DESIGN
 set options [list -top $top]
 foreach box [setting SYNTH_BLACKBOXES] { lappend options -blackbox $box }
