@@ -26,8 +26,27 @@ sdc = ["constraints/pme_top.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-modes = ["func"]
 reason = "both resets are asynchronous at the pin and each passes its own domain's synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.request", "u_apb_regs.status_ack"]
+reason = "the request of a core command and the acknowledge of a status word, both four-phase, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.ack_taken", "u_apb_regs.ack_refused", "u_apb_regs.status_request", "u_reset_sync.core_reset"]
+reason = "the core's answer to a command, its status request and its reset state, into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_target", "u_apb_regs.held_value"]
+reason = "the command word is held from before its request rises until the answer returns, and the core takes it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.status_held"]
+reason = "the status word is held while its request is high, and the register file takes it under the synchronized request"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

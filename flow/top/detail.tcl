@@ -1,6 +1,24 @@
 source [file join [file dirname [info script]] load.tcl]
 open_stage 5_repair
 
+# REGIONS
+# Repair buffers belong to no region, and the legalizer would move one that repair left inside a region
+# out past the region's edge. Each such cell joins the region it stands in.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    set box [lindex [$region getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            $region addInst $inst
+            incr joined
+        }
+    }
+    puts "region [$region getName]: $joined cells joined"
+}
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring

@@ -14,13 +14,56 @@ foreach row [$block getRows] {
 }
 
 # PLACEMENT GUIDES
-# Registers alone keep their module's name, so each guide takes a unit's registers by name and lets
-# their logic follow by wire length.
+# Registers alone keep their module's name, so each guide takes a unit's registers by name, together
+# with the logic that feeds only them. A region keeps every other cell out, so a register without its
+# logic would leave that logic stacked at the region's edge. Logic shared with other units stays free.
+proc holds_state {inst} {
+    set master [$inst getMaster]
+    expr {[$master isBlock] || [string match {DFF*} [$master getName]] || [string match {SDF*} [$master getName]]
+        || [string match {ICG*} [$master getName]]}
+}
+
+proc feeds_only {inst region} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            return 0
+        }
+        foreach sink [$net getITerms] {
+            if {[$sink isInputSignal] && [[$sink getInst] getRegion] ne $region} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+proc take_cone {region registers} {
+    set stack $registers
+    set taken 0
+    while {[llength $stack]} {
+        set stack [lassign $stack inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach driver [[$iterm getNet] getITerms] {
+                set source [$driver getInst]
+                if {![$driver isOutputSignal] || [$source getRegion] ne "NULL" || [holds_state $source]} continue
+                if {![feeds_only $source $region]} continue
+                $region addInst $source
+                lappend stack $source
+                incr taken
+            }
+        }
+    }
+    return $taken
+}
+
 proc guide {name x_low x_high patterns {except {}}} {
     set region [odb::dbRegion_create $::block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [ord::microns_to_dbu $x_low] $::strip_low [ord::microns_to_dbu $x_high] $::strip_high
-    set members 0
+    set registers {}
     foreach inst [$::block getInsts] {
         set instance [string map {\\ {}} [$inst getName]]
         set taken 0
@@ -38,10 +81,12 @@ proc guide {name x_low x_high patterns {except {}}} {
         }
         if {$taken} {
             $region addInst $inst
-            incr members
+            lappend registers $inst
         }
     }
-    puts [format "guide %s: %d registers in x %.1f to %.1f um" $name $members $x_low $x_high]
+    set logic [take_cone $region $registers]
+    puts [format "guide %s: %d registers and %d logic cells in x %.1f to %.1f um" $name [llength $registers] \
+        $logic $x_low $x_high]
 }
 
 # Grid-in: the input register, beat count and ready at the west edge, ahead of the delivery chain
