@@ -11,10 +11,12 @@ include flow/top.mk
 lint:
 	$(call lint_run,pme_top pme_slice,$(wildcard tb/models/*.v),$(SLICE_FILES))
 
-# The testbench on the RTL of each level
+# The testbench on the RTL of each level; both levels run before a failure ends the target
 bench:
-	signoff run signoff/pme_slice.toml --only lock,design,bench --out build/signoff/pme_slice.bench
-	signoff run signoff/pme_top.toml --only lock,design,bench --out build/signoff/pme_top.bench
+	status=0; \
+	signoff run signoff/pme_slice.toml --only lock,design,bench --out build/signoff/pme_slice.bench || status=1; \
+	signoff run signoff/pme_top.toml --only lock,design,bench --out build/signoff/pme_top.bench || status=1; \
+	exit $$status
 
 # Each level as far as its flow goes, with its checks; the slice's views come before the top
 ci: lint bench
