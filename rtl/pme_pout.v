@@ -192,9 +192,10 @@ module pme_pout (
     end
   end
 
-  // A write into a full memory means the slice's unload latency outgrew UNLOAD_LATENCY.
+  // A write into a full memory means the slice's unload latency outgrew UNLOAD_LATENCY. The check
+  // waits for the reset pin too, because the synchronized reset is unknown in the first cycles.
   always @(posedge gated_clk) begin
-    if (!reset) begin
+    if (!reset && rst_n) begin
       assert (!(merged_valid && (stored == DEPTH) && !pop))
         else $error("potential-out FIFO overflow");
     end

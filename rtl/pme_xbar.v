@@ -23,8 +23,8 @@ module pme_xbar (
     .gated_clk   (gated_clk)
   );
 
-  // INPUT REGISTERS
-  // Three registers in all: input, exchange and output, each on a segment of at most half the strip.
+  // REGISTERS
+  // Three in all: input, exchange and output, each on a segment of at most half the strip.
   reg [127:0] input_data     [0:7];
   reg [7:0]   input_valid;
   reg [127:0] exchange_data  [0:7];
