@@ -360,8 +360,8 @@ module pme_bank_sched #(
   wire [11:0] beat_word = t & beat_mask;
   wire [11:0] next_beat_word = t_next & beat_mask;
 
-  // The banks of the next grid-in beat are kept ready, because its words
-  // must be steered to their pairs in the cycle in which it arrives.
+  // The next grid-in beat's row, grid and pair selects wait in registers,
+  // because its words must be steered in the cycle in which it arrives.
   reg  [7:0]      load_row;
   reg             load_grid;
 
@@ -397,7 +397,7 @@ module pme_bank_sched #(
     n_lane_valid   = '0;
     n_lane_op      = LANE_DIF_PAIR;
     n_lane_first   = 1'b0;
-    n_tap          = '0;
+    n_tap          = {LANES{TAP_NORMAL}};
     n_write        = '0;
     n_write_grid   = c_grid;
     n_xfer_write   = 1'b0;
@@ -617,9 +617,9 @@ module pme_bank_sched #(
 
   // WRITE-ADDRESS DELAY LINE, stages 1 to L
   reg  [LANES-1:0]        d_write      [1:L];
-  reg                     d_xfer_write [1:L];
+  reg                     d_xfer_write [1:LT];
   reg                     d_grid       [1:L];
-  reg  [LANES-1:0][2:0]   d_bank       [1:L];
+  reg  [LANES-1:0][2:0]   d_bank       [1:L-1];
   reg  [LANES-1:0][7:0]   d_row        [1:L];
   reg  [LANES-1:0][1:0]   d_tap        [1:L];
 
@@ -635,17 +635,17 @@ module pme_bank_sched #(
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      for (int k = 1; k <= L; k++) begin
-        d_write[k]      <= '0;
+      for (int k = 1; k <= L; k++)
+        d_write[k] <= '0;
+      for (int k = 1; k <= LT; k++)
         d_xfer_write[k] <= 1'b0;
-      end
     end else begin
       d_write[1]      <= m0_write;
       d_xfer_write[1] <= m0_xfer_write;
-      for (int k = 2; k <= L; k++) begin
-        d_write[k]      <= d_write[k-1];
+      for (int k = 2; k <= L; k++)
+        d_write[k] <= d_write[k-1];
+      for (int k = 2; k <= LT; k++)
         d_xfer_write[k] <= d_xfer_write[k-1];
-      end
     end
   end
 
@@ -656,10 +656,11 @@ module pme_bank_sched #(
     d_tap[1]  <= m0_tap;
     for (int k = 2; k <= L; k++) begin
       d_grid[k] <= d_grid[k-1];
-      d_bank[k] <= d_bank[k-1];
       d_row[k]  <= d_row[k-1];
       d_tap[k]  <= d_tap[k-1];
     end
+    for (int k = 2; k <= L - 1; k++)
+      d_bank[k] <= d_bank[k-1];
   end
 
   // drain: the next read must reach the banks after the last write
