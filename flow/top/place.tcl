@@ -60,6 +60,10 @@ proc take_cone {region registers} {
 }
 
 proc guide {name x_low x_high patterns {except {}}} {
+    if {$x_high <= $x_low} {
+        puts "guide $name: off"
+        return
+    }
     set region [odb::dbRegion_create $::block $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region [ord::microns_to_dbu $x_low] $::strip_low [ord::microns_to_dbu $x_high] $::strip_high
