@@ -39,7 +39,7 @@ slice_run = $(slice_env) taskset -c $(SLICE_CPUS) env $(pnr_run)
 slice_stage = mkdir -p $(SLICE_DIR)/logs && $(slice_run) flow/slice/$(1).tcl 2>&1 | tee $(SLICE_DIR)/logs/$(1).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: synth-slice outline-slice floorplan-slice place-slice early-slice check-slice groute-slice views-slice equiv-slice
+.PHONY: synth-slice count-slice outline-slice floorplan-slice place-slice early-slice check-slice groute-slice views-slice equiv-slice
 
 # SYNTHESIS
 synth-slice: $(SLICE_SYNTH)
@@ -49,6 +49,16 @@ $(SLICE_SYNTH): $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/
 	SYNTH_SDC=$(SLICE_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SLICE_DIR)/synth SYNTH_STAGES=$(SLICE_DIR)/synth/stages \
 	SIGNOFF_MODE=func taskset -c $(SLICE_CPUS) env $(synth_run) 2>&1 | tee $(SLICE_DIR)/logs/synth.log; \
 	test $${PIPESTATUS[0]} -eq 0
+
+# Cells by module, from a synthesis that keeps the slice's units apart
+SLICE_UNITS = pme_bank_sched pme_bank_xbar pme_lane pme_cmul pme_quarter_wave pme_phase_gen pme_spectral
+count-slice: $(SLICE_FILES) $(SLICE_SDC)
+	mkdir -p $(SLICE_DIR)/count $(SLICE_DIR)/logs
+	SYNTH_TOP=pme_slice SYNTH_FILES='$(SLICE_FILES)' SYNTH_LIBS='$(SLICE_LIBS)' SYNTH_LEFS='$(SLICE_LEFS)' \
+	SYNTH_SDC=$(SLICE_SDC) SYNTH_NETLIST=$(SLICE_DIR)/count/pme_slice.v SYNTH_REPORTS=$(SLICE_DIR)/count \
+	SYNTH_KEEP_MODULES='$(SLICE_UNITS)' SIGNOFF_MODE=func taskset -c $(SLICE_CPUS) env $(synth_run) \
+	> $(SLICE_DIR)/logs/count.log 2>&1
+	awk '/^===/ { unit = $$2 } / cells$$/ && unit { print unit, $$1, $$2; unit = "" }' $(SLICE_DIR)/count/cells.txt
 
 # The outline is derived from synthesis and committed, so later netlists are placed in the same die.
 outline-slice: $(SLICE_SYNTH)
