@@ -35,7 +35,7 @@ reason = "the request of a core command and the acknowledge of a status word, bo
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.ack_taken", "u_apb_regs.ack_refused", "u_apb_regs.status_request", "u_reset_sync.core_reset"]
+from = ["u_apb_regs.ack_taken", "u_apb_regs.ack_refused", "u_apb_regs.status_request", "u_reset_sync.regs_reset"]
 reason = "the core's answer to a command, its status request and its reset state, into pclk"
 
 [[crossing]]
