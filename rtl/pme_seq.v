@@ -459,7 +459,9 @@ module pme_seq (
         count_low <= count_low + 16'd1;
       end
       count_carry <= counting && (count_low == 16'hFFFF);
-      count_high <= count_high + {15'd0, count_carry};
+      if (count_carry) begin
+        count_high <= count_high + 16'd1;
+      end
     end
   end
 
