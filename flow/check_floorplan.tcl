@@ -47,6 +47,19 @@ foreach inst [$block getInsts] {
 }
 check "scan enables" [expr {$open == 0}] "$open scan or gate enables without a net"
 
+# SUPPLIES
+set unpowered {}
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        set kind [[$term getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $kind} { lappend unpowered [$inst getName] }
+    }
+}
+set unpowered [lsort -unique $unpowered]
+check "supply pins" [expr {[llength $unpowered] == 0}] "[llength $unpowered] cells with a supply pin off its net: [lrange $unpowered 0 2]"
+
 # MACRO PAIRS
 # Each macro turned MY faces one turned R0 across a pin channel of 3 to 5 um, at the same height.
 set unpaired {}

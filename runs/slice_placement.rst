@@ -69,6 +69,14 @@ macros at the east ends, no cell within the 0.27 um halo, an M5 strap of each
 supply in every pin channel, every port on the south edge on M5, the clock
 pin at the middle, and nothing above M6.
 
+An early estimate of the static drop, with every macro at 2 mW and the
+supplies fed along the M6 straps, showed that the 11,869 swapped flops drew no
+current: the swap had made them after the supplies were joined. The swap now
+joins them, a check of every supply pin was added, and on the old database it
+reports ``MISS supply pins  11869 cells with a supply pin off its net``. With
+the flops joined, the estimate reads 0.45% of drop on each net, against the
+0.8% that the slice is allowed.
+
 The check was run once on bad inputs. On the database before the scan swap it
 stopped with ``MISS scan flops  0 scan flops, 11869 plain ones``. On a copy
 with one macro turned R0 and ``gin_valid`` moved to the north edge it

@@ -16,6 +16,7 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+global_connect
 
 # REPORTS
 estimate_parasitics -placement

@@ -41,5 +41,8 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} { error "scan: [$inst getName] has no scan twin" }
 }
+
+# The new flops join the supplies by the grid's rules.
+global_connect
 puts "scan: $swapped flops swapped to scan flops, $gates clock gates joined to scan_en"
 write_db $build/scan.odb
