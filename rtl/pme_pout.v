@@ -24,8 +24,8 @@ module pme_pout (
   // count. A credit is granted while the count leaves room for all of them. At full rate every beat
   // is counted for two cycles (memory, then output register), so the memory holds UNLOAD_LATENCY + 5
   // beats, with the output and skid registers two more. The slice gives pout_valid at its pin
-  // 8 cycles after pout_ready at its pin.
-  localparam UNLOAD_LATENCY = 8;
+  // 7 cycles after pout_ready at its pin.
+  localparam UNLOAD_LATENCY = 7;
   localparam CREDIT_LOOP = UNLOAD_LATENCY + 5;
   localparam DEPTH = UNLOAD_LATENCY + 5;
   localparam CAPACITY = DEPTH + 2;
