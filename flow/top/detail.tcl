@@ -21,6 +21,13 @@ foreach region [$block getRegions] {
 
 # LEGALIZATION
 detailed_placement
+
+# The north port buffers start at their pins over the channels, which have no rows, and legalization
+# moves them about 225 um down into the strip. Sizing again after that move fixes the slew that the
+# longer port wires leave.
+estimate_parasitics -placement
+repair_design
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
