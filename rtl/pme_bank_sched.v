@@ -53,6 +53,15 @@ module pme_bank_sched #(
   output reg                    spectral_clk_en
 );
 
+  // Checks start after the first reset, because a random start state is no fault
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   // COMMAND CODES
   localparam [3:0] OP_LOAD      = 4'd1;
   localparam [3:0] OP_G_LOAD    = 4'd2;
@@ -761,7 +770,7 @@ module pme_bank_sched #(
 
   // PROTOCOL CHECKS
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(cmd_valid && (state != IDLE)))
         else $error("slice command while the previous one is still issuing reads");
       assert (!(gin_valid && !beat_in))

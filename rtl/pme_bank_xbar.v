@@ -48,6 +48,15 @@ module pme_bank_xbar #(
   output reg                     pout_valid
 );
 
+  // Checks start after the first reset, because a random start state is no fault
+  logic checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      checks_armed <= 1'b1;
+  end
+
+
   localparam [1:0] TAP_SWAP_FIRST  = 2'd1;
   localparam [1:0] TAP_SWAP_SECOND = 2'd2;
   localparam       DEPTH           = TAP_PAD + 2;
@@ -89,7 +98,7 @@ module pme_bank_xbar #(
       assign tap_word[l] = chosen;
 
       always @(posedge clk) begin
-        if (rst_n && (|wr_pair[l]) && !wr_load && !wr_transpose) begin
+        if (checks_armed && rst_n && (|wr_pair[l]) && !wr_load && !wr_transpose) begin
           assert (wr_tap[l] == TAP_SWAP_FIRST ? ok_pad :
                   wr_tap[l] == TAP_SWAP_SECOND ? delayed_ok[TAP_PAD + 2] : delayed_ok[TAP_PAD + 1])
             else $error("lane %0d result missing at its write slot", l);
@@ -108,7 +117,7 @@ module pme_bank_xbar #(
   end
 
   always @(posedge clk) begin
-    if (rst_n && wr_transpose)
+    if (checks_armed && rst_n && wr_transpose)
       assert (xb_in_valid)
         else $error("transpose word missing at its write slot");
   end
@@ -155,7 +164,7 @@ module pme_bank_xbar #(
       assign write_word[p]    = write_word_or;
 
       always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
           assert ($onehot0(read_select))
             else $error("two reads on the read bus of pair %0d", p);
           assert ($onehot0(write_select))
@@ -193,7 +202,7 @@ module pme_bank_xbar #(
       assign write_word[8+c]    = (g_wr_a2 == c) ? gin_data[127:0] : gin_data[255:128];
 
       always @(posedge clk) begin
-        if (rst_n)
+        if (checks_armed && rst_n)
           assert ($onehot0(read_select))
             else $error("two reads on the read bus of G pair %0d", c);
       end
@@ -258,7 +267,7 @@ module pme_bank_xbar #(
       wire read1  = rbus_valid[c] && rbus_side[c];
 
       always @(posedge clk) begin
-        if (rst_n)
+        if (checks_armed && rst_n)
           assert (!(write0 && read0) && !(write1 && read1))
             else $error("read and write of one bank in pin channel %0d", c);
       end
