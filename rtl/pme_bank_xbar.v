@@ -48,11 +48,14 @@ module pme_bank_xbar #(
   output reg                     pout_valid
 );
 
-  // Checks start after the first reset, because a random start state is no fault
+  // Checks start once reset has been held for two edges, because a random start
+  // state is no fault and the unreset pair-select registers need one edge to clear
+  logic reset_seen   = 1'b0;
   logic checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    reset_seen <= !rst_n;
+    if (!rst_n && reset_seen)
       checks_armed <= 1'b1;
   end
 
