@@ -14,7 +14,13 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
 # Shift mode holds both scan controls high and function holds them low, so each mode times only its own paths.
-set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en scan_mode}]
+# The layout leaves them free instead, so that its hold repair also sees the shift paths. scan_en then
+# settles within the shift clock's 10 ns, so its setup at the functional period is not repaired.
+if {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)} {
+    set_false_path -setup -from [get_ports scan_en]
+} else {
+    set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en scan_mode}]
+}
 
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95 -cell_delay

@@ -61,12 +61,13 @@ set unpowered [lsort -unique $unpowered]
 check "supply pins" [expr {[llength $unpowered] == 0}] "[llength $unpowered] cells with a supply pin off its net: [lrange $unpowered 0 2]"
 
 # MACRO PAIRS
-# Each macro turned MY faces one turned R0 across a pin channel of 3 to 5 um, at the same height.
+# Each macro turned MY (R180 in the north row) faces one turned R0 (MX) across a pin channel of 3 to
+# 5 um, at the same height.
 set unpaired {}
-set west [lmap inst $macros { if {[$inst getOrient] eq "MY"} { set inst } else continue }]
-set east [lmap inst $macros { if {[$inst getOrient] eq "R0"} { set inst } else continue }]
+set west [lmap inst $macros { if {[$inst getOrient] in {MY R180}} { set inst } else continue }]
+set east [lmap inst $macros { if {[$inst getOrient] in {R0 MX}} { set inst } else continue }]
 foreach inst $macros {
-    if {[$inst getOrient] ni {MY R0}} { lappend unpaired "[$inst getName] [$inst getOrient]" }
+    if {[$inst getOrient] ni {MY R0 R180 MX}} { lappend unpaired "[$inst getName] [$inst getOrient]" }
 }
 foreach inst $west {
     set box [$inst getBBox]
@@ -78,7 +79,7 @@ foreach inst $west {
     if {$partner eq ""} { lappend unpaired [$inst getName] }
 }
 check "macro pairs" [expr {[llength $macros] == 20 && [llength $west] == 10 && [llength $unpaired] == 0}] \
-    "[llength $west] MY beside [llength $east] R0, unpaired: [lrange $unpaired 0 2]"
+    "[llength $west] MY or R180 beside [llength $east] R0 or MX, unpaired: [lrange $unpaired 0 2]"
 
 # The influence macros close each row at the east end.
 set rightmost {}

@@ -31,7 +31,11 @@ SLICE_INFLUENCE ?= g_channel\[[89]\]\.u_sram
 
 slice_env = SLICE_GRID_A='$(SLICE_GRID_A)' SLICE_GRID_B='$(SLICE_GRID_B)' SLICE_INFLUENCE='$(SLICE_INFLUENCE)' \
 	PLATFORM_DIR=$(PLATFORM_DIR) SLICE_DIR=$(SLICE_DIR) SLICE_SDC=$(SLICE_SDC) SLICE_SYNTH=$(SLICE_SYNTH) \
-	LEF_FILES='$(SLICE_LEFS)' LIB_FILES='$(SLICE_LIBS)' SIGNOFF_MODE=func PLACE_DENSITY=$(SLICE_DENSITY) MACRO_HALO=$(SLICE_HALO)
+	LEF_FILES='$(SLICE_LEFS)' LIB_FILES='$(SLICE_LIBS)' SIGNOFF_MODE=func SDC_SCAN_FREE=$(SLICE_SCAN_FREE) \
+	PLACE_DENSITY=$(SLICE_DENSITY) MACRO_HALO=$(SLICE_HALO)
+
+# Scan controls are held at their functional value until the chains are stitched, and free from then on.
+SLICE_SCAN_FREE ?= 1
 
 # Layout steps run on eight cores of their own, so that runs repeat exactly.
 SLICE_CPUS ?= 0-7
@@ -39,7 +43,8 @@ slice_run = $(slice_env) taskset -c $(SLICE_CPUS) env $(pnr_run)
 slice_stage = mkdir -p $(SLICE_DIR)/logs && $(slice_run) flow/slice/$(1).tcl 2>&1 | tee $(SLICE_DIR)/logs/$(1).log; \
 	test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: synth-slice count-slice outline-slice floorplan-slice place-slice early-slice check-slice groute-slice views-slice equiv-slice
+.PHONY: synth-slice count-slice outline-slice floorplan-slice place-slice early-slice check-slice groute-slice views-slice equiv-slice \
+	cts-slice route-slice gds-slice signoff-slice
 
 # SYNTHESIS
 synth-slice: $(SLICE_SYNTH)
@@ -74,13 +79,38 @@ $(SLICE_DIR)/scan.odb: $(SLICE_DIR)/grid.odb flow/slice/scan.tcl $(SLICE_STAGE)
 	$(call slice_stage,scan)
 
 # PLACEMENT
+# The chains are stitched by place after a first global placement, before repair buffers scan_en.
 place-slice: $(SLICE_DIR)/placed.def
+$(SLICE_DIR)/global.odb: SLICE_SCAN_FREE = 0
 $(SLICE_DIR)/global.odb: $(SLICE_DIR)/scan.odb flow/slice/global.tcl $(SLICE_STAGE)
 	$(call slice_stage,global)
-$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/global.odb flow/slice/placed.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/stitch.odb: $(SLICE_DIR)/global.odb flow/slice/stitch.tcl $(SLICE_STAGE)
+	$(call slice_stage,stitch)
+$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/stitch.odb flow/slice/placed.tcl $(SLICE_STAGE)
 	$(call slice_stage,placed)
 $(SLICE_DIR)/placed.def: $(SLICE_DIR)/placed.odb flow/slice/write_def.tcl
 	$(call slice_stage,write_def)
+
+# CLOCK TREE AND ROUTING
+# From the clock tree on, the slow and the fast corner are timed together.
+SLICE_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$(call asap7_libs,SS,$(SLICE_VTS))' \
+	FAST_LIB_FILES='$(call asap7_libs,FF,$(SLICE_VTS))'
+slice_corner_stage = mkdir -p $(SLICE_DIR)/logs && $(SLICE_CORNERS) $(slice_run) flow/slice/$(1).tcl 2>&1 \
+	| tee $(SLICE_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
+
+cts-slice: $(SLICE_DIR)/cts.odb
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/placed.odb flow/slice/cts.tcl $(SLICE_STAGE)
+	$(call slice_corner_stage,cts)
+$(SLICE_DIR)/repaired.odb: $(SLICE_DIR)/cts.odb flow/slice/repaired.tcl $(SLICE_STAGE)
+	$(call slice_corner_stage,repaired)
+$(SLICE_DIR)/grouted.odb: $(SLICE_DIR)/repaired.odb flow/slice/grouted.tcl flow/slice/crossing.tcl $(SLICE_STAGE)
+	$(call slice_corner_stage,grouted)
+$(SLICE_DIR)/routed.odb: $(SLICE_DIR)/grouted.odb flow/slice/routed.tcl $(SLICE_STAGE)
+	$(call slice_corner_stage,routed)
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/routed.odb flow/slice/eco.tcl $(SLICE_STAGE)
+	$(call slice_corner_stage,eco)
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb
+route-slice: $(SLICE_DIR)/final.def
 
 # VIEWS FOR THE TOP
 # Each corner's timing view comes from a session of its own; the abstract comes with the slow one.
@@ -110,5 +140,5 @@ early-slice: $(SLICE_DIR)/placed.def
 	signoff run $(SLICE_SIGNOFF) --early $< --out build/signoff/pme_slice.early
 
 # Congestion at the near row's inner edge, from a global route of the placed slice
-groute-slice: $(SLICE_DIR)/placed.odb flow/slice/groute.tcl
+groute-slice: $(SLICE_DIR)/placed.odb flow/slice/groute.tcl flow/slice/crossing.tcl
 	$(call slice_stage,groute)

@@ -48,19 +48,23 @@ foreach row {0 1} {
 }
 
 # Macro rows sit on the core's south and north edges, on a y grid that keeps their M4 pins on track.
+# The north row is mirrored about x, so that the clock pins at the pin edges' ends face the central
+# channel in both rows, and it stands half a track off the grid, since its pins are mirrored too.
 set master [[lindex $srams 0] getMaster]
 set sram_width [ord::dbu_to_microns [$master getWidth]]
 set sram_height [ord::dbu_to_microns [$master getHeight]]
 set track 0.048
-set row_y [list [expr {$track * ceil($core_ly / $track)}] [expr {$track * floor(($core_uy - $sram_height) / $track)}]]
+set row_y [list [expr {$track * ceil($core_ly / $track)}] [expr {$track * floor(($core_uy - $sram_height - $track / 2) / $track) + $track / 2}]]
 set pair_width [expr {2 * $sram_width + $pin_channel}]
+set orientations {{MY R0} {R180 MX}}
 foreach row {0 1} {
     set x $core_lx
+    lassign [lindex $orientations $row] west_orientation east_orientation
     foreach pair [lindex $rows $row] {
         lassign $pair west east
-        place_macro -macro_name [$west getName] -location [list $x [lindex $row_y $row]] -orientation MY -exact
+        place_macro -macro_name [$west getName] -location [list $x [lindex $row_y $row]] -orientation $west_orientation -exact
         place_macro -macro_name [$east getName] -location [list [expr {$x + $sram_width + $pin_channel}] [lindex $row_y $row]] \
-            -orientation R0 -exact
+            -orientation $east_orientation -exact
         set x [expr {$x + $pair_width}]
     }
 }

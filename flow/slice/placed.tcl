@@ -1,5 +1,5 @@
 source flow/slice/load.tcl
-open_stage global
+open_stage stitch
 set reports $build/reports
 file mkdir $reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4* DFFLQ* ICG*DC*}
