@@ -497,7 +497,7 @@ module pme_tb;
       @(posedge pclk);
       waits++;
       if (!ready && waits > APB_WAIT_LIMIT)
-        fail($sformatf("APB %s of 0x%03h not answered in %0d pclk cycles", write ? "write" : "read", address, APB_WAIT_LIMIT));
+        fail($sformatf("APB %0s of 0x%03h not answered in %0d pclk cycles", write ? "write" : "read", address, APB_WAIT_LIMIT));
     end
     apb_psel <= 1'b0;
     apb_penable <= 1'b0;
@@ -595,6 +595,16 @@ module pme_tb;
       @(posedge clk);
       if (cycle - start > limit)
         fail($sformatf("influence load of %s not done after %0d cycles: %0d beats taken", case_name, limit, g_beats_taken));
+    end
+  endtask
+
+  task automatic wait_g_beats(input int beats, input int limit);
+    int unsigned start;
+    start = cycle;
+    while (g_beats_taken < beats) begin
+      @(posedge clk);
+      if (cycle - start > limit)
+        fail($sformatf("only %0d G beats taken after %0d cycles", g_beats_taken, limit));
     end
   endtask
 
@@ -1075,6 +1085,13 @@ module pme_tb;
     release_core_reset(CORE_RESET_CYCLES);
     apb_read(ADDR_STATUS, data, 1'b1);
     load_g_when_taken(1'b0);
+
+    // again in mid influence load
+    wait_g_beats(g_beats_taken + 200, 4 * case_g_beats + 2000);
+    assert_core_reset();
+    push_influence();
+    release_core_reset(CORE_RESET_CYCLES);
+    load_g_when_taken(1'b1);
     wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
     poll_status(STATUS_ALL, STATUS_G_VALID, "after the influence load that followed a core reset");
     expect_read(ADDR_CTRL, 32'h0, "CTRL after a core reset");
@@ -1138,6 +1155,16 @@ module pme_tb;
     enable_maybe = 1'b0;
     expect_read(ADDR_CTRL, 32'h0, "CTRL after the settings command");
     expect_read(ADDR_SIZE, 32'h0, "SIZE after the settings command");
+
+    // in mid influence load, which the settings command waits for and then invalidates
+    load_g_when_taken(1'b0);
+    push_influence();
+    wait_g_beats(g_beats_taken + 200, 4 * case_g_beats + 2000);
+    assert_apb_reset();
+    release_apb_reset();
+    apb_read(ADDR_STATUS, data, 1'b1);
+    wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
+    poll_status(STATUS_ENABLED | STATUS_G_VALID | STATUS_G_LOADING | STATUS_BUSY, 8'h00, "after the settings command that followed an influence load");
     load_g_when_taken(1'b0);
     push_influence();
     wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
