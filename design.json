@@ -32,7 +32,7 @@
     "files": ["tb/pme_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 20,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=sizes",

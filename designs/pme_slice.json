@@ -33,7 +33,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 20,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=sizes",
