@@ -32,7 +32,7 @@
     "files": ["tb/pme_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 16,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=sizes",

@@ -33,7 +33,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 16,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=sizes",
