@@ -44,7 +44,7 @@ slice_stage = mkdir -p $(SLICE_DIR)/logs && $(slice_run) flow/slice/$(1).tcl 2>&
 	test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: synth-slice count-slice outline-slice floorplan-slice place-slice early-slice check-slice groute-slice views-slice equiv-slice \
-	cts-slice route-slice gds-slice signoff-slice
+	cts-slice route-slice gds-slice image-slice signoff-slice
 
 # SYNTHESIS
 synth-slice: $(SLICE_SYNTH)
@@ -107,17 +107,31 @@ $(SLICE_DIR)/grouted.odb: $(SLICE_DIR)/repaired.odb flow/slice/grouted.tcl flow/
 	$(call slice_corner_stage,grouted)
 $(SLICE_DIR)/routed.odb: $(SLICE_DIR)/grouted.odb flow/slice/routed.tcl $(SLICE_STAGE)
 	$(call slice_corner_stage,routed)
-$(SLICE_DIR)/final.odb: $(SLICE_DIR)/routed.odb flow/slice/eco.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/routed.odb flow/slice/eco.tcl $(SLICE_STAGE)
 	$(call slice_corner_stage,eco)
-$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v: $(SLICE_DIR)/final.odb
 route-slice: $(SLICE_DIR)/final.def
 
+# GDS
+# The cells' layouts are merged into the final DEF; the SRAM has no layout and stays a black box.
+SLICE_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds-slice: $(SLICE_DIR)/final.gds
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/slice/gds.py
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(SLICE_LEFS)' -rd definition=$< \
+		-rd cells='$(SLICE_GDS)' -rd design=pme_slice -rd empty='fakeram_256x128' -rd out=$@ \
+		-r flow/slice/gds.py 2>&1 | tee $(SLICE_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Picture of the routed slice, by the open tool that reads the DEF
+image-slice: $(SLICE_DIR)/final.def flow/slice/image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(SLICE_LEFS)' SLICE_DIR=$(SLICE_DIR) IMAGE=$(CURDIR)/doc/images/pme_slice_layout.png \
+		openroad -exit -no_init flow/slice/image.tcl
+
 # VIEWS FOR THE TOP
-# Each corner's timing view comes from a session of its own; the abstract comes with the slow one.
+# Each corner's timing view and SPEF come from a session of its own on the routed slice; the abstract,
+# netlist and constraints come with the slow one.
 view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 views-slice: $(foreach corner,slow typical fast,$(SLICE_DIR)/views/pme_slice_$(corner).lib)
-$(SLICE_DIR)/views/pme_slice.lef: $(SLICE_DIR)/views/pme_slice_slow.lib
-$(SLICE_DIR)/views/pme_slice_%.lib: $(SLICE_DIR)/placed.odb flow/slice/views.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/views/pme_slice.lef $(SLICE_DIR)/views/pme_slice.v $(SLICE_DIR)/views/pme_slice.sdc: $(SLICE_DIR)/views/pme_slice_slow.lib
+$(SLICE_DIR)/views/pme_slice_%.lib: $(SLICE_DIR)/final.odb flow/slice/views.tcl $(SLICE_STAGE)
 	$(slice_env) VIEW_CORNER=$* SDC_NO_DRIVERS=1 LIB_FILES='$(call asap7_libs,$(call view_corner,$*),$(SLICE_VTS))' \
 		taskset -c $(SLICE_CPUS) env $(pnr_run) flow/slice/views.tcl 2>&1 | tee $(SLICE_DIR)/logs/views_$*.log; \
 		test $${PIPESTATUS[0]} -eq 0
@@ -138,6 +152,10 @@ equiv-slice: $(SLICE_SYNTH)
 
 early-slice: $(SLICE_DIR)/placed.def
 	signoff run $(SLICE_SIGNOFF) --early $< --out build/signoff/pme_slice.early
+
+# The whole sign-off of the routed slice
+signoff-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds
+	signoff run $(SLICE_SIGNOFF) --out build/signoff/pme_slice
 
 # Congestion at the near row's inner edge, from a global route of the placed slice
 groute-slice: $(SLICE_DIR)/placed.odb flow/slice/groute.tcl flow/slice/crossing.tcl
