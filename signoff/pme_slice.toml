@@ -16,6 +16,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched by place after placement, so the scan ports carry no function in the RTL"
 
+[[allow]]
+what = "constant_output"
+names = ["scale_flag"]
+reason = "the block-scaling flags belong to the final revision and are tied low in this one"
+
+[[allow]]
+what = "unread_input"
+names = ["seq_cmd[14]", "seq_cmd[15]"]
+reason = "the command's stage shift belongs to the final revision and is not read in this one"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice has no test multiplexer: its flops are scan flops and its clock gates take scan_en, so scan_mode reaches nothing"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pme_slice.sdc"]

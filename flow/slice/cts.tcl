@@ -54,9 +54,8 @@ $gate setPlacementStatus FIRM
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set term [$inst findITerm clk]
-    dict set srams $inst [$term getNet]
-    $term disconnect
+    lappend srams $inst
+    [$inst findITerm clk] disconnect
 }
 
 # TREE
@@ -89,7 +88,7 @@ proc place_buffer {name x y input} {
 
 # Macro pairs: in each row, the clock pins sorted by x face each other two by two
 set rows {}
-dict for {inst net} $srams {
+foreach inst $srams {
     lassign [[$inst findITerm clk] getAvgXY] ok x y
     dict lappend rows $y [list $inst $x $y]
 }
@@ -119,13 +118,10 @@ global_connect
 estimate_parasitics -placement
 
 # Registers that drive each macro, without the macros themselves
-set sram_pins {}
 set launch_pins {}
-dict for {inst net} $srams {
+foreach inst $srams {
     set name [$inst getName]
-    set pin [get_pins $name/clk]
-    lappend sram_pins $pin
-    dict set launch_pins $pin [lmap start [get_fanin -to [get_pins $name/* -filter "direction == input"] -startpoints_only] {
+    dict set launch_pins [get_pins $name/clk] [lmap start [get_fanin -to [get_pins $name/* -filter "direction == input"] -startpoints_only] {
         if {[get_property $start is_register_clock] && [leaf $start]} { set start } else continue
     }]
 }
@@ -152,6 +148,12 @@ foreach corner $::env(CORNERS) {
 close $out
 report_clock_skew >> $reports/cts_clock.txt
 report_clock_skew -hold >> $reports/cts_clock.txt
+
+# Port delays follow the tree once it is built, so the slack of the stage comes from the constraints read again.
+set ::clock_tree_built 1
+read_sdc $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_stage cts
 
 write_db $build/cts.odb

@@ -24,8 +24,9 @@ check_antennas
 estimate_parasitics -global_routing
 report_stage grouted_before
 global_route -start_incremental
+buffer_inputs
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grouted_incremental.rpt

@@ -5,27 +5,7 @@ file mkdir $reports
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQN* DFFHQx4* DFFLQ* ICG*DC*}
 
 # PORT BUFFERS
-# An input that feeds logic, rather than only register data pins or buffers, gets a buffer at its pin,
-# which repair leaves in place.
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] eq "clk"} continue
-    set logic 0
-    foreach term [$net getITerms] {
-        set cell [[$term getInst] getMaster]
-        if {[string match SDFH* [$cell getName]] && [[$term getMTerm] getName] in {D SI}} continue
-        if {[string match BUF* [$cell getName]]} continue
-        set logic 1
-    }
-    if {!$logic} continue
-    set name [string map {[ _ ] {}} [$port getName]]
-    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx12f_ASAP7_75t_L -location [list $x 1.2] \
-        -buffer_name ${name}_buffer -net_name ${name}_buffered]
-    set_dont_touch $buffer
-}
+buffer_inputs
 detailed_placement
 
 # ELECTRICAL REPAIR
