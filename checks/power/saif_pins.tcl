@@ -1,0 +1,88 @@
+lassign $argv input scope output top
+set netlists [lrange $argv 4 end]
+
+# NETLISTS
+# modules: module name to a list of {master instance {pin net ...}}
+set modules [dict create]
+foreach file $netlists {
+    set channel [open $file]
+    set statement ""
+    while {[gets $channel line] >= 0} {
+        append statement " " [string trim $line]
+        if {![string match *\; $line] && ![string match *endmodule* $line]} continue
+        set text [string trim $statement]
+        set statement ""
+        if {[regexp {^module\s+(\w+)} $text -> name]} {
+            set module $name
+            dict set modules $module {}
+            continue
+        }
+        if {![regexp {^([A-Za-z_]\w*)\s+(\\\S+|\w+)\s*\((.*)\)\s*;$} $text -> master instance ports]} continue
+        if {$master in {input output inout wire assign reg supply0 supply1}} continue
+        set connections {}
+        foreach {- pin net} [regexp -all -inline {\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)} $ports] {
+            lappend connections $pin [string trimleft [string trim $net] \\]
+        }
+        dict lappend modules $module [list $master [string trimleft $instance \\] $connections]
+    }
+    close $channel
+}
+if {![dict exists $modules $top]} { error "saif_pins: no module $top in $netlists" }
+
+# ACTIVITY BY NET
+# nets: scope path to a dict of net name and durations. Every line opens or closes one group, or is
+# one net's entry.
+set channel [open $input]
+set path {}
+set groups {}
+set nets [dict create]
+set duration ""
+while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^\(INSTANCE\s+(\S+)$} $line -> name]} {
+        lappend path [string map {\\ {}} $name]
+        lappend groups instance
+    } elseif {[regexp {^\((\S+)\s+(\(T0.*\))\)$} $line -> name values]} {
+        dict set nets [join $path /] [string map {\\ {}} $name] $values
+    } elseif {[regexp {^\(DURATION\s+(\d+)\)$} $line -> duration]} {
+    } elseif {[regexp {^\(\w+$} $line]} {
+        lappend groups other
+    } elseif {$line eq ")"} {
+        if {[lindex $groups end] eq "instance"} { set path [lrange $path 0 end-1] }
+        set groups [lrange $groups 0 end-1]
+    }
+}
+close $channel
+if {$duration eq "" || ![dict exists $nets $scope]} { error "saif_pins: no activity under $scope in $input" }
+
+# ACTIVITY BY PIN
+# The timer's SAIF reader annotates cell pins, not nets, so each pin takes the durations and toggles
+# of the net that it is connected to.
+proc escape {name} { regsub -all {[^A-Za-z0-9_]} $name {\\&} }
+
+set channel [open $output w]
+proc write_module {module scope} {
+    global modules nets channel
+    set activity [expr {[dict exists $nets $scope] ? [dict get $nets $scope] : {}}]
+    foreach cell [dict get $modules $module] {
+        lassign $cell master instance connections
+        if {[dict exists $modules $master]} {
+            puts $channel "(INSTANCE [escape $instance]"
+            write_module $master $scope/$instance
+            puts $channel ")"
+            continue
+        }
+        set entries {}
+        foreach {pin net} $connections {
+            if {[dict exists $activity $net]} { lappend entries "([escape $pin] [dict get $activity $net])" }
+        }
+        if {[llength $entries]} { puts $channel "(INSTANCE [escape $instance]\n(NET\n[join $entries \n]\n)\n)" }
+    }
+}
+puts $channel "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DESIGN )\n(DIVIDER / )\n(TIMESCALE 1 ps)\n(DURATION $duration)"
+set levels [split $scope /]
+foreach level $levels { puts $channel "(INSTANCE [escape $level]" }
+write_module $top $scope
+foreach level $levels { puts $channel ")" }
+puts $channel ")"
+close $channel
