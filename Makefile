@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+-include checks/checks.mk
 
 .PHONY: lint bench ci
 
