@@ -1,0 +1,226 @@
+kirkby-pme verification
+=======================
+
+kirkby-pme is signed off level by level with the installed ``signoff``
+command, configured in ``signoff/`` for the slice and for the top. It runs the
+testbench, coverage, mutants, equivalence, clock crossings, timing of each
+level, the layout checks and static IR drop. The short scripts described here
+cover what it does not measure: the scan chains, unknown values after reset,
+timing and the clock tree across both levels at once, and the specification's
+targets for utilization, channels, SLVT share and idle power.
+
+Each check is one make target and prints one line, the check's name, PASS or
+FAIL and its figures. It exits non-zero on a miss, and also when it cannot
+run: a missing file, a tool that fails or times out (20 minutes), or a report
+without the line that the check reads. ``make own-checks`` runs all seven and
+fails at the end if any of them failed. Every tool runs on CPUs 8 to 11 with
+four threads, and the outputs go to ``build/checks/``.
+
+Running the checks
+------------------
+
+The checks read each level's final database, ``build/pme_slice/final.odb``
+and ``build/pme_top/final.odb``, and the top's ``build/pme_top/final.def``.
+These are make prerequisites, so a check first brings the flow up to date. A
+level whose flow stops earlier is named on the command line, for example::
+
+    make flat-timing CHECK_TOP_DB=build/pme_top/9_grouted.odb CHECK_TOP_DEF=build/pme_top/placed.def
+
+Each database is first written out as a netlist and a SPEF. A routed layout is
+extracted with the platform's rules. A layout without wires gets the placer's
+wire estimates instead, and every verdict drawn from it says so. Gate-level
+simulations use the kit's cell models without their specify blocks, written
+again for the LVT and SLVT names, since the kit ships RVT models only, and the
+project's plain-write SRAM model.
+
+===============  ======================================================  ===============================
+target           measures                                                limit
+===============  ======================================================  ===============================
+``scan-shift``   a pattern through every chain of the slice and the top  every flop on a chain
+``xcheck``       control outputs after reset, four-state RTL             never unknown
+``flat-timing``  setup and hold over both levels, 3 corners, 2 modes     slack >= 0
+``clock-tree``   insertion and skew of ``clk`` to every flop, flat       650 ps, 120 ps
+``utilization``  slice utilization, channels between slices              59% +/- 1 at start, 12 um
+``slvt-share``   SLVT cells among standard cells                         32%
+``idle-power``   idle against full-load standard-cell power              15%
+===============  ======================================================  ===============================
+
+Scan shift
+----------
+
+``make scan-shift`` runs ``scan-shift-slice`` on the slice's netlist and
+``scan-shift-top`` on the top's netlist with the slice's netlist in each of
+the eight instances. The bench (``checks/scan/``) holds ``scan_en`` and
+``scan_mode`` high, runs both clocks at the shift clock's 10 ns and drives a
+random bit into every scan input on each edge.
+
+The simulation is four-state and every register starts unknown, so a chain's
+output turns known after exactly as many edges as the chain has flops. That
+gives each chain's length. The bench goes on until every chain has shifted its
+whole pattern out, and compares each output bit with the bit put in that many
+edges earlier. Every SDFH flop of the kit has only a QN output and stores the
+inverse of its scan input, so the expected bit is inverted once for each flop
+of the chain. The check fails on a chain that stays unknown, holds its output,
+or reads a bit wrong, and when the chains together do not hold every flop that
+the netlist contains.
+
+Seen to fail. The slice's netlist was copied with the scan input of one flop
+tied low (``.SI(1'b0)``), about two thirds along chain 1::
+
+    scan-shift slice: FAIL, 2 chains of 5935 3519 flops; chain 1 holds its output at 1
+
+Before the top's own chains were stitched, its three chains held their outputs
+at 0, and the check failed on chains 16 to 18 in the same way.
+
+Four-state reset run
+--------------------
+
+``make xcheck`` runs the bench's ``+test=xcheck`` on the RTL, with the file
+list ``tests/xcheck/pme_xcheck.f``, in the four-state simulator. The test loads
+G, then applies a core reset, an APB reset and both together while the engine
+is idle. The bench fails on an unknown ``gin_ready``, ``pout_valid``,
+``apb_pready`` or ``apb_pslverr``. A watcher (``checks/xcheck/``) is bound into
+``pme_top`` and also samples every slice's ``seq_done``, ``pout_valid`` and
+``xb_out_valid``, at each falling ``clk`` edge from the end of the first core
+reset, and the APB outputs at each falling ``pclk`` edge from the end of the
+first APB reset. Any unknown value fails the check, during later resets too.
+
+Seen to fail. In a scratch copy of the RTL the reset of ``seq_done`` was taken
+out of ``pme_bank_sched``, and the file list pointed at the copy
+(``make xcheck CHECK_BENCH=...``). The bench itself passed, since it cannot see
+the slice's outputs, and the watcher failed::
+
+    unknown u_slice_0 seq_done at 45.376 ns
+    xcheck: FAIL, 4688 unknown control outputs in 2261 core and 161 APB cycles after reset
+
+The value stays unknown for the whole run, because the slice's entry gate is
+closed while the engine is idle.
+
+Flat timing
+-----------
+
+``make flat-timing`` links the top's netlist with the slice's into one flat
+design and reads the top's SPEF, and the slice's SPEF under each of the eight
+instance paths. It then reads the top's constraints in each mode (``func``,
+``shift``) at each corner (slow SS, typical TT, fast FF), six sessions in all.
+The specification's uncertainty (21 ps setup, 8 ps hold) and the 5% derates,
+early and late, are set after the constraints whatever they say, and the SRAM
+takes 10% because it has a typical view only. Clocks are propagated once
+every clock net drives at most 256 pins, and stay ideal before the trees are
+built, which the verdict then states. The limit is setup and hold slack of at
+least 0 in every session. Paths and the worst slacks stand in
+``build/checks/flat.*/MODE_CORNER.*``.
+
+While the top has no tree, ``make flat-timing-slice`` times the slice alone
+with its own constraints in the same six sessions.
+
+Seen to fail. The first runs on the placed top failed, and so does the run
+below (see Last run).
+
+Clock tree
+----------
+
+``make clock-tree`` reads the same sessions. The clock network is walked from
+the ``clk`` pin through buffers, inverters and clock gates to the register and
+SRAM clock pins. Insertion is the latest arrival of ``clk`` at a flop without
+the derates, and skew is the spread of those arrivals over every flop of both
+levels. The SRAM clock pins are left out, because their branch is tapped early
+on purpose (see *kirkby-pme physical plan*, SRAM clock lead). The limits are
+650 ps of insertion and 120 ps of skew at every corner.
+
+Where an SDC sets ``set_max_transition -clock_path``, the check also reads the
+slew at every pin of the tree (buffers, gates, muxes and register clock pins)
+in every mode and corner, and fails if one is over the smallest such limit. No
+SDC of the project sets one at present, and the verdict says so.
+
+Seen to fail. On the placed top, with no tree, the check failed because a top
+clock net still drove 3,131 pins. The slew part was seen to fail on the slice
+alone with a scratch copy of its constraints that adds
+``set_max_transition -clock_path 25 [get_clocks clk]``::
+
+    clock-tree slice: FAIL, ..., clock slew at most 171.2 ps at sram_clock_row_north/A (func slow) against 25 ps, 12529 of 13461 tree pins over
+
+Utilization and channels
+------------------------
+
+``make utilization`` measures the slice's standard-cell area, tap and fill
+cells aside, over the core area less the macros, on the floorplan after the
+scan swap (``build/pme_slice/scan.odb``) and on the final database. The
+starting figure must lie within one point of the specification's 59%, and the
+final one is reported. The channels are read from the top's DEF with the
+slice's abstract: the slices that share a row are sorted west to east, and
+each of the six gaps between neighbouring outlines must be at most 12 um.
+
+Seen to fail. A scratch copy of the top's DEF moved ``u_slice_1`` 4.32 um
+east::
+
+    utilization: FAIL, slice 58.5% at the floorplan (59% +/- 1) and 66.1% at the end, channels between slices 5.78 to 14.42 um (at most 12)
+
+SLVT share
+----------
+
+``make slvt-share`` counts the standard cells of each level's netlist by
+master, taps and fill aside, and the flat die with every slice instance
+counted. The SLVT share of each must be at most 32%.
+
+Seen to fail. A scratch copy of the slice's netlist with every LVT cell
+renamed to its SLVT twin::
+
+    slvt-share: FAIL, SLVT cells slice 32.5% (16970 of 52253), top 6.6% (2592 of 39220), flat 30.3% (138352 of 457244), at most 32%
+
+Idle power
+----------
+
+``make idle-power`` uses the bench's ``+test=workload`` (a 32x32x16 pair) and
+``+test=idle`` (G loaded, engine enabled, no grid pending, 4,000 cycles). Each
+test first runs on the RTL, whose FIGURE lines give its window. The test then
+runs on the netlists, which must print the same window, and the simulator
+records the activity of every net inside it as SAIF. The timer's SAIF reader
+annotates cell pins, so ``checks/power/saif_pins.tcl`` gives each pin the
+activity of its net. The timer then reads both netlists flat with their
+parasitics, annotates the activity and reports power at the typical corner.
+Standard-cell power is the total less the SRAM macros, and idle must be at
+most 15% of full load. The check also fails if fewer than 95% of the pins
+take their activity from the simulation.
+
+The SRAM model is typical only and its power is left out, so the comparison
+does not rest on it. The clock power does rest on the tree as built, and on
+estimated parasitics where a level is not routed.
+
+Seen to fail. With the workload test given as the idle one
+(``make idle-power CHECK_IDLE_TEST=workload``) the ratio is 100%::
+
+    idle-power: FAIL, idle 311.70 mW against 311.70 mW at full load, 100.0% (at most 15%), ...
+
+Last run
+--------
+
+Run on the routed slice (``final.odb``, extracted) and the top after global
+routing (``9_grouted.odb``, with its clock tree, placement estimates), with
+the top's channels from its ``placed.def``.
+
+=============  =======  ==============================================================
+check          verdict  figures
+=============  =======  ==============================================================
+scan-shift     PASS     slice 2 chains (5935, 5934); top 19 chains, all 105,062 flops
+xcheck         PASS     2,261 core and 161 APB cycles after reset, none unknown
+flat-timing    FAIL     setup -6,598.6 ps (shift, slow), hold -4.9 ps (func, fast)
+clock-tree     FAIL     insertion 723.5 ps (slow), skew 86.4 ps (slow)
+utilization    PASS     58.5% at the floorplan, 66.1% at the end, channels 10.10 um
+slvt-share     PASS     slice 10.0%, top 14.3%, die 10.5%
+idle-power     PASS     4.77 mW idle against 282.43 mW at full load, 1.7%
+=============  =======  ==============================================================
+
+The shift-mode setup misses are the paths from ``scan_en``, whose input delay
+is also given against ``pclk``, into ``clk`` registers. They fall under the
+top's 709 ps bound on paths from ``pclk`` to ``clk``. The hold miss is
+``pout_ready`` into the potential-out path at the fast corner. The insertion
+figure rests on the top's estimated wires, and is measured again once the top
+is routed. Every miss stands in ``signoff/pending`` under its check's name.
+
+The slice alone passes both timing checks on its extracted layout, with
+3.0 ps of setup slack (func, slow), 5.9 ps of hold slack (func, fast), 344.5 ps
+of insertion and 34.5 ps of skew. The full-load activity comes from 44,500
+cycles of the workload on the netlists, which took about 8 minutes. The idle
+figure is 4.77 mW at the typical corner, where leakage is about a seventh of
+that at SS, so it is an estimate until the top is routed.
