@@ -7,3 +7,10 @@ slice_synth_gates8,pme_slice,synthesis,,,,,,7725,slice_synthesis.rst
 slice_synth,pme_slice,synthesis,0.000,,,,,6808,slice_synthesis.rst
 slice_place_reset60,pme_slice,detailed placement,-0.0146,-0.0932,,,,8048,slice_placement.rst
 slice_place,pme_slice,detailed placement,0.0167,0.000,0.0069,0,,8003,slice_placement.rst
+slice_stitch_free,pme_slice,detailed placement,-0.1651,-515.842,,,,8032,slice_route.rst
+slice_stitch,pme_slice,detailed placement,0.0090,0.000,,,,,slice_route.rst
+slice_route_clock_m2,pme_slice,global route,-0.0196,-0.0741,0.0081,0,,,slice_route.rst
+slice_route_clock_m4,pme_slice,global route,-0.0058,-0.0061,0.0021,0,,,slice_route.rst
+slice_route_bufx4,pme_slice,eco,-0.0024,-0.0024,0.0026,0,0,,slice_route.rst
+slice_route,pme_slice,eco,0.0123,0.000,0.0049,0,0,8667,slice_route.rst
+slice_signoff,pme_slice,sign-off,0.0020,0.000,0.0053,0,0,8667,slice_route.rst
