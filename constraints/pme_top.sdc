@@ -19,7 +19,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST PINS
-if {$mode eq "func"} {
+if {$mode eq "func" && [info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE)} {
+    # The layout leaves scan_en free, so that hold repair also sees the shift paths between the
+    # chained flops. scan_en settles within the 10 ns shift clocks, so its setup is not repaired.
+    set_case_analysis 0 [get_ports scan_mode]
+    set_false_path -setup -from [get_ports scan_en]
+} elseif {$mode eq "func"} {
     # Function holds both test pins low.
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]

@@ -7,8 +7,11 @@ TOP_SYNTH   = $(TOP_DIR)/synth/pme_top.v
 TOP_SIGNOFF = signoff/pme_top.toml
 
 # Views of the hardened slice, from the slice flow
-TOP_SLICE_LEF ?= $(SLICE_DIR)/views/pme_slice.lef
-TOP_SLICE_LIB ?= $(SLICE_DIR)/views/pme_slice_slow.lib
+TOP_SLICE_VIEWS    ?= $(SLICE_DIR)/views
+TOP_SLICE_LEF      ?= $(TOP_SLICE_VIEWS)/pme_slice.lef
+TOP_SLICE_LIB      ?= $(TOP_SLICE_VIEWS)/pme_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_SLICE_VIEWS)/pme_slice_fast.lib
+TOP_SLICE_GDS      ?= $(SLICE_DIR)/final.gds
 
 # The cell libraries come first, because the first Liberty file sets the units.
 TOP_LIBS = $(call asap7_libs,SS,$(TOP_VTS)) $(TOP_SLICE_LIB)
@@ -32,18 +35,20 @@ TOP_CENTRE_GUIDE ?= 80
 
 # Four threads on cores of their own while the slice runs share the machine
 TOP_THREADS ?= 4
-TOP_CPUS    ?= 11-14
+TOP_CPUS    ?= 8-11
 
 top_env = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) TOP_SDC=$(TOP_SDC) TOP_SYNTH=$(TOP_SYNTH) \
 	LEF_FILES='$(TOP_LEFS)' LIB_FILES='$(TOP_LIBS)' SIGNOFF_MODE=func \
 	CHANNEL_WIDTH=$(TOP_CHANNEL) STRIP_HEIGHT=$(TOP_STRIP) STRIP_HALO=$(TOP_HALO) TAP_CELL=$(TOP_TAP) \
 	PLACE_DENSITY=$(TOP_DENSITY) EDGE_GUIDE=$(TOP_EDGE_GUIDE) FIFO_GUIDE=$(TOP_FIFO_GUIDE) \
-	CENTRE_GUIDE=$(TOP_CENTRE_GUIDE) DONT_USE='$(SYNTH_DONT_USE)'
+	CENTRE_GUIDE=$(TOP_CENTRE_GUIDE) DONT_USE='$(SYNTH_DONT_USE)' SDC_SCAN_FREE=1
 top_layout = mkdir -p $(TOP_DIR)/logs && $(top_env) taskset -c $(TOP_CPUS) env $(pnr_run)
 top_stage = flow/top/load.tcl $(TOP_SDC) flow/top.mk
+top_run = mkdir -p $(TOP_DIR)/logs && $(3) $(top_env) taskset -c $(TOP_CPUS) env $(pnr_run) flow/top/$(2).tcl 2>&1 \
+	| tee $(TOP_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: synth-top floorplan-top place-top check-top early-top
-$(TOP_SYNTH) $(TOP_DIR)/%.odb $(TOP_DIR)/placed.def check-top: THREADS = $(TOP_THREADS)
+$(TOP_SYNTH) $(TOP_DIR)/%.odb $(TOP_DIR)/placed.def $(TOP_DIR)/final.def check-top: THREADS = $(TOP_THREADS)
 
 # SYNTHESIS
 # The slice is a black box here, timed by its own Liberty view.
@@ -65,14 +70,62 @@ $(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb flow/top/pins.tcl $(top_stage)
 $(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_pins.odb flow/top/pdn.tcl $(top_stage)
 	$(top_layout) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/logs/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
-# PLACEMENT
+# SCAN FLOPS AND PLACEMENT
+# The flops become scan flops ahead of placement, and the chains are stitched by place after a first
+# global placement, before repair buffers scan_en.
 place-top: $(TOP_DIR)/placed.def
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/3_pdn.odb flow/top/place.tcl $(top_stage)
-	$(top_layout) flow/top/place.tcl 2>&1 | tee $(TOP_DIR)/logs/4_place.log; test $${PIPESTATUS[0]} -eq 0
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_pdn.odb flow/top/scan.tcl $(top_stage)
+	$(call top_run,3_scan,scan)
+$(TOP_DIR)/4_global.odb: $(TOP_DIR)/3_scan.odb flow/top/global.tcl $(top_stage)
+	$(call top_run,4_global,global)
+$(TOP_DIR)/4_stitch.odb: $(TOP_DIR)/4_global.odb flow/top/stitch.tcl $(top_stage)
+	$(call top_run,4_stitch,stitch)
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_stitch.odb flow/top/place.tcl $(top_stage)
+	$(call top_run,4_place,place)
 $(TOP_DIR)/5_repair.odb: $(TOP_DIR)/4_place.odb flow/top/repair.tcl $(top_stage)
-	$(top_layout) flow/top/repair.tcl 2>&1 | tee $(TOP_DIR)/logs/5_repair.log; test $${PIPESTATUS[0]} -eq 0
-$(TOP_DIR)/6_detail.odb $(TOP_DIR)/placed.def: $(TOP_DIR)/5_repair.odb flow/top/detail.tcl $(top_stage)
-	$(top_layout) flow/top/detail.tcl 2>&1 | tee $(TOP_DIR)/logs/6_detail.log; test $${PIPESTATUS[0]} -eq 0
+	$(call top_run,5_repair,repair)
+$(TOP_DIR)/6_detail.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/5_repair.odb flow/top/detail.tcl $(top_stage)
+	$(call top_run,6_detail,detail)
+
+# CLOCK TREE AND ROUTING
+# From the clock tree on, the slow and the fast corner are timed together, each with its slice view.
+TOP_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$(TOP_LIBS)' \
+	FAST_LIB_FILES='$(call asap7_libs,FF,$(TOP_VTS)) $(TOP_SLICE_FAST_LIB)'
+top_corner_run = $(call top_run,$(1),$(2),$(TOP_CORNERS) SLICE_SPREAD=$(TOP_SLICE_SPREAD))
+
+# The slice's registers spread over 26 ps of its insertion (run slice_cts), below the latest that its
+# view gives; the top's registers are balanced to the middle of that spread.
+TOP_SLICE_SPREAD ?= 26
+$(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_repaired.odb $(TOP_DIR)/9_grouted.odb $(TOP_DIR)/10_routed.odb $(TOP_DIR)/final.odb: \
+	$(TOP_SLICE_FAST_LIB)
+
+.PHONY: cts-top route-top gds-top image-top signoff-top
+cts-top: $(TOP_DIR)/8_repaired.odb
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail.odb flow/top/cts.tcl $(top_stage)
+	$(call top_corner_run,7_cts,cts)
+$(TOP_DIR)/8_repaired.odb: $(TOP_DIR)/7_cts.odb flow/top/repaired.tcl $(top_stage)
+	$(call top_corner_run,8_repaired,repaired)
+$(TOP_DIR)/9_grouted.odb: $(TOP_DIR)/8_repaired.odb flow/top/grouted.tcl $(top_stage)
+	$(call top_corner_run,9_grouted,grouted)
+$(TOP_DIR)/10_routed.odb: $(TOP_DIR)/9_grouted.odb flow/top/routed.tcl $(top_stage)
+	$(call top_corner_run,10_routed,routed)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb flow/top/eco.tcl $(top_stage)
+	$(call top_corner_run,11_eco,eco)
+route-top: $(TOP_DIR)/final.def
+
+# GDS
+# The cells' layouts and the slice's GDS, which holds the SRAM's, are merged into the final DEF.
+TOP_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds-top: $(TOP_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_SLICE_GDS) flow/top/gds.py
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TOP_LEFS)' -rd definition=$< \
+		-rd cells='$(TOP_SLICE_GDS) $(TOP_CELL_GDS)' -rd design=pme_top -rd empty=fakeram_256x128 -rd out=$@ \
+		-r flow/top/gds.py 2>&1 | tee $(TOP_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Picture of the routed top, by the open tool that reads the DEF
+image-top: $(TOP_DIR)/final.def flow/top/image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEFS)' DEFINITION=$< IMAGE=$(CURDIR)/doc/images/pme_top_layout.png \
+		openroad -exit -no_init flow/top/image.tcl
 
 # CHECKS
 # The floorplan check reads TOP_CHECK_DB, the placed database unless given another.
@@ -83,3 +136,7 @@ check-top: $(TOP_CHECK_DB) flow/top/check_floorplan.tcl
 
 early-top: $(TOP_DIR)/placed.def
 	signoff run $(TOP_SIGNOFF) --early $<
+
+# The whole sign-off of the routed top; the slice's own whole run must come first.
+signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+	signoff run $(TOP_SIGNOFF) --out build/signoff/pme_top

@@ -1,14 +1,16 @@
-include = "signoff/pme_top.limits.toml"
+include = ["signoff/pme_top.limits.toml", "signoff/pme_top.bumps.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/pme_top/synth/pme_top.v"
-def = "build/pme_top/placed.def"
+def = "build/pme_top/final.def"
+gds = "build/pme_top/final.gds"
 
 [[macro]]
 name = "pme_slice"
 lef = "build/pme_slice/views/pme_slice.lef"
-gds = "build/pme_slice/views/pme_slice.gds"
+gds = "build/pme_slice/final.gds"
 lib = { slow = "build/pme_slice/views/pme_slice_slow.lib", typical = "build/pme_slice/views/pme_slice_typical.lib", fast = "build/pme_slice/views/pme_slice_fast.lib" }
 
 [[macro]]

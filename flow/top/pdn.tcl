@@ -17,7 +17,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.368 -of
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.2
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.2
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack's M6 to M7 cuts would stand 34 nm apart by default, under the 45 nm that the rules ask.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
@@ -29,5 +30,30 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid slice -layers {M7 M8}
 
 pdngen
+
+# CLIP AT THE DIE
+# pdngen lets a few M7 strap ends stand 9 nm past the die's north edge, which the router counts as
+# violations. Every supply shape is clipped to the die.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set clipped 0
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            set x1 [expr {max([$box xMin], [$die xMin])}]
+            set y1 [expr {max([$box yMin], [$die yMin])}]
+            set x2 [expr {min([$box xMax], [$die xMax])}]
+            set y2 [expr {min([$box yMax], [$die yMax])}]
+            if {$x1 == [$box xMin] && $y1 == [$box yMin] && $x2 == [$box xMax] && $y2 == [$box yMax]} continue
+            set layer [$box getTechLayer]
+            set type [$box getWireShapeType]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 $type
+            incr clipped
+        }
+    }
+}
+puts "pdn: $clipped supply shapes clipped to the die"
 
 save_stage 3_pdn

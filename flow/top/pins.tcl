@@ -51,6 +51,8 @@ set_io_pin_constraint -pin_names $apb -region [format "top:%.3f-%.3f" $apb_left 
 lassign [channel_between $north 2] scan_left scan_right
 set_io_pin_constraint -pin_names [get_ports {scan_*}] -region [format "top:%.3f-%.3f" $scan_left $scan_right]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+# The north pins take M5 alone: the top's M7 straps run over the same edge, and a pin on M7 can
+# fall under one.
+place_pins -hor_layers {M4 M6} -ver_layers {M5}
 
 save_stage 2_pins

@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] load.tcl]
+open_stage 10_routed
+set reports $build/reports
+set rules $platform/rcx_patterns.rules
+read_built_constraints
+
+proc worst {kind} {
+    with_output_to_variable text [list report_worst_slack -$kind]
+    lindex $text end
+}
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage eco_start
+
+# ECO
+# What still misses on the extracted wires is mended on the routed database: the fillers make way,
+# the repair routes and extracts again, and the rows are filled once more.
+if {[worst max] < 0 || [worst min] < 0} {
+    remove_fillers
+    repair_routed_timing -setup_margin 2 -hold_margin 4 -extract_args [list -ext_model_file $rules]
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement
+}
+detailed_route -check_only -output_drc $reports/final_drc.rpt
+
+# FINAL DATABASE, DEF AND NETLIST
+# They are written before the last extraction, which drops the router's patches.
+save_stage final
+write_def $build/final.def
+write_verilog $build/final.v
+
+# PARASITICS
+# ASAP7 has one set of extraction rules, so each corner's SPEF holds the same extraction.
+extract_parasitics -ext_model_file $rules
+write_spef $build/final.spef
+extract_parasitics -for_timing -ext_model_file $rules
+report_stage final
+report_design_area

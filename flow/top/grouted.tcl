@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] load.tcl]
+open_stage 8_repaired
+set_dont_use $::env(DONT_USE)
+set reports $build/reports
+file mkdir $reports
+read_built_constraints
+
+# GLOBAL ROUTE
+# The route must end without overflow, or the stage stops.
+global_route -verbose -congestion_report_file $reports/grouted_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_stage grouted_before
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 12
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/grouted_incremental.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_stage grouted
+report_design_area
+save_stage 9_grouted
