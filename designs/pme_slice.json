@@ -37,7 +37,7 @@
     "plusargs": [
       "+test=workload",
       "+test=sizes",
-      "+test=two_jobs",
+      "+test=two_jobs +pclk_ns=12.5",
       "+test=fullscale",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +pclk_ns=10.07",
