@@ -99,7 +99,7 @@ TOP_SLICE_SPREAD ?= 26
 $(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_repaired.odb $(TOP_DIR)/9_grouted.odb $(TOP_DIR)/10_routed.odb $(TOP_DIR)/final.odb: \
 	$(TOP_SLICE_FAST_LIB)
 
-.PHONY: cts-top route-top gds-top image-top signoff-top
+.PHONY: cts-top route-top clock-top gds-top image-top signoff-top
 cts-top: $(TOP_DIR)/8_repaired.odb
 $(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail.odb flow/top/cts.tcl $(top_stage)
 	$(call top_corner_run,7_cts,cts)
@@ -112,6 +112,10 @@ $(TOP_DIR)/10_routed.odb: $(TOP_DIR)/9_grouted.odb flow/top/routed.tcl $(top_sta
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb flow/top/eco.tcl $(top_stage)
 	$(call top_corner_run,11_eco,eco)
 route-top: $(TOP_DIR)/final.def
+
+# Insertion and skew over both levels on the routed top
+clock-top: $(TOP_DIR)/final.def flow/top/clock.tcl
+	$(call top_corner_run,clock,clock)
 
 # GDS
 # The cells' layouts and the slice's GDS, which holds the SRAM's, are merged into the final DEF.

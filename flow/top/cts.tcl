@@ -119,7 +119,7 @@ puts [format "cts: register tree %.1f ps below its root, target mean %.1f ps at 
 set stages 0
 while {[mean_arrival $root_pin $corner] + $tree < $target - 8 && $stages < 20} {
     incr stages
-    set line [odb::dbNet_create $block clock_line_$stages]
+    set line [odb::dbNet_create $block clock_delay_$stages]
     $line setSigType CLOCK
     foreach term $register_roots {
         set input [$term getNet]

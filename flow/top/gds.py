@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -7,7 +8,8 @@ import pya
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+# Relative LEF paths would count from the DEF's folder.
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 # DEF WITH THE ABSTRACTS
