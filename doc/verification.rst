@@ -224,3 +224,75 @@ of insertion and 34.5 ps of skew. The full-load activity comes from 44,500
 cycles of the workload on the netlists, which took about 8 minutes. The idle
 figure is 4.77 mW at the typical corner, where leakage is about a seventh of
 that at SS, so it is an estimate until the top is routed.
+
+Mutants
+-------
+
+The sign-off mutants check draws 30 mutants over all modules and 20 more in
+control logic, and the benches must catch 26 and 14 of them. The top's draw
+comes from ``design.json`` and the slice's from ``designs/pme_slice.json``,
+whose mutants sit in ``u_slice_0`` under the same bench. A survivor gets a
+better test, or a written reason why no legal stimulus can show it at the
+ports. We checked each new test on a scratch copy of the RTL with the mutant
+applied by hand and the assertions taken out, as the check itself reads the
+RTL without them, and ran the one bench run against it in Verilator.
+
+One survivor of the top was observable. Mutant 11 lets the register file take
+a core command a second time while its request is still high
+(``!ack_taken`` dropped from the receiver's condition). For ``CMD.load_g`` the
+second decision finds the influence load running and refuses it, so the
+acknowledge changes from taken to refused about 5 ns after it was raised. At a
+10 ns ``pclk`` an edge always falls inside that window, and the write
+completes without error. ``+test=two_jobs`` now runs with ``pclk`` at
+12.5 ns, because the command crossing is a four-phase handshake and must not
+depend on the ratio of the clocks. On the mutant the first ``CMD.load_g``
+then completes with ``apb_pslverr``::
+
+    BENCH FAIL CMD.load_g while idle was refused with apb_pslverr (test two_jobs, core cycle 868, 615.717 ns)
+
+The same run passes on the RTL, and so do ``+test=fullscale``,
+``+test=stalls`` and ``+test=reset_apb`` at 12.5 ns, which were tried too.
+
+The other survivors change nothing at the ports under any stimulus that the
+specification allows:
+
+==========  ===========================================================  ==================================================================
+mutant      change                                                       why no port shows it
+==========  ===========================================================  ==================================================================
+top 4       ``output_done`` of the sequencer resets to 1                 it is read only in the flush phase, which only a job reaches, and the start of every job clears it
+top 16      the crossbar's reset stuck low, so it is neither reset nor   stale words leave in the first three gated cycles of the next transpose, whose clear restarts the count, and a slice writes a received word only at its own slot, which real words reach later
+            clocked during a core reset
+top 21      the potential-out gate always on                             power only: no slice sends outside an unload, and the FIFO is empty at the end of every job
+top 22      the drain after a transpose ignores its writes in stage 0    transpose writes come in unbroken runs of at least 256, so while one of those three stages holds a write, stage 3 holds the one before it
+            and stages 1 and 2 of the delay line
+top 91      lane 0 of slice 3 not clocked during a core reset            a lane that is on gets the reset at the edge that turns it off, and one that is off is empty or holds stale flags that drain before its first real result; writes are timed by the scheduler
+top 93      channel 5 of slice 1 reads its grid-B bank on every read     the extra read is never captured, because ``rdata1_q`` loads only on grid-B reads and a write takes the address first
+top 96      channel 8 of slice 4 loads ``rdata0_q`` on every read        the macro holds its output until its next read, so the register reloads its own value
+top 100     the command fields of slice 1 are loaded in every cycle      the slice's command register changes only with a command, and a command arrives only while the scheduler is idle
+top 102     slice 0's lane and spectral clock enables stay on            power only: the lane and spectral registers load under their valids or pass values that are never written
+top 104     slice 4's spectral clock always on                           power only, as above
+slice 19    bit 95 of G channel 9's write data inverted                  bit 31 of a G value, one of the bits 31:23 that are ignored
+slice 24    address bit 0 of an FFT read not set when ``e`` is 0         bank and row come from other bits, and the x twiddles of the two stages with ``e = 0`` do not depend on bit 0
+slice 29    follow-on FFT stages of slice 0 wait for their drain         the results are unchanged and the job takes 44,990 cycles instead of 44,522 on the workload; the specification bounds the pair at 56,000 cycles and gives no exact count that a test could hold it to
+slice 30    the spectral clock on in every command                       power only
+slice 33    ``prev_fft`` loaded in every running cycle but the last      the command does not change while it runs, so the value is the same
+slice 99    ``prev_grid`` cleared when the drain ends                    the finish of that command loads it again before the next command is taken
+slice 101   the spectral clock enable's first term stuck high            power only
+slice 102   a command with operation 0 accepted                          the sequencer never sends operation 0
+==========  ===========================================================  ==================================================================
+
+Figures from the check's runs:
+
+=====  =======  ==============================  ==============================
+level  draw     before                          after
+=====  =======  ==============================  ==============================
+top    all      25 of 30 (needs 26)             26 of 30, mutant 11 caught by ``+test=two_jobs``
+top    control  14 of 20 (needs 14)             14 of 20
+slice  all      25 of 30 (needs 26)             not run again
+slice  control  17 of 20 (needs 14)             not run again
+=====  =======  ==============================  ==============================
+
+The slice keeps one observable survivor, mutant 29, which only a cycle-exact
+reference for the schedule would catch. The eleven bench runs took 30.7 s of
+CPU together in the last bench check, on a loaded machine, against the limit
+of 40 s; ``+test=two_jobs`` went from 2.0 s to 1.7 s at the slower ``pclk``.
