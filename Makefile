@@ -6,20 +6,48 @@ include flow/slice.mk
 include flow/top.mk
 -include checks/checks.mk
 
-.PHONY: lint bench ci
+.PHONY: lint model bench mutants ci signoff
 
 # RTL rules for both levels, with the models of the kit cells and the macro
 lint:
 	$(call lint_run,pme_top pme_slice,$(wildcard tb/models/*.v),$(SLICE_FILES))
 
-# The testbench on the RTL of each level; both levels run before a failure ends the target
+# The reference model's own checks: float bound, direct DFT, bank conflicts
+model:
+	python3 model/test_model.py
+
+# The testbench and its coverage on the RTL of each level; both levels run before a failure ends the target
 bench:
 	status=0; \
-	signoff run signoff/pme_slice.toml --only lock,design,bench --out build/signoff/pme_slice.bench || status=1; \
-	signoff run signoff/pme_top.toml --only lock,design,bench --out build/signoff/pme_top.bench || status=1; \
+	signoff run signoff/pme_slice.toml --only lock,design,bench,coverage --out build/signoff/pme_slice.bench || status=1; \
+	signoff run signoff/pme_top.toml --only lock,design,bench,coverage --out build/signoff/pme_top.bench || status=1; \
 	exit $$status
 
-# Each level as far as its flow goes, with its checks; the slice's views come before the top
-ci: lint bench
-	$(MAKE) place-slice check-slice early-slice equiv-slice views-slice
-	$(MAKE) place-top check-top early-top
+# Mutants of both levels side by side, away from the layout runs' first cores
+mutants:
+	status=0; \
+	taskset -c 8-10 signoff run signoff/pme_top.toml --only mutants --out build/signoff/pme_top.mutants & top=$$!; \
+	taskset -c 5-7 signoff run signoff/pme_slice.toml --only mutants --out build/signoff/pme_slice.mutants & slice=$$!; \
+	wait $$top || status=1; \
+	wait $$slice || status=1; \
+	exit $$status
+
+# Each level through detailed routing with its checks; the slice's views come before the top
+flow-ci:
+	$(MAKE) route-slice views-slice check-slice early-slice equiv-slice
+	$(MAKE) route-top check-top early-top
+
+ci: lint model bench
+	mkdir -p build
+	status=0; \
+	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
+	$(MAKE) flow-ci || status=1; \
+	wait $$mutants || { status=1; tail -40 build/mutants.log; }; \
+	grep -E "^(PASS|FAIL|ERROR)|SIGNOFF" build/mutants.log; \
+	exit $$status
+
+# Every level from a clean checkout to GDS and its whole sign-off, then the project's own checks
+signoff:
+	$(MAKE) signoff-slice
+	$(MAKE) signoff-top
+	$(MAKE) own-checks
