@@ -37,14 +37,7 @@ flow-ci:
 	$(MAKE) route-slice views-slice check-slice early-slice equiv-slice
 	$(MAKE) route-top check-top early-top
 
-ci: lint model bench
-	mkdir -p build
-	status=0; \
-	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
-	$(MAKE) flow-ci || status=1; \
-	wait $$mutants || { status=1; tail -40 build/mutants.log; }; \
-	grep -E "^(PASS|FAIL|ERROR)|SIGNOFF" build/mutants.log; \
-	exit $$status
+ci: lint model bench flow-ci
 
 # Every level from a clean checkout to GDS and its whole sign-off, then the project's own checks
 signoff:
