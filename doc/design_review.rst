@@ -10,7 +10,7 @@ were reviewed the same way. The design that came out of it is defined in
 plan*.
 
 Each entry names the test or run that covers it. Those are listed with their
-state at the end.
+results at the end.
 
 First review
 ------------
@@ -75,14 +75,14 @@ First review
        one read bus, which brings the crossing to about 2,200 wires. Every
        SRAM row edge is held to 70% of its tracks, and a rotated-column
        fallback is named.
-     - slice global-route congestion run
+     - slice global-route congestion run (runs/slice_placement)
    * - 6
      - About 10,000 flops grow by 0.073 um2 each in the scan swap (DFFHQNx1 to
        SDFHx1). An outline set for 59% on the synthesized area starts at 64
        to 68%, and the final drop at 68 to 72%.
      - serious
      - The outline is computed on the scan-replaced cell area.
-     - flow check of utilization after the scan swap
+     - flow check of utilization after the scan swap (runs/slice_placement)
    * - 7
      - With bank bit 0 taken as w0 XOR w1, words 0 and 3 of every grid-in beat
        share a bank. No lane runs during load and the slice has no grid-in
@@ -109,7 +109,7 @@ First review
      - moderate
      - The SRAM clock lead is at least 45 ps at FF, set and checked at the
        fast corner, and the pin channels keep room for hold buffers.
-     - SRAM input hold at FF in the first routed slice
+     - SRAM input hold at FF in the first routed slice (runs/slice_route)
    * - 10
      - SDFHx1 in LVT at SS has about 90 ps of clock to output and 25 ps of
        setup. With 21 ps of uncertainty and 5% OCV on the data and on the
@@ -118,7 +118,7 @@ First review
      - moderate
      - Pipelines are cut to 525 and 500 ps (*kirkby-pme physical plan*, Stage
        budget).
-     - timing of the first placed slice at SS
+     - timing of the first placed slice at SS (runs/slice_placement)
    * - 11
      - The kit's SRAM model writes ``wd_in OR mem``, so an in-place write of -1
        sets every bit for good and the project's simulations fail at the first
@@ -134,8 +134,12 @@ The review did not call one case. Clock insertion from a west-edge pin was
 estimated at 570 to 670 ps in LVT buffers against the specification's 650 ps.
 The clock pin moved to the north edge over the channel between north slices 1
 and 2, which shortens the longest top route from about 730 to 575 um with the
-estimated outline (*kirkby-pme physical plan*, Clocks). The first clock tree
-decides it.
+estimated outline (*kirkby-pme physical plan*, Clocks). On the routed top the
+clock stage (``make clock-top``) measured at most 627.8 ps of insertion over
+both levels at SS, with 76.3 ps of skew, so the north pin keeps within the
+limit. The project's clock-tree check read 723.5 ps on the top after global
+routing, with its wires estimated, and that miss stands until the check runs
+on the routed top (*kirkby-pme verification*, Last run).
 
 Second review
 -------------
@@ -241,61 +245,95 @@ Architecture changes since the plan
 Tests and runs named above
 --------------------------
 
-None of these has run yet. The testbench and its runs are written and wait
-for the RTL, and the rest are planned.
+Every test and run listed below has run. The bench runs passed in the slice's
+whole sign-off (run slice_signoff, SIGNOFF PASS) on the RTL, and again on the
+slice's synthesized and routed netlists from four start states. The same run
+measured 100% line and branch coverage and caught 26 of 30 mutants (17 of 20
+in control logic).
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 46 20
+   :widths: 22 32 46
 
    * - test or run
      - what it shows
-     - state
+     - result (run)
    * - model float check
      - the reference model against a floating-point transform, including a
        direct 3D DFT on asymmetric data, scaled by the exponent
-     - planned, this milestone
+     - Passed. ``make model`` passes all 18 self-tests. In the float check's
+       own run the largest error over two random jobs at each of the eight
+       sizes was 4.4 LSB, against bounds of 457 to 764 LSB, and the direct
+       DFT check passed at every size (*Reference model*, Floating-point
+       check).
    * - model conflict counter
      - bank and pair-bus conflicts over every phase and grid size, with one
        and two lanes (zero required)
-     - planned, this milestone
+     - Passed. The replay found no conflict and no order fault of any kind
+       in 260 replays at each of the eight sizes (*Reference model*, Bank
+       conflict replay), and ``make model`` repeats the sweep.
    * - bank crossbar assertion
      - no two accesses reach one bank, and no pair takes two reads or two
        writes, in any bench run
-     - planned, this milestone
+     - Passed. No crossbar assertion fired in the eleven bench runs on the
+       RTL (run slice_signoff).
    * - ``+test=workload``
      - a 32x32x16 pair, the cycle figure against 56,000, and activity for
        power
-     - written, not run yet
+     - Passed at 44,522 cycles a pair with two lanes (run slice_signoff). Its
+       activity on the netlists gave 282.43 mW of standard-cell power at full
+       load, at TT (``make idle-power``).
    * - ``+test=sizes``, ``+test=two_jobs``, ``+test=fullscale``
      - grid sizes and size changes, two jobs on one G load, full-scale rows
        and an asymmetric case
-     - written, not run yet
+     - Passed on the RTL and both netlists (run slice_signoff).
+       ``+test=two_jobs`` now runs with ``pclk`` at 12.5 ns, where it catches
+       top mutant 11 (*kirkby-pme verification*, Mutants), and passed so in
+       the top's first whole sign-off (``make signoff-top``).
    * - ``+test=stalls``
      - ``pout_ready`` and grid-in gaps, refused commands, a command against
        the first grid beat, APB traffic during a job
-     - written, not run yet
+     - Passed with two seeds, the second with ``pclk`` at 10.07 ns, on the RTL
+       and both netlists (run slice_signoff).
    * - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``,
        ``+test=reset_sweep``
      - each reset alone and both together in mid-traffic at the minimum
        length, and a core reset in each cycle of a command's crossing
-     - written, not run yet
+     - Passed from random start states on the RTL and both netlists, with
+       ``pclk`` at 9.93 ns for the APB reset and 10.07 ns for the sweep (run
+       slice_signoff).
    * - ``+test=idle``
      - idle activity for the power figure
-     - written, not run yet
+     - Passed (run slice_signoff). Idle power was 4.77 mW against 282.43 mW
+       at full load, 1.7% against the 15% limit (``make idle-power``). The
+       top's wires were estimated, so the figure is an estimate.
    * - ``+test=xcheck`` in the four-state simulator
      - no control output is unknown after reset
-     - written, not run yet
+     - Passed. ``make xcheck`` found no unknown control output in 2,261 core
+       and 161 APB cycles after reset, with the slices' outputs watched too.
    * - slice global-route congestion run
      - overflow and the congestion map at the SRAM row edges, recorded in
        runs/
-     - planned, this milestone (first placement)
+     - The route of the placed slice ended with no overflow
+       (``make groute-slice``). At the near row's inner edge 2,426 guides
+       crossed on M5, 66.6% of the 3,640 free tracks against the 70% limit
+       (runs/slice_placement, Congestion at the near row). The final route
+       used 2,402 of them (66.0%), or 74.1% with the pin channels' M3, and
+       detailed routing ended with no violation (run slice_route).
    * - timing of the first placed slice at SS
      - stage budget with scan flops, clock gates, OCV and uncertainty
-     - planned, this milestone (first placement)
+     - Met at +16.7 ps with ideal clocks and 6.9 ps of hold (run
+       slice_place), once the reset input was given 30% of the period outside
+       instead of 60% (run slice_place_reset60, -14.6 ps). The routed slice
+       signed off at +2.0 ps at SS (run slice_signoff).
    * - flow check of utilization after the scan swap
      - starting utilization against 59%
-     - planned, this milestone
+     - Passed at 58.5% on the floorplan with scan flops (``make check-slice``,
+       runs/slice_placement). ``make utilization`` reads the same start and
+       66.1% on the routed slice.
    * - SRAM input hold at FF
      - the SRAM clock lead and hold at the macro inputs, recorded in runs/
-     - planned, next milestone (first routed slice)
+     - Met. At FF every macro is clocked 46.4 to 67.0 ps ahead of the
+       earliest register that drives it, against the 45 ps floor (run
+       slice_route, Clock tree). The worst hold slack at FF, macro inputs
+       included, was +5.3 ps in both modes (run slice_signoff).
