@@ -45,6 +45,11 @@ target           measures                                                limit
 ``idle-power``   idle against full-load standard-cell power              15%
 ===============  ======================================================  ===============================
 
+``make equiv-slice-routed`` and ``make equiv-top-routed`` prove each level's
+routed netlist equal to its RTL, with the scan controls held low and the scan
+outputs left out, and fail on anything short of a full proof. They were seen to
+fail on a copy of the slice's netlist with two inputs of one gate swapped.
+
 Scan shift
 ----------
 
