@@ -1,6 +1,17 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
+# SOURCE STAMPS
+# A stage depends on the content of its sources, not their dates: each source has a checksum stamp
+# that is rewritten only when the source changes. A stamp made for the first time carries an old
+# date, so that a build tree made before it stands.
+STAMPS = build/stamps
+content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+$(STAMPS)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.next
+	@if [ ! -e $@ ]; then mv $@.next $@; touch -d @0 $@; elif cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk

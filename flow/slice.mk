@@ -48,7 +48,7 @@ slice_stage = mkdir -p $(SLICE_DIR)/logs && $(slice_run) flow/slice/$(1).tcl 2>&
 
 # SYNTHESIS
 synth-slice: $(SLICE_SYNTH)
-$(SLICE_SYNTH): $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/slice.mk
+$(SLICE_SYNTH): $(call content,$(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/slice.mk)
 	mkdir -p $(SLICE_DIR)/synth $(SLICE_DIR)/logs
 	SYNTH_TOP=pme_slice SYNTH_FILES='$(SLICE_FILES)' SYNTH_LIBS='$(SLICE_LIBS)' SYNTH_LEFS='$(SLICE_LEFS)' \
 	SYNTH_SDC=$(SLICE_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SLICE_DIR)/synth SYNTH_STAGES=$(SLICE_DIR)/synth/stages \
@@ -57,7 +57,7 @@ $(SLICE_SYNTH): $(SLICE_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/
 
 # Cells by module, from a synthesis that keeps the slice's units apart
 SLICE_UNITS = pme_bank_sched pme_bank_xbar pme_lane pme_cmul pme_quarter_wave pme_phase_gen pme_spectral
-count-slice: $(SLICE_FILES) $(SLICE_SDC)
+count-slice: $(call content,$(SLICE_FILES) $(SLICE_SDC))
 	mkdir -p $(SLICE_DIR)/count $(SLICE_DIR)/logs
 	SYNTH_TOP=pme_slice SYNTH_FILES='$(SLICE_FILES)' SYNTH_LIBS='$(SLICE_LIBS)' SYNTH_LEFS='$(SLICE_LEFS)' \
 	SYNTH_SDC=$(SLICE_SDC) SYNTH_NETLIST=$(SLICE_DIR)/count/pme_slice.v SYNTH_REPORTS=$(SLICE_DIR)/count \
@@ -71,24 +71,24 @@ outline-slice: $(SLICE_SYNTH)
 
 # FLOORPLAN, GRID AND SCAN FLOPS
 floorplan-slice: $(SLICE_DIR)/scan.odb
-$(SLICE_DIR)/floorplan.odb: $(SLICE_SYNTH) flow/slice/floorplan.tcl flow/slice/outline.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/floorplan.odb: $(SLICE_SYNTH) $(call content,flow/slice/floorplan.tcl flow/slice/outline.tcl $(SLICE_STAGE))
 	$(call slice_stage,floorplan)
-$(SLICE_DIR)/grid.odb: $(SLICE_DIR)/floorplan.odb flow/slice/grid.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/grid.odb: $(SLICE_DIR)/floorplan.odb $(call content,flow/slice/grid.tcl $(SLICE_STAGE))
 	$(call slice_stage,grid)
-$(SLICE_DIR)/scan.odb: $(SLICE_DIR)/grid.odb flow/slice/scan.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/scan.odb: $(SLICE_DIR)/grid.odb $(call content,flow/slice/scan.tcl $(SLICE_STAGE))
 	$(call slice_stage,scan)
 
 # PLACEMENT
 # The chains are stitched by place after a first global placement, before repair buffers scan_en.
 place-slice: $(SLICE_DIR)/placed.def
 $(SLICE_DIR)/global.odb: SLICE_SCAN_FREE = 0
-$(SLICE_DIR)/global.odb: $(SLICE_DIR)/scan.odb flow/slice/global.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/global.odb: $(SLICE_DIR)/scan.odb $(call content,flow/slice/global.tcl $(SLICE_STAGE))
 	$(call slice_stage,global)
-$(SLICE_DIR)/stitch.odb: $(SLICE_DIR)/global.odb flow/slice/stitch.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/stitch.odb: $(SLICE_DIR)/global.odb $(call content,flow/slice/stitch.tcl $(SLICE_STAGE))
 	$(call slice_stage,stitch)
-$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/stitch.odb flow/slice/placed.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/placed.odb: $(SLICE_DIR)/stitch.odb $(call content,flow/slice/placed.tcl $(SLICE_STAGE))
 	$(call slice_stage,placed)
-$(SLICE_DIR)/placed.def: $(SLICE_DIR)/placed.odb flow/slice/write_def.tcl
+$(SLICE_DIR)/placed.def: $(SLICE_DIR)/placed.odb $(call content,flow/slice/write_def.tcl)
 	$(call slice_stage,write_def)
 
 # CLOCK TREE AND ROUTING
@@ -99,15 +99,15 @@ slice_corner_stage = mkdir -p $(SLICE_DIR)/logs && $(SLICE_CORNERS) $(slice_run)
 	| tee $(SLICE_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 cts-slice: $(SLICE_DIR)/cts.odb
-$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/placed.odb flow/slice/cts.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/placed.odb $(call content,flow/slice/cts.tcl $(SLICE_STAGE))
 	$(call slice_corner_stage,cts)
-$(SLICE_DIR)/repaired.odb: $(SLICE_DIR)/cts.odb flow/slice/repaired.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/repaired.odb: $(SLICE_DIR)/cts.odb $(call content,flow/slice/repaired.tcl $(SLICE_STAGE))
 	$(call slice_corner_stage,repaired)
-$(SLICE_DIR)/grouted.odb: $(SLICE_DIR)/repaired.odb flow/slice/grouted.tcl flow/slice/crossing.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/grouted.odb: $(SLICE_DIR)/repaired.odb $(call content,flow/slice/grouted.tcl flow/slice/crossing.tcl $(SLICE_STAGE))
 	$(call slice_corner_stage,grouted)
-$(SLICE_DIR)/routed.odb: $(SLICE_DIR)/grouted.odb flow/slice/routed.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/routed.odb: $(SLICE_DIR)/grouted.odb $(call content,flow/slice/routed.tcl $(SLICE_STAGE))
 	$(call slice_corner_stage,routed)
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/routed.odb flow/slice/eco.tcl $(SLICE_STAGE)
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/routed.odb $(call content,flow/slice/eco.tcl $(SLICE_STAGE))
 	$(call slice_corner_stage,eco)
 route-slice: $(SLICE_DIR)/final.def
 
@@ -115,13 +115,13 @@ route-slice: $(SLICE_DIR)/final.def
 # The cells' layouts are merged into the final DEF; the SRAM has no layout and stays a black box.
 SLICE_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds-slice: $(SLICE_DIR)/final.gds
-$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/slice/gds.py
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(call content,flow/slice/gds.py)
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(SLICE_LEFS)' -rd definition=$< \
 		-rd cells='$(SLICE_GDS)' -rd design=pme_slice -rd empty='fakeram_256x128' -rd out=$@ \
 		-r flow/slice/gds.py 2>&1 | tee $(SLICE_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the routed slice, by the open tool that reads the DEF
-image-slice: $(SLICE_DIR)/final.def flow/slice/image.tcl
+image-slice: $(SLICE_DIR)/final.def $(call content,flow/slice/image.tcl)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(SLICE_LEFS)' SLICE_DIR=$(SLICE_DIR) IMAGE=$(CURDIR)/doc/images/pme_slice_layout.png \
 		openroad -exit -no_init flow/slice/image.tcl
 
@@ -140,7 +140,7 @@ $(SLICE_DIR)/views/pme_slice_%.lib: $(SLICE_DIR)/final.odb flow/slice/views.tcl 
 # Utilization bounds: the outline's 59% at the floorplan, and room for the clock tree after placement
 SLICE_UTIL_FLOORPLAN ?= 0.60
 SLICE_UTIL_PLACED    ?= 0.70
-check-slice: $(SLICE_DIR)/scan.odb $(SLICE_DIR)/placed.odb flow/check_floorplan.tcl
+check-slice: $(SLICE_DIR)/scan.odb $(SLICE_DIR)/placed.odb $(call content,flow/check_floorplan.tcl)
 	CHECK_STAGE=scan CHECK_UTILIZATION=$(SLICE_UTIL_FLOORPLAN) $(slice_run) flow/check_floorplan.tcl \
 		2>&1 | tee $(SLICE_DIR)/logs/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 	CHECK_STAGE=placed CHECK_UTILIZATION=$(SLICE_UTIL_PLACED) $(slice_run) flow/check_floorplan.tcl \
@@ -158,5 +158,5 @@ signoff-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds
 	signoff run $(SLICE_SIGNOFF) --out build/signoff/pme_slice
 
 # Congestion at the near row's inner edge, from a global route of the placed slice
-groute-slice: $(SLICE_DIR)/placed.odb flow/slice/groute.tcl flow/slice/crossing.tcl
+groute-slice: $(SLICE_DIR)/placed.odb $(call content,flow/slice/groute.tcl flow/slice/crossing.tcl)
 	$(call slice_stage,groute)

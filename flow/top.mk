@@ -53,7 +53,7 @@ $(TOP_SYNTH) $(TOP_DIR)/%.odb $(TOP_DIR)/placed.def $(TOP_DIR)/final.def check-t
 # SYNTHESIS
 # The slice is a black box here, timed by its own Liberty view.
 synth-top: $(TOP_SYNTH)
-$(TOP_SYNTH): $(TOP_FILES) $(TOP_SDC) $(TOP_SLICE_LIB) $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk
+$(TOP_SYNTH): $(TOP_SLICE_LIB) $(call content,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk)
 	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
 	SYNTH_TOP=pme_top SYNTH_BLACKBOXES=pme_slice SYNTH_FILES='$(TOP_FILES)' SYNTH_LIBS='$(TOP_LIBS)' \
 	SYNTH_LEFS='$(TOP_LEFS)' SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_DIR)/synth \
@@ -63,28 +63,28 @@ $(TOP_SYNTH): $(TOP_FILES) $(TOP_SDC) $(TOP_SLICE_LIB) $(SYNTH_SCRIPT) tools/too
 
 # FLOORPLAN, PINS AND GRID
 floorplan-top: $(TOP_DIR)/3_pdn.odb
-$(TOP_DIR)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SLICE_LEF) flow/top/floorplan.tcl $(top_stage)
+$(TOP_DIR)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SLICE_LEF) $(call content,flow/top/floorplan.tcl $(top_stage))
 	$(top_layout) flow/top/floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
-$(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb flow/top/pins.tcl $(top_stage)
+$(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb $(call content,flow/top/pins.tcl $(top_stage))
 	$(top_layout) flow/top/pins.tcl 2>&1 | tee $(TOP_DIR)/logs/2_pins.log; test $${PIPESTATUS[0]} -eq 0
-$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_pins.odb flow/top/pdn.tcl $(top_stage)
+$(TOP_DIR)/3_pdn.odb: $(TOP_DIR)/2_pins.odb $(call content,flow/top/pdn.tcl $(top_stage))
 	$(top_layout) flow/top/pdn.tcl 2>&1 | tee $(TOP_DIR)/logs/3_pdn.log; test $${PIPESTATUS[0]} -eq 0
 
 # SCAN FLOPS AND PLACEMENT
 # The flops become scan flops ahead of placement, and the chains are stitched by place after a first
 # global placement, before repair buffers scan_en.
 place-top: $(TOP_DIR)/placed.def
-$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_pdn.odb flow/top/scan.tcl $(top_stage)
+$(TOP_DIR)/3_scan.odb: $(TOP_DIR)/3_pdn.odb $(call content,flow/top/scan.tcl $(top_stage))
 	$(call top_run,3_scan,scan)
-$(TOP_DIR)/4_global.odb: $(TOP_DIR)/3_scan.odb flow/top/global.tcl $(top_stage)
+$(TOP_DIR)/4_global.odb: $(TOP_DIR)/3_scan.odb $(call content,flow/top/global.tcl $(top_stage))
 	$(call top_run,4_global,global)
-$(TOP_DIR)/4_stitch.odb: $(TOP_DIR)/4_global.odb flow/top/stitch.tcl $(top_stage)
+$(TOP_DIR)/4_stitch.odb: $(TOP_DIR)/4_global.odb $(call content,flow/top/stitch.tcl $(top_stage))
 	$(call top_run,4_stitch,stitch)
-$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_stitch.odb flow/top/place.tcl $(top_stage)
+$(TOP_DIR)/4_place.odb: $(TOP_DIR)/4_stitch.odb $(call content,flow/top/place.tcl $(top_stage))
 	$(call top_run,4_place,place)
-$(TOP_DIR)/5_repair.odb: $(TOP_DIR)/4_place.odb flow/top/repair.tcl $(top_stage)
+$(TOP_DIR)/5_repair.odb: $(TOP_DIR)/4_place.odb $(call content,flow/top/repair.tcl $(top_stage))
 	$(call top_run,5_repair,repair)
-$(TOP_DIR)/6_detail.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/5_repair.odb flow/top/detail.tcl $(top_stage)
+$(TOP_DIR)/6_detail.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/5_repair.odb $(call content,flow/top/detail.tcl $(top_stage))
 	$(call top_run,6_detail,detail)
 
 # CLOCK TREE AND ROUTING
@@ -101,33 +101,33 @@ $(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_repaired.odb $(TOP_DIR)/9_grouted.odb $(TOP_DI
 
 .PHONY: cts-top route-top clock-top gds-top image-top signoff-top
 cts-top: $(TOP_DIR)/8_repaired.odb
-$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail.odb flow/top/cts.tcl $(top_stage)
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail.odb $(call content,flow/top/cts.tcl $(top_stage))
 	$(call top_corner_run,7_cts,cts)
-$(TOP_DIR)/8_repaired.odb: $(TOP_DIR)/7_cts.odb flow/top/repaired.tcl $(top_stage)
+$(TOP_DIR)/8_repaired.odb: $(TOP_DIR)/7_cts.odb $(call content,flow/top/repaired.tcl $(top_stage))
 	$(call top_corner_run,8_repaired,repaired)
-$(TOP_DIR)/9_grouted.odb: $(TOP_DIR)/8_repaired.odb flow/top/grouted.tcl $(top_stage)
+$(TOP_DIR)/9_grouted.odb: $(TOP_DIR)/8_repaired.odb $(call content,flow/top/grouted.tcl $(top_stage))
 	$(call top_corner_run,9_grouted,grouted)
-$(TOP_DIR)/10_routed.odb: $(TOP_DIR)/9_grouted.odb flow/top/routed.tcl $(top_stage)
+$(TOP_DIR)/10_routed.odb: $(TOP_DIR)/9_grouted.odb $(call content,flow/top/routed.tcl $(top_stage))
 	$(call top_corner_run,10_routed,routed)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb flow/top/eco.tcl $(top_stage)
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(call content,flow/top/eco.tcl $(top_stage))
 	$(call top_corner_run,11_eco,eco)
 route-top: $(TOP_DIR)/final.def
 
 # Insertion and skew over both levels on the routed top
-clock-top: $(TOP_DIR)/final.def flow/top/clock.tcl
+clock-top: $(TOP_DIR)/final.def $(call content,flow/top/clock.tcl)
 	$(call top_corner_run,clock,clock)
 
 # GDS
 # The cells' layouts and the slice's GDS, which holds the SRAM's, are merged into the final DEF.
 TOP_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds-top: $(TOP_DIR)/final.gds
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_SLICE_GDS) flow/top/gds.py
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_SLICE_GDS) $(call content,flow/top/gds.py)
 	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TOP_LEFS)' -rd definition=$< \
 		-rd cells='$(TOP_SLICE_GDS) $(TOP_CELL_GDS)' -rd design=pme_top -rd empty=fakeram_256x128 -rd out=$@ \
 		-r flow/top/gds.py 2>&1 | tee $(TOP_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Picture of the routed top, by the open tool that reads the DEF
-image-top: $(TOP_DIR)/final.def flow/top/image.tcl
+image-top: $(TOP_DIR)/final.def $(call content,flow/top/image.tcl)
 	QT_QPA_PLATFORM=offscreen LEF_FILES='$(TOP_LEFS)' DEFINITION=$< IMAGE=$(CURDIR)/doc/images/pme_top_layout.png \
 		openroad -exit -no_init flow/top/image.tcl
 
@@ -135,7 +135,7 @@ image-top: $(TOP_DIR)/final.def flow/top/image.tcl
 # The floorplan check reads TOP_CHECK_DB, the placed database unless given another.
 TOP_CHECK_DB ?= $(TOP_DIR)/6_detail.odb
 check-top: export TOP_CHECK_DB := $(TOP_CHECK_DB)
-check-top: $(TOP_CHECK_DB) flow/top/check_floorplan.tcl
+check-top: $(TOP_CHECK_DB) $(call content,flow/top/check_floorplan.tcl)
 	$(top_layout) flow/top/check_floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/check.log; test $${PIPESTATUS[0]} -eq 0
 
 early-top: $(TOP_DIR)/placed.def
