@@ -129,9 +129,16 @@ image-slice: $(SLICE_DIR)/final.def $(call content,flow/slice/image.tcl)
 # Each corner's timing view and SPEF come from a session of its own on the routed slice; the abstract,
 # netlist and constraints come with the slow one.
 view_corner = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
-views-slice: $(foreach corner,slow typical fast,$(SLICE_DIR)/views/pme_slice_$(corner).lib)
-$(SLICE_DIR)/views/pme_slice.lef $(SLICE_DIR)/views/pme_slice.v $(SLICE_DIR)/views/pme_slice.sdc: $(SLICE_DIR)/views/pme_slice_slow.lib
-$(SLICE_DIR)/views/pme_slice_%.lib: $(SLICE_DIR)/final.odb flow/slice/views.tcl $(SLICE_STAGE)
+views-slice: $(foreach corner,slow typical fast,$(SLICE_DIR)/views/pme_slice_$(corner).lib) $(SLICE_DIR)/views/pme_slice.lef
+$(SLICE_DIR)/views/pme_slice_abstract.lef $(SLICE_DIR)/views/pme_slice.v $(SLICE_DIR)/views/pme_slice.sdc: \
+	$(SLICE_DIR)/views/pme_slice_slow.lib
+
+# The hand-off LEF gives each M6 supply strap as segments of one top M7 strap pitch (4.32 um), so that
+# a drop analysis at the top draws the slice's current along the straps rather than at their middles.
+SLICE_PIN_SEGMENT ?= 4.32
+$(SLICE_DIR)/views/pme_slice.lef: $(SLICE_DIR)/views/pme_slice_abstract.lef $(call content,flow/slice/split_pins.py)
+	python3 flow/slice/split_pins.py $< $@ $(SLICE_PIN_SEGMENT)
+$(SLICE_DIR)/views/pme_slice_%.lib: $(SLICE_DIR)/final.odb $(call content,flow/slice/views.tcl $(SLICE_STAGE))
 	$(slice_env) VIEW_CORNER=$* SDC_NO_DRIVERS=1 LIB_FILES='$(call asap7_libs,$(call view_corner,$*),$(SLICE_VTS))' \
 		taskset -c $(SLICE_CPUS) env $(pnr_run) flow/slice/views.tcl 2>&1 | tee $(SLICE_DIR)/logs/views_$*.log; \
 		test $${PIPESTATUS[0]} -eq 0

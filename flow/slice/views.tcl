@@ -19,8 +19,9 @@ file copy -force $build/final_$corner.spef $views/pme_slice_$corner.spef
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
 # The top routes over the slice only above M6, so every layer that the slice uses is blocked whole.
+# The Makefile cuts the abstract's supply straps into segments for the hand-off LEF.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/pme_slice.lef
+    write_abstract_lef -bloat_occupied_layers $views/pme_slice_abstract.lef
     write_verilog $views/pme_slice.v
     write_sdc $views/pme_slice.sdc
 }
