@@ -43,10 +43,17 @@ mutants:
 	wait $$slice || status=1; \
 	exit $$status
 
-# Each level through detailed routing with its checks; the slice's views come before the top
+# Each level through detailed routing with its checks; the slice's views come before the top.
+# A level's gate fails on router violations or negative slack that signoff/pending doesn't list.
 flow-ci:
-	$(MAKE) route-slice views-slice check-slice early-slice equiv-slice
-	$(MAKE) route-top check-top early-top
+	$(MAKE) route-slice views-slice check-slice early-slice gate-slice equiv-slice
+	$(MAKE) route-top check-top early-top gate-top
+
+.PHONY: gate-slice gate-top
+gate-slice: $(SLICE_DIR)/final.def flow/gate.py signoff/pending
+	python3 flow/gate.py pme_slice $(SLICE_DIR)/reports signoff/pending
+gate-top: $(TOP_DIR)/final.def flow/gate.py signoff/pending
+	python3 flow/gate.py pme_top $(TOP_DIR)/reports signoff/pending
 
 ci: lint model bench flow-ci
 
