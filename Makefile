@@ -15,6 +15,7 @@ $(STAMPS)/%.sha256: %
 include tools/tools.mk
 include flow/slice.mk
 include flow/top.mk
+include tools/equiv.mk
 -include checks/checks.mk
 
 .PHONY: lint model bench mutants ci signoff
@@ -44,10 +45,11 @@ mutants:
 	exit $$status
 
 # Each level through detailed routing with its checks; the slice's views come before the top.
-# A level's gate fails on router violations or negative slack that signoff/pending doesn't list.
+# A level's gate fails on router violations or negative slack that signoff/pending doesn't list, and
+# its routed netlist is then proved equal to the RTL.
 flow-ci:
-	$(MAKE) route-slice views-slice check-slice early-slice gate-slice equiv-slice
-	$(MAKE) route-top check-top early-top gate-top
+	$(MAKE) route-slice views-slice check-slice early-slice gate-slice equiv-slice equiv-slice-routed
+	$(MAKE) route-top check-top early-top gate-top equiv-top-routed
 
 .PHONY: gate-slice gate-top
 gate-slice: $(SLICE_DIR)/final.def flow/gate.py signoff/pending
