@@ -102,9 +102,16 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
 # Every path between clk and pclk ends at a synchronizer or at a held word qualified by a synchronized
-# request. Each is bounded to one core period, which keeps the words settled well ahead of the request,
-# and has no hold check.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 709 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# request. In function each is bounded to one core period, which keeps the words settled well ahead of
+# the request, and has no hold check. In shift both clocks run at 10 ns and each chain stays in its own
+# domain; scan_en, timed against both clocks above, is then the one signal that reaches both, and the
+# bound between the clocks is the shift period.
+if {$mode eq "shift"} {
+    set crossing_bound 10000
+} else {
+    set crossing_bound 709
+}
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
