@@ -15,9 +15,27 @@ if {[info exists ::env(CORNERS)]} {
 # Open a saved stage with its constraints and wire values
 proc open_stage {name} {
     read_db $::build/$name.odb
+    if {$name ni {1_floorplan 2_pins 3_pdn 3_scan 4_global 4_stitch}} { keep_port_buffers }
     read_sdc $::env(TOP_SDC)
     source $::platform/setRC.tcl
     set_routing_layers -signal M2-M7 -clock M4-M7
+}
+
+# The one buffer that a signal port meets is kept by every later repair, which would otherwise
+# remove it on a setup path and leave the port on logic.
+proc keep_port_buffers {} {
+    set kept 0
+    foreach port [[ord::get_db_block] getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set terms [$net getITerms]
+        if {[llength $terms] != 1} continue
+        set inst [[lindex $terms 0] getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set_dont_touch [get_cells [$inst getName]]
+        incr kept
+    }
+    puts "port buffers kept: $kept"
 }
 
 proc save_stage {name} {
