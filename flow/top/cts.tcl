@@ -30,11 +30,14 @@ set clock_net [[$block findBTerm clk] getNet]
 
 # REGISTER TREE
 # Clock gates are copied where their registers lie apart, so that no gated branch spans the strip.
+# The first routed top read up to 71 ps at the clock pins of the output FIFO at the typical corner,
+# against 60, behind leaves of 22 to 24 registers and gates that drove up to 17 across 60 um
+# clusters; clusters of 16 registers within 35 um, built to 45 ps, leave room for the routed wires.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -clone_clock_gates -sink_clustering_size 30 -sink_clustering_max_diameter 60 -max_slew 60 -max_sink_slew 60
+    -clone_clock_gates -sink_clustering_size 16 -sink_clustering_max_diameter 35 -max_slew 45 -max_sink_slew 45
 set register_roots [lmap term [$clock_net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
 
 # TRUNK AND SLICE TREE

@@ -10,12 +10,15 @@ read_built_constraints
 global_route -verbose -congestion_report_file $reports/grouted_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# Hold waits for the extracted wires of the ECO stage. On global routes the output FIFO's gated
+# branches read about 115 ps later at the fast corner than extraction gives, and the slices' pins
+# about 55 ps later, so hold repair here put three hold buffers on each slice-to-FIFO input, which
+# then missed setup by 65 ps in the first whole sign-off run.
 estimate_parasitics -global_routing
 report_stage grouted_before
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grouted_incremental.rpt
 check_placement
