@@ -31,15 +31,30 @@ slice  row     column  orientation
 Slice ``s`` sits in column ``s mod 4``, counted from the west. The north row is
 upright with its port edge to the south, and the south row is mirrored about
 the x axis, so both face the strip and keep their pins in the same west to east
-order. Neighbouring slices in a row are 10 um apart, rounded up by less than
-0.432 um so that the slice pitch is a multiple of 0.432 um, the least common
-multiple of the site width and the M5 pitch. Every copy then keeps its M5 pins
-on the top's tracks, and the channels stay within the specification's 12 um. The channels have
-no cell rows and serve as routing space only.
+order. The slices of a row step by 200.448 um, the first multiple of 0.432 um
+above the slice width plus 10 um. The step 0.432 um is the least common
+multiple of the site width and the M5 pitch, so every copy keeps its M5 pins
+on the top's tracks. The channels between slices are then 10.098 um, within
+the specification's 12 um. They have no cell rows and serve as routing space
+only.
 
-With the estimated slice outline below (190.35 x 196.6 um), the die is about
-802 x 474 um with its edge margins. The die
-size is **pending** (first slice synthesis, which fixes the slice outline).
+The die follows from the slice outline (see Outline below), the slice pitch and
+the strip (runs/top_placement, Floorplan):
+
+=========================================  =================
+dimension                                  um
+=========================================  =================
+slice outline                              190.35 x 221.13
+slice pitch in a row                       200.448
+channel between slices                     10.098
+strip between the rows                     76.68
+slice rows to the north and south edges    2.16
+slice rows to the east and west edges      5.184
+die                                        802.062 x 523.260
+=========================================  =================
+
+The die covers 419,687 um2. The east and west margins are half a channel,
+rounded up to 0.432 um, and every height is a whole number of 0.27 um rows.
 
 Strip
 ~~~~~
@@ -83,15 +98,17 @@ interface                                  edge   layer   position
 ``gin_*``                                  west   M4, M6  on the strip
 ``pout_*``                                 east   M4, M6  on the strip
 ``clk``, ``pclk``, ``rst_n``, ``presetn``  north  M7      middle of the channel between north slices 1 and 2
-``apb_*``                                  north  M5, M7  over the channel between north slices 1 and 2
-``scan_*``                                 north  M5, M7  over the channel between north slices 2 and 3
+``apb_*``                                  north  M5      over the channel between north slices 1 and 2
+``scan_*``                                 north  M5      over the channel between north slices 2 and 3
 =========================================  =====  ======  ==================================================
 
 The 258 grid-in pins need 50 um of the strip's 76.7 um at a pitch of four M4
-tracks, and so do the potential-out pins. The 81 APB pins fit the 10 um
-channel on M5 and M7 (over 360 tracks), and their wires run down the channel
-beside the clock trunk to the register file. APB and scan run at 100 MHz, so
-the 200 um down a channel costs nothing.
+tracks, and so do the potential-out pins. The 81 APB pins fit the 10.1 um
+channel on M5 alone (210 tracks), and their wires run down the channel beside
+the clock trunk to the register file. The APB and scan pins keep off M7
+because the top's M7 straps run over the same edge and a pin could fall under
+one. APB and scan run at 100 MHz, so the 260 um from the pins to the strip's
+centre costs nothing.
 
 Slice
 -----
@@ -106,11 +123,14 @@ The two macro rows stand on the core's south and north edges, and the
 central channel between them holds the lanes, the scheduler, the bank crossbar
 and the port registers. The south row is the near row, next to the port edge.
 
-Each row holds five facing pairs. In a pair the west macro is placed MY and
-the east one R0, so their pin edges face each other across a pin channel. A
-pin channel holds the pair's shared registers: write data, read data, the two
+Each row holds five facing pairs. In the near row the west macro of a pair is
+placed MY and the east one R0, so their pin edges face each other across a pin
+channel. The far row is mirrored about the x axis (R180 and MX), so that the
+clock pins at the ends of the pin edges face the central channel in both rows,
+where the SRAM clock branch reaches them (runs/slice_route, Clock tree). A pin
+channel holds the pair's shared registers: write data, read data, the two
 addresses and the enables. Neighbouring pairs stand back to back, since those
-edges carry no pins. Cell rows stop 0.5 um from every macro.
+edges carry no pins. Cell rows stop 0.27 um from every macro.
 
 - A-B pairs: bank ``b`` of grid A and bank ``b`` of grid B. Banks 0 to 3 take
   the near row and 4 to 7 the far row, both from the west.
@@ -120,7 +140,7 @@ edges carry no pins. Cell rows stop 0.5 um from every macro.
   bit 0, and the two lanes read two banks that differ in bit 1, so any other
   pairing puts two accesses on one shared bus.
 
-The pin channels are 4.192 um wide. Inside the halos that leaves 3.19 um, which
+The pin channels are 4.192 um wide. Inside the halos that leaves 3.65 um, which
 fits two SDFHx1 columns (1.35 um each) and keeps room for the hold buffers at
 the SRAM inputs. The core width follows from the rows, rounded up to the site
 width, and the core sits 1.08 um inside the outline:
@@ -142,35 +162,37 @@ synthesized size (DFFHQNx1, 0.2916 um2) to SDFHx1 (0.3645 um2):
 
 ``H_core = A_core / W_core``, rounded up to whole cell rows (0.27 um)
 
-With the estimate of 5,000 um2 for 34,000 cells, ``A_core`` is 36,564 um2 and
-``H_core`` is 194.4 um, 196.6 um for the slice. The central channel is then
-26.4 um high.
+``make outline-slice`` evaluates these on the synthesized slice and writes the
+outline as a generated file of the slice flow (``flow/slice/outline.tcl``),
+which the floorplan reads. The outline is now fixed:
 
-======================================  ===========  ===========  =======
-region                                  area (um2)   cells (est)  density
-======================================  ===========  ===========  =======
-pin channels, 10 x 4.192 x 84             3,521       1,350        38%
-central channel                           4,968       3,650        73%
-all placeable                             8,489       5,000        59%
-======================================  ===========  ===========  =======
-
-The central channel holds nearly every cell outside the pin channels, so it
-starts well above the average. If the first placement finds it too dense,
-narrowing the pin channels to 3 um moves about 1,000 um2 into the central
-channel (61%) while the outline keeps the 59% average.
-
-Figures from the first synthesis (**pending**, first slice synthesis):
-
-=====================================  ==========
+=====================================  ==================================
 figure                                 value
-=====================================  ==========
-synthesized cell area ``A_synth``      pending
-flops, and their scan growth           pending
-scan-replaced cell area ``A_scan``     pending
-slice outline                          pending
-central channel height                 pending
-central channel density                pending
-=====================================  ==========
+=====================================  ==================================
+synthesized cells                      43,061, of which 11,869 flops
+synthesized cell area ``A_synth``      6,854.6 um2
+scan growth of the flops               864.4 um2
+scan-replaced cell area ``A_scan``     7,719.0 um2
+``A_core``, 28,090 + 7,719.0 / 0.59    41,173 um2
+core                                   188.19 x 218.97 um
+slice outline, 1.08 um margin          190.35 x 221.13 um (42,092 um2)
+central channel height                 50.9 um
+utilization after the scan swap        58.5% (runs/slice_placement)
+=====================================  ==================================
+
+The cell area came out half as large again as the planning estimate of
+5,000 um2 for 34,000 cells. The macro rows fix the width, so the outline took
+all of the difference in height, and the central channel is 50.9 um high
+instead of the estimated 26.4 um. It holds nearly every cell outside the pin
+channels:
+
+======================================  ===========
+region                                  area (um2)
+======================================  ===========
+pin channels, 10 x 4.192 x 84             3,521
+central channel, 188.19 x 50.9            9,580
+all placeable, core less macros          13,118
+======================================  ===========
 
 Slice pins
 ~~~~~~~~~~
@@ -204,16 +226,19 @@ against the limit of 70% (2,549 wires), or 52% with the 582 M3 tracks of the
 pin channels. The far row's inner edge carries only its own 1,380 bus wires
 (38%).
 
-The central channel alone cannot carry the buses to the outer pairs. At a
-vertical cut beside the middle pair, four pair buses (1,104 wires) run east or
-west, while a 26.4 um channel has about 900 horizontal tracks on M4 and M6.
-Those buses therefore run on M6 over the macro rows, which offer about 2,200
-tracks after the straps, and drop into their pin channels from there.
+At a vertical cut beside the middle pair, four pair buses (1,104 wires) run
+east or west. The 50.9 um central channel has about 1,860 horizontal tracks on
+M4 and M6 before the straps, so the buses take 59% of them. M6 over the macro
+rows, with about 2,200 tracks after the straps, is left to the router for the
+buses to the outer pairs.
 
-If the first global route still overflows at a row edge, the fallback turns the
-macros R90 into two columns of stacked facing pairs around a vertical central
-channel that opens straight onto the port edge. The slice global-route
-congestion run in runs/ decides it.
+In the routed slice, wires cross the near row's inner edge on 2,402 of the
+3,640 free M5 tracks (66.0%), and on 3,130 of 4,222 with the pin channels' M3
+(74.1%, above the 70% that we aimed at). Global routing ends without overflow
+and detailed routing without violations (runs/slice_route, Stages of the final
+run), so the macros keep their rows. The fallback, which turns the macros R90
+into two columns of stacked facing pairs around a vertical central channel,
+was not needed.
 
 Clocks
 ------
@@ -221,39 +246,54 @@ Clocks
 Tree
 ~~~~
 
-- ``clk`` enters on M7 at the north edge, over the channel between north
-  slices 1 and 2.
-- A trunk runs down that channel to the centre of the strip (about 235 um).
-  The channel has no rows, so its first 200 um run on M7 without buffers,
-  which costs about 40 ps at SS.
-- A balanced tree in the strip reaches the eight slice clock pins, at the
-  middle of each port edge. A north slice and the south slice facing it share
-  one tap, about 38 um from each pin. From the centre to a tap is at most 300 um
-  (the slices of columns 0 and 3).
+- ``clk`` enters on M7 at the north edge, in the middle of the channel
+  between north slices 1 and 2.
+- The trunk runs down that channel to a root buffer at the middle of the
+  strip, about 262 um below the pin. The channel has no rows, so the trunk
+  has no buffer before the root.
+- From the root, a buffer for each half of the strip, halfway between its two
+  slice columns, feeds a tap in each column under the slice clock pins. Each
+  tap feeds the north slice and the south slice that face each other across
+  the strip, about 38 um from each pin. The root is about 300 um of wire from
+  every tap.
+- The top's registers hang on a tree of their own from the trunk, beside the
+  slice tree. It is built with cloned clock gates, in clusters of at most 16
+  registers within 35 um, to a 45 ps slew aim. The first routed top read up
+  to 71 ps at the clock pins of the output FIFO at TT, against the 60 ps limit,
+  behind leaves of 22 to 24 registers in 60 um clusters.
+- A line of delay buffers ahead of the register tree matches its mean arrival
+  to that of the slices' registers. The slices' figure is their clock pins'
+  arrival plus the latest insertion in the slice's timing view, less half of
+  the 26 ps over which the slice's registers spread (runs/slice_route, Clock
+  tree).
 - In each slice the clock passes the entry gate, then the slice tree, the unit
   gates (per lane and for the spectral unit) and the gates that synthesis
   infers on register enables.
 
-The longest top route is about 235 + 300 + 38 = 575 um, against about 730 um
-from a pin on the west edge. The top's tree is balanced to the slices' internal
-latency, which it reads from their timing views.
+The longest top route is about 262 + 300 + 38 = 600 um on the fixed die,
+against about 740 um from a pin on the west edge (575 and 730 um on the
+estimated outline).
 
-========================================  ============  ========
-stage (SS, LVT)                           estimate ps   measured
-========================================  ============  ========
-top route, 575 um                         190           pending
-slice entry gate, ICGx4                    50           pending
-slice tree to the unit gates, 290 um      115           pending
-unit gate and leaf buffers                125           pending
-insertion                                 480           pending
-========================================  ============  ========
+========================================  ============
+stage (SS, LVT)                           estimate ps
+========================================  ============
+top route, 600 um                         200
+slice entry gate, ICGx4                    50
+slice tree to the unit gates, 290 um      115
+unit gate and leaf buffers                125
+insertion                                 490
+========================================  ============
 
 The stage delays come from the kit's INVBUF and SEQ libraries in LVT at SS
 (BUFx12f is about 37 ps a stage with 100 um of M7 and the next buffer as its
-load, and ICGx4 about 50 ps into 23 fF). The estimate leaves about 170 ps
+load, and ICGx4 about 50 ps into 23 fF). The estimate leaves about 160 ps
 under the specification's 650 ps for the idle gates near the root and for
-balancing. The measured figures are **pending** (first clock tree of the
-slice, then of the top).
+balancing.
+
+In the routed slice the clock reaches the registers 306 to 332 ps after the
+slice clock pin at SS, against the 290 ps estimated for the three slice stages
+(runs/slice_route, Clock tree). The top's stages on the current register tree
+are **pending** (clock stage of the routed top).
 
 We split the specification's 120 ps of skew as 30 ps between the slice clock
 pins, 60 ps inside a slice, and 30 ps for OCV between branches.
@@ -277,7 +317,8 @@ the SDFHx1's shortest clock to output is about 31 ps (asap7sc7p5t_SEQ_LVT_FF,
 33 ps, so 45 ps leaves about 11 ps of margin. The same buffers are about 1.65
 times slower at SS (BUFx4 and BUFx12f in the INVBUF libraries), so the lead is
 about 75 ps there. The pin channels keep room for hold buffers in case the
-lead falls short. Hold at the SRAM inputs is **pending** (first routed slice).
+lead falls short. In the routed slice the lead is 46.4 to 67.0 ps at FF and
+88.4 to 109.4 ps at SS (runs/slice_route, Clock tree).
 
 The lead also helps the read path. Read data appears 218 ps after the SRAM's
 clock, 240 ps with the 10% derate that its typical-only view takes. It
@@ -292,7 +333,8 @@ Clock gates
   Its enable register runs on the clock ahead of the gate, so the gate can
   open again.
 - Below it: one gate per lane, one for the spectral unit, and the gates that
-  synthesis infers on register enables (eight bits or more).
+  synthesis infers on register enables of 32 bits or more
+  (runs/slice_synthesis, Clock gates).
 - In the top: gates on the crossbar and on the potential-out chain outside
   their phases.
 - Every gate takes ``scan_en`` on its test enable, and the domain's
@@ -328,6 +370,12 @@ We cut pipelines to 525 ps inside a slice and 500 ps on paths across the top,
 where the registers share only the trunk and about 350 ps of clock path is
 uncommon.
 
+The top repairs setup at global routing but leaves hold to the ECO stage, on
+extracted wires. On global routes the output FIFO's gated clock branches read
+about 115 ps later at FF than extraction gives. Hold repair there put three
+hold buffers on every input from a slice to the FIFO, which cost 65 ps of
+setup in the first whole sign-off run of the top.
+
 Crossbar
 ~~~~~~~~
 
@@ -335,7 +383,8 @@ The crossbar takes four cycles from the sending slice's ``xb_out_data``
 register to the receiving slice's ``xb_in_data`` register, through three top
 registers. The first two sit at the centre of the strip, on either side of the
 exchange mux, and the third sits in the strip beside the receiving slice's
-port. The distances use the estimated outline.
+port. The distances were taken on the estimated outline, which has the width
+of the fixed one.
 
 ===================================================  ===========  ==========
 segment                                              longest um   estimate
@@ -364,6 +413,11 @@ because the tiles' clocks are balanced with the block's on the same spine.
   register sits at the east edge.
 - APB: 4.0 ns in and out of the 10 ns period.
 
+Every signal port meets one buffer next to its pin, and later repairs must
+keep it. Setup repair would otherwise remove it on a tight path and leave the
+port driving logic directly. ``scan_mode`` is under case analysis, so
+buffer insertion leaves it out, and it gets a buffer of its own.
+
 Power grid and IR drop
 ----------------------
 
@@ -373,15 +427,32 @@ two drops add.
 
 - Slice: M1 and M2 rails under the cells, M5 straps, and M6 straps, which are
   the slice's supply pins. The macros connect to the grid from their M4 pins.
-- Top: M7 to M9, fed at the bumps on M9. The top's M7 straps cross the slices'
-  M6 pins and connect at every crossing, so each slice is fed across its whole
-  area.
+- Strip: the M1 and M2 rails climb straight to M7 straps (0.544 um wide at a
+  10.368 um pitch). The strip has no straps on M3 to M6, so M4 and M6 keep
+  their tracks for the crossbar and the grid buses.
+- Over the die: M8 and M9 straps, 1.6 um wide at a 12.96 um pitch.
+- Over each slice: a denser M7 mesh (0.544 um at a 4.32 um pitch), joined to
+  the slice's M6 straps at every crossing, so each slice is fed across its
+  whole area.
+- Bumps: a 40 um checkerboard with VDD and VSS alternating. Each bump feeds
+  the M9 straps of its net under its 16 um pad, and these feed points are
+  written from the routed layout for the drop analysis.
 - Each SRAM is taken at 2 mW, 3.2 mA at 0.63 V. That is 63 mA a slice and
-  0.51 A for the die's 160 macros, before the standard cells.
+  0.51 A for the die's 160 macros, before the standard cells. The routed slice
+  draws 148 mW in all (run slice_signoff).
 
-Note that the kit's RC settings stop at M7, so M8 and M9 need resistance
-values before the drop analysis can count them. The measured drops are
-**pending** (first routed slice and top).
+The top's drop analysis draws a block's current at the centre of each of the
+block's pin shapes. The slice's hand-off LEF therefore gives each M6 supply
+strap as segments of 4.32 um, one pitch of the M7 mesh above it. With one shape
+per strap, the whole slice current entered at the middle column of each strap.
+
+=====================================  ======  ========  =================================
+static drop, worse rail                share   measured  run
+=====================================  ======  ========  =================================
+slice                                  0.8%    0.51%     slice_signoff
+top, one pin shape per strap           2.2%    4.38%     first whole sign-off of the top
+top, strap pins in 4.32 um segments    2.2%    1.11%     drop check of the same layout
+=====================================  ======  ========  =================================
 
 Idle power and threshold voltages
 ---------------------------------
