@@ -256,7 +256,10 @@ total                                                                   44,032
 
 The specification's limit is 56,000 cycles from the first grid-in word to the
 last potential-out word, which leaves about 12,000 cycles for phase changes and
-pipeline drain.
+pipeline drain. The design takes 490 of them: a pair at 32x32x16 with no stall
+on either stream takes exactly 44,522 cycles (run slice_signoff). The testbench
+holds its workload to that count, so that a change in how one stage follows on
+from the last fails there even where the results stay right.
 
 Lanes and their streams
 ~~~~~~~~~~~~~~~~~~~~~~~

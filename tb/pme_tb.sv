@@ -22,6 +22,7 @@ module pme_tb;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int APB_RESET_CYCLES  = 4;
   localparam int PAIR_CYCLES_MAX   = 56000;
+  localparam int PAIR_CYCLES_EXACT = 44522;  // schedule and phase changes, no stalls
   localparam int APB_WAIT_LIMIT    = 200;   // pclk cycles for one access
   localparam int POLL_LIMIT        = 60;    // register reads while waiting for status
 
@@ -803,6 +804,8 @@ module pme_tb;
     $display("FIGURE workload_to_ns %0.3f", job_to_ns[0]);
     if (job_cycles[0] > PAIR_CYCLES_MAX)
       fail($sformatf("the pair took %0d cycles, over %0d", job_cycles[0], PAIR_CYCLES_MAX));
+    if (job_cycles[0] != PAIR_CYCLES_EXACT)
+      fail($sformatf("the pair took %0d cycles, not the schedule's %0d", job_cycles[0], PAIR_CYCLES_EXACT));
     check_results(0, STATUS_ALL, STATUS_DONE);
   endtask
 
