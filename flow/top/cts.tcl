@@ -6,6 +6,15 @@ set reports $build/reports
 file mkdir $reports
 set_dont_use $::env(DONT_USE)
 proc um {value} { ord::dbu_to_microns $value }
+
+# GUIDES OFF
+# The placement guides have done their work. Legalization keeps cells that are not a guide's members
+# out of its region, so the tree's buffers and gate copies for the output FIFO stood at the region's
+# west edge, 65 to 75 um from their registers, and those registers read 70 ps of clock slew at TT.
+foreach region [$block getRegions] {
+    puts "cts: guide [$region getName] removed"
+    odb::dbRegion_destroy $region
+}
 proc dbu {value} { ord::microns_to_dbu $value }
 
 # Early and late arrival of a rising clk at a pin, at one corner
