@@ -15,10 +15,15 @@ report_stage eco_start
 
 # ECO
 # What still misses on the extracted wires is mended on the routed database: the fillers make way,
-# the repair routes and extracts again, and the rows are filled once more.
-if {[worst max] < 0 || [worst min] < 0} {
+# the repair routes and extracts again, and the rows are filled once more. The setup margin covers
+# the difference to sign-off's own extraction, which read the slice-to-FIFO paths 17 ps worse than
+# this stage did on the same layout.
+set setup_margin 20
+set hold_margin 4
+if {[worst max] < $setup_margin || [worst min] < $hold_margin} {
     remove_fillers
-    repair_routed_timing -setup_margin 2 -hold_margin 4 -extract_args [list -ext_model_file $rules]
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement

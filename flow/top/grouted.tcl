@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 report_stage grouted_before
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/grouted_incremental.rpt
 check_placement
