@@ -258,6 +258,14 @@ then completes with ``apb_pslverr``::
 The same run passes on the RTL, and so do ``+test=fullscale``,
 ``+test=stalls`` and ``+test=reset_apb`` at 12.5 ns, which were tried too.
 
+One survivor of the slice was observable as time alone. Mutant 29 makes the
+sequencer wait for each FFT stage's writes to drain before the next stage of
+the other grid starts, so the results stay right and the workload takes 44,990
+cycles instead of 44,522. The specification now gives the exact count, and
+``+test=workload`` holds the pair to it. On the mutant the run fails::
+
+    BENCH FAIL the pair took 44990 cycles, not the schedule's 44522 (test workload, core cycle 47956, 34001.159 ns)
+
 The other survivors change nothing at the ports under any stimulus that the
 specification allows:
 
@@ -278,7 +286,6 @@ top 102     slice 0's lane and spectral clock enables stay on            power o
 top 104     slice 4's spectral clock always on                           power only, as above
 slice 19    bit 95 of G channel 9's write data inverted                  bit 31 of a G value, one of the bits 31:23 that are ignored
 slice 24    address bit 0 of an FFT read not set when ``e`` is 0         bank and row come from other bits, and the x twiddles of the two stages with ``e = 0`` do not depend on bit 0
-slice 29    follow-on FFT stages of slice 0 wait for their drain         the results are unchanged and the job takes 44,990 cycles instead of 44,522 on the workload; the specification bounds the pair at 56,000 cycles and gives no exact count that a test could hold it to
 slice 30    the spectral clock on in every command                       power only
 slice 33    ``prev_fft`` loaded in every running cycle but the last      the command does not change while it runs, so the value is the same
 slice 99    ``prev_grid`` cleared when the drain ends                    the finish of that command loads it again before the next command is taken
@@ -286,15 +293,16 @@ slice 101   the spectral clock enable's first term stuck high            power o
 slice 102   a command with operation 0 accepted                          the sequencer never sends operation 0
 ==========  ===========================================================  ==================================================================
 
-Figures from the check's runs:
+Figures from the check's runs (the slice's "after" from run slice_signoff_2,
+whose draw set mutant 24 aside by the check's own rule):
 
 =====  =======  ==============================  ==============================
 level  draw     before                          after
 =====  =======  ==============================  ==============================
 top    all      25 of 30 (needs 26)             26 of 30, mutant 11 caught by ``+test=two_jobs``
 top    control  14 of 20 (needs 14)             14 of 20
-slice  all      25 of 30 (needs 26)             not run again
-slice  control  17 of 20 (needs 14)             not run again
+slice  all      25 of 30 (needs 26)             27 of 30, mutant 29 caught by ``+test=workload``
+slice  control  17 of 20 (needs 14)             18 of 20
 =====  =======  ==============================  ==============================
 
 The slice keeps one observable survivor, mutant 29, which only a cycle-exact
