@@ -47,8 +47,11 @@ target           measures                                                limit
 
 ``make equiv-slice-routed`` and ``make equiv-top-routed`` prove each level's
 routed netlist equal to its RTL, with the scan controls held low and the scan
-outputs left out, and fail on anything short of a full proof. They were seen to
-fail on a copy of the slice's netlist with two inputs of one gate swapped.
+outputs left out, and fail on anything short of a full proof. The top's proof
+takes two steps, the synthesized netlist against the RTL and the routed netlist
+against the synthesized one, because in one step it ran past half an hour once
+the tree builder had copied an RTL clock gate. Both were seen to fail on a copy
+of the routed netlist with two inputs of one gate swapped.
 
 Scan shift
 ----------
