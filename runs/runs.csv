@@ -14,3 +14,7 @@ slice_route_clock_m4,pme_slice,global route,-0.0058,-0.0061,0.0021,0,,,slice_rou
 slice_route_bufx4,pme_slice,eco,-0.0024,-0.0024,0.0026,0,0,,slice_route.rst
 slice_route,pme_slice,eco,0.0123,0.000,0.0049,0,0,8667,slice_route.rst
 slice_signoff,pme_slice,sign-off,0.0020,0.000,0.0053,0,0,8667,slice_route.rst
+top_route_1,pme_top,final after ECO,-0.083,,,0,0,,top_route.rst
+top_route_2,pme_top,final after ECO,0.007,0.000,0.005,0,0,,top_route.rst
+top_route_3,pme_top,final after ECO,0.023,0.000,0.005,0,0,,top_route.rst
+top_route_4,pme_top,final after ECO,0.036,0.000,0.011,0,0,,top_route.rst
