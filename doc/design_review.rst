@@ -134,12 +134,10 @@ The review did not call one case. Clock insertion from a west-edge pin was
 estimated at 570 to 670 ps in LVT buffers against the specification's 650 ps.
 The clock pin moved to the north edge over the channel between north slices 1
 and 2, which shortens the longest top route from about 730 to 575 um with the
-estimated outline (*kirkby-pme physical plan*, Clocks). On the routed top the
-clock stage (``make clock-top``) measured at most 627.8 ps of insertion over
-both levels at SS, with 76.3 ps of skew, so the north pin keeps within the
-limit. The project's clock-tree check read 723.5 ps on the top after global
-routing, with its wires estimated, and that miss stands until the check runs
-on the routed top (*kirkby-pme verification*, Last run).
+estimated outline (*kirkby-pme physical plan*, Clocks). On the routed top
+the project's clock-tree check measured at most 596.5 ps of insertion over
+both levels (func, slow) and at most 51.4 ps of skew (runs/top_route, Own
+checks), so the north pin keeps within the limit.
 
 Second review
 -------------

@@ -292,8 +292,9 @@ balancing.
 
 In the routed slice the clock reaches the registers 306 to 332 ps after the
 slice clock pin at SS, against the 290 ps estimated for the three slice stages
-(runs/slice_route, Clock tree). The top's stages on the current register tree
-are **pending** (clock stage of the routed top).
+(runs/slice_route, Clock tree). On the routed top the clock reaches the
+top's registers at 566 ps at SS with 27.8 ps of skew among them, and the
+registers of both levels at most 596.5 ps after the pin (runs/top_route).
 
 We split the specification's 120 ps of skew as 30 ps between the slice clock
 pins, 60 ps inside a slice, and 30 ps for OCV between branches.
@@ -482,7 +483,11 @@ Each 10% of 300,000 cells moved to SLVT therefore adds about 4 mW.
 ===============================  =========  ========
 figure                           limit      measured
 ===============================  =========  ========
-idle / full-load power           15%        pending
-SLVT share of cells, slice       32%        pending
-SLVT share of cells, top         32%        pending
+idle / full-load power           15%        1.7%
+SLVT share of cells, slice       32%        10.0%
+SLVT share of cells, top         32%        22.6%
 ===============================  =========  ========
+
+The figures come from ``make idle-power`` and ``make slvt-share`` on the
+routed levels (runs/top_route, Own checks). The power figure rests on the
+SRAMs' typical-only view and is an estimate.

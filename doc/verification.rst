@@ -203,28 +203,31 @@ Seen to fail. With the workload test given as the idle one
 Last run
 --------
 
-Run on the routed slice (``final.odb``, extracted) and the top after global
-routing (``9_grouted.odb``, with its clock tree, placement estimates), with
-the top's channels from its ``placed.def``.
+Run on the routed slice and the routed top (``final.odb`` of each, extracted)
+after the top's clock-tree and ECO changes (runs/top_route).
 
 =============  =======  ==============================================================
 check          verdict  figures
 =============  =======  ==============================================================
 scan-shift     PASS     slice 2 chains (5935, 5934); top 19 chains, all 105,062 flops
 xcheck         PASS     2,261 core and 161 APB cycles after reset, none unknown
-flat-timing    FAIL     setup -6,598.6 ps (shift, slow), hold -4.9 ps (func, fast)
-clock-tree     FAIL     insertion 723.5 ps (slow), skew 86.4 ps (slow)
+flat-timing    FAIL     setup +13.5 ps (func, slow), hold -17.6 ps (func, fast)
+clock-tree     PASS     insertion 596.5 ps (func, slow), skew 51.4 ps (func, fast)
 utilization    PASS     58.5% at the floorplan, 66.1% at the end, channels 10.10 um
-slvt-share     PASS     slice 10.0%, top 14.3%, die 10.5%
-idle-power     PASS     4.77 mW idle against 282.43 mW at full load, 1.7%
+slvt-share     PASS     slice 10.0%, top 22.6%, both levels 11.2%
+idle-power     PASS     4.80 mW idle against 282.50 mW at full load, 1.7%
 =============  =======  ==============================================================
 
-The shift-mode setup misses are the paths from ``scan_en``, whose input delay
-is also given against ``pclk``, into ``clk`` registers. They fall under the
-top's 709 ps bound on paths from ``pclk`` to ``clk``. The hold miss is
-``pout_ready`` into the potential-out path at the fast corner. The insertion
-figure rests on the top's estimated wires, and is measured again once the top
-is routed. Every miss stands in ``signoff/pending`` under its check's name.
+The hold misses of flat timing are all at the top's output ports (255
+endpoints, ``pout_data`` among them), and every register endpoint across the
+levels meets hold, the worst at +5.9 ps inside the slices. In the flat netlist
+the ports' budgets count from the mean clock arrival over the registers of
+both levels, which the slices' registers set about 30 ps later at FF than the
+top's own. The top's sign-off, which measures the ports against its own
+registers, passes. The miss stands in ``signoff/pending`` under
+``flat-timing``. An earlier run on the top after global routing, before the
+shift-mode bound between the clocks was set to the shift period, missed setup
+by 6.6 ns from ``scan_en`` and insertion by 73.5 ps on estimated wires.
 
 The slice alone passes both timing checks on its extracted layout, with
 3.0 ps of setup slack (func, slow), 5.9 ps of hold slack (func, fast), 344.5 ps
