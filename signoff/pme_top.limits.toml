@@ -53,3 +53,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pair_cycles"
 max = 56000
+
+[[goal]]
+figure = "die_area_um2"
+max = 419687.0
