@@ -162,12 +162,10 @@ Exponent
 Each grid has a signed exponent: the common exponent after averaging, plus the
 right shifts of that grid's inverse stages, minus the number of inverse
 stages. The common exponent after averaging is the number of forward shifts.
-A potential equals the output value times ``2^exponent``. In this revision
+A potential equals the output value times ``2^exponent``. In the base revision
 every stage shifts by one, so both exponents equal ``lx + ly + lz`` (14 for
-32x32x16). The final revision, with block scaling, keeps the definition. Its
-first forward stage of each grid always shifts right by one, counted in the
-exponent, because no flags exist yet for that stage, and each grid's flags are
-cleared at the start of every job.
+32x32x16). The final revision keeps the definition with its own shifts
+(Final revision, Exponent).
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
@@ -376,7 +374,7 @@ bits     field
 7:6      axis (0 x, 1 y, 2 z)
 10:8     stage, as ``log2 h``
 13:11    size: bit 11 ``Nx = 32``, bit 12 ``Ny = 32``, bit 13 ``Nz = 32``
-15:14    stage shift of the final revision, not read in this revision
+15:14    stage shift, read only in the final revision (Final revision, Flag path)
 =======  =========================================================
 
 Job
@@ -446,7 +444,7 @@ seq_cmd_valid      in     1      command valid
 seq_cmd            in     16     command
 seq_done           out    1      one-cycle pulse when a command's reads are issued
 seq_clk_en         in     1      enable of the clock gate at the slice's clock entry
-scale_flag         out    2      block-scaling flags of the final revision, 0 in this revision
+scale_flag         out    2      class of the last lane command in the final revision (Final revision, Flag path), 0 in the base
 scan_en            in     1      scan shift enable
 scan_mode          in     1      scan mode
 scan_in            in     2      scan chain inputs
@@ -458,3 +456,187 @@ the receiving slice's ``xb_in_data`` register, with three registers in the top.
 The potential-out merge chain has the same latency from every slice, so beats
 keep their order when one slice follows another. The top raises ``pout_ready``
 only while its FIFO has room for every beat that can still be in flight.
+
+Final revision
+--------------
+
+The final revision adds block scaling. Each FFT stage of a grid shifts right by
+0, 1 or 2 bits, chosen from the size of that grid's previous results in all
+eight slices, instead of the base revision's fixed one bit. The averaging step
+aligns the two grids, and each grid reports its own exponent. Everything that
+this section does not change is as in the base revision: data formats, orders,
+traversals, the bank map, the schedule, the ports and the register map. No
+slice or top pin is added, moved or renamed. The final revision uses the two
+reserved items of the base: the ``scale_flag`` outputs of each slice and the
+shift field ``seq_cmd[15:14]``.
+
+We write ``S = lx + ly + lz`` (12 to 15) for the number of stages of one
+transform, ``F_A`` and ``F_B`` for the sums of the forward stage shifts of
+each grid, and ``K_A`` and ``K_B`` for the sums of their inverse stage shifts.
+
+Scale class
+~~~~~~~~~~~
+
+Every valid result that a lane writes back is classified by its four 32-bit parts
+(real and imaginary of both bins). A part ``v`` reaches bit 30 when
+``v[30] != v[31]``, that is ``v >= 2^30`` or ``v < -2^30``. It reaches bit 29
+when ``v[29] != v[31]`` or it reaches bit 30, that is ``v >= 2^29`` or
+``v < -2^29``. The class of a set of results is
+
+- 2 if any part reaches bit 30,
+- 1 if any part reaches bit 29 and none reaches bit 30,
+- 0 otherwise.
+
+The class of a lane command is the class of all its results in all eight
+slices. Lane commands are the FFT stages and the three spectral sub-passes. A
+lane command's class belongs to the grid that it writes: the stage's grid, B
+for sub-passes 1 and 3, and A for sub-pass 2.
+
+Stage shift
+~~~~~~~~~~~
+
+=============================================  ==================================================
+FFT stage command                              shift ``k``
+=============================================  ==================================================
+first forward stage of a grid (x, h = Nx/2)    1
+any other stage of grid ``g``                  class of the last lane command of ``g`` before it
+=============================================  ==================================================
+
+The first forward stage has no earlier results to classify, so it keeps the
+base's shift. The last lane command before a stage is the previous stage of
+the same grid (a transpose between them keeps the class), or for the first
+inverse stage sub-pass 2 (grid A) and sub-pass 3 (grid B). The class of the
+last forward stage is not used, because the spectral step has fixed shifts.
+
+The butterflies take ``k`` in place of the base's 1, with ``rnd(v, 0) = v``:
+
+==============  =================================================================================
+operation       result
+==============  =================================================================================
+DIF butterfly   ``a' = sat(rnd(a + b, k))``, ``d = sat(rnd(a - b, k))``, ``b' = mul(d, w, 16)``
+DIT butterfly   ``t = mul(b, w, 16)``, ``a' = sat(rnd(a + t, k))``, ``b' = sat(rnd(a - t, k))``
+==============  =================================================================================
+
+The rule keeps every result after the first forward stage below
+``sqrt(2) 2^30 (1 + 1e-5) + 1`` in modulus, which is under 2^31, so no result
+after the first forward stage saturates. Inputs of class ``c`` below 2 have
+parts of at most ``2^(29 + c)``, so after a shift of ``c`` every sum and
+difference has parts of at most 2^30, and the twiddle keeps its modulus. Inputs
+of class 2 are already within the bound and are divided by at least two. The
+first forward stage takes real inputs and saturates only where the base does,
+in the difference of ``2^31 - 1`` and ``-2^31``.
+
+Averaging step
+~~~~~~~~~~~~~~
+
+Sub-passes 1 and 3 are as in the base. Sub-pass 2 first brings the grid with
+fewer forward shifts to the scale of the other, and its influence product
+shifts one bit more:
+
+- ``dA = max(F_B - F_A, 0)`` and ``dB = max(F_A - F_B, 0)``
+- ``a = rnd(A, dA)`` and ``t = rnd(T, dB)``, each part on its own
+- ``U = mul(sat(rnd(a - t, 1)), G, 18 + shift)``
+
+The alignment ``|F_A - F_B|`` is at most ``2S - 2`` (28). The extra bit of the
+influence product is needed because block scaling leaves the spectrum near
+full scale and G reaches 2, so ``G (A + p B) / 2`` would otherwise saturate.
+
+Every slice keeps ``F_A - F_B`` itself, as a 6-bit signed count that the
+shift field of each forward stage command adds to (grid A) or subtracts from
+(grid B). The load command clears it. The command has no room for an
+alignment of up to 28, and the count needs no pin.
+
+Exponent
+~~~~~~~~
+
+The common exponent after averaging is ``max(F_A, F_B) + 1``, and the exponent
+of grid ``g`` is
+
+``E_g = max(F_A, F_B) + 1 + K_g - S``
+
+so that a potential equals the output value times ``2^E_g``. The sums range
+over ``1 <= F_g <= 2S - 1`` and ``0 <= K_g <= 2S``, so ``E_g`` lies in
+``2 - S`` to ``3S``: -10 to 36 at 16x16x16 and -13 to 45 at 32x32x32. A job
+of zero grids gives the lowest value. For the realistic charges of the
+testbench cases the exponents are -4 to -2, against 12 to 14 in the base, so
+the output words carry 14 to 18 more bits of each potential.
+
+The sequencer counts ``F_A``, ``F_B``, ``K_A`` and ``K_B`` from the shifts
+it sends and forms both exponents when the job ends. They reach the register
+file in the status word that also carries the job's cycle count. EXP_A
+(0x010) and EXP_B (0x014) read them as 32-bit two's complement from then
+until the next job ends, so a read during a job returns the previous job's
+exponents. Their reset value is 0, and a core reset returns them to 0 as it
+does CYCLES and JOBS (*kirkby-pme interface*, Final revision).
+
+Flag path
+~~~~~~~~~
+
+``scale_flag[1:0]`` of a slice carries the class of its most recent lane
+command, on both pins together, as a thermometer code: bit 0 is set when a
+result reached bit 29, bit 1 when one reached bit 30. The slice drives 00,
+01 and 11, never 10. One class serves both grids, because the grids' lane
+commands follow one another and never finish in the same cycle, and three
+shifts need two bits. The top ORs the eight slices bit by bit, so the code of
+the OR is the class of the command over the whole grid, and the shift is
+``{scale_flag_or[1], scale_flag_or[0] & !scale_flag_or[1]}``: 2, 1 or 0.
+
+The sequencer puts the shift of each FFT stage command into ``seq_cmd[15:14]``
+(0, 1 or 2). Other commands carry 0. A slice takes the value 3, which is never
+sent, as 2.
+
+The class is taken from each lane's result register, beside the write path,
+so the write data path gains no logic. Flags are cleared in these places:
+
+- Each lane command's class starts empty in every slice.
+- A slice clears ``scale_flag`` and its ``F_A - F_B`` count on reset and when
+  it accepts a load command, at each job's start.
+- The top clears its flag registers, both grids' classes and the four shift
+  sums on reset and when a job starts.
+
+A core reset in mid-job therefore leaves nothing of the abandoned job, and
+the first forward stage of the next job shifts by one whatever the classes
+hold.
+
+Flag timing
+~~~~~~~~~~~
+
+Let ``D`` be the cycle in which a lane command's ``seq_done`` is high at the
+slices, which run in lockstep, and ``W`` the number of cycles in which the command issues reads: the
+words of one grid in a slice over the two lanes for an FFT stage (128 at
+16x16x16, 512 at 32x32x16, 1,024 at 32x32x32), and twice that for a spectral
+sub-pass. An issue cycle is the cycle in which the sequencer loads
+``seq_cmd``, which the slices see one cycle later. With the base's write
+latency ``L = 14``:
+
+=================================================================  ============================
+event                                                              cycle
+=================================================================  ============================
+``seq_done`` of stage n of grid A high at the slice                ``D``
+last read of A's stage n at the banks                              ``D``
+the sequencer sees ``seq_done``                                    ``D + 1``
+issue cycle of stage n of grid B                                   ``D + 2``
+last result of A's stage n at the write port                       ``D + L`` (``D + 14``)
+``scale_flag`` shows A's class                                     ``D + L + 4`` (``D + 18``)
+the top's flag registers hold it                                   ``D + 19``
+the sequencer stores it as A's class, at the end of the cycle      ``D + 19``
+``seq_done`` of B's stage n                                        ``D + W + 5``
+issue cycle of stage n + 1 of A, with the shift from A's class     ``D + W + 7``
+``scale_flag`` shows B's class                                     ``D + W + 23``
+=================================================================  ============================
+
+A slice holds each class on ``scale_flag`` from ``D + L + 4`` until its next
+lane command's class replaces it, and transposes, loads and unloads leave it
+unchanged. The top's registered copy is therefore steady from ``D + 19`` to
+``D + W + 23``, and the sequencer takes it at ``D + 19``, ``L + 4`` cycles
+after its own ``seq_done`` register shows the pulse.
+
+A's class is ready ``W - 13`` cycles before A's next stage issues: 115 cycles
+at 16x16x16, 499 at 32x32x16 and 1,011 at 32x32x32. The same holds for B,
+whose next stage follows A's, and for the first inverse stages: sub-pass 2
+(A's class) is followed by sub-pass 3 before A's first inverse stage, and
+A's first inverse stage runs between sub-pass 3 (B's class) and B's. No
+command waits for a class, so the final revision keeps the base's command
+timing. With ``L`` unchanged a 32x32x16 pair takes the base's cycle count. A
+patch that lengthens ``L`` moves the flag events by the same amount, and the
+class is still ready in time while ``W >= L - 1``.
