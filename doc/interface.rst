@@ -151,3 +151,44 @@ normally: an APB access may start in the first ``pclk`` cycle after
 No port accepts a transfer while the logic behind it is in reset:
 ``gin_ready`` and ``pout_valid`` are low while the core is in reset, and
 ``apb_pready`` answers as above.
+
+Final revision
+--------------
+
+The final revision keeps every port, address, access type and reset value of
+the base revision. EXP_A and EXP_B carry data-dependent exponents, and the
+potential-out values are scaled by them. The block-scaling signals run between
+the slices and the top's sequencer and are not ports of ``pme_top``.
+
+=======  ========  ======  ===========  ========================================================================
+address  name      access  reset        fields in the final revision
+=======  ========  ======  ===========  ========================================================================
+0x010    EXP_A     RO      0x00000000   exponent of grid A in the last job, two's complement over bits 31:0, -13 to 45
+0x014    EXP_B     RO      0x00000000   exponent of grid B in the last job, two's complement over bits 31:0, -13 to 45
+=======  ========  ======  ===========  ========================================================================
+
+In the base revision both read ``lx + ly + lz`` after a job (12 to 15). In the
+final revision they read ``E_A`` and ``E_B`` as defined in *kirkby-pme
+specification*, Final revision, Exponent, and a potential equals its
+potential-out value times ``2^EXP`` of its grid. The two grids of one job may
+read different values.
+
+- Both are updated when a job ends, from the same status word as CYCLES and
+  JOBS. A read during a job returns the previous job's exponents.
+- After a core reset they read 0 again, as CYCLES and JOBS do, until a job
+  ends. A job abandoned by the reset is never reported.
+- A read that meets the update returns either the old or the new value of
+  the whole register, never a mix. EXP_A and EXP_B read after JOBS has
+  advanced belong to that job or a later one.
+
+Inside the top, the final revision uses the two slice pins that the base
+revision reserves:
+
+====================  =====================================  ================================================
+slice pin             base revision                          final revision
+====================  =====================================  ================================================
+``seq_cmd[15:14]``    1 on FFT stage commands, not read      shift of the FFT stage (0, 1 or 2), 0 otherwise
+``scale_flag[1:0]``   tied to 0                              scale class of the slice's last lane command
+====================  =====================================  ================================================
+
+Their timing is in *kirkby-pme specification*, Final revision, Flag timing.
