@@ -17,14 +17,16 @@ file                       contents
 model/pme_model.py         coefficients, arithmetic, traversals, slice memories, the job
 model/float_check.py       floating-point convolution, error bound, direct DFT check
 model/bank_conflicts.py    cycle replay of every phase's accesses, conflict counts
-model/gen_cases.py         the testbench cases in tests/cases
+model/gen_cases.py         the testbench cases in tests/cases and tests/cases_final
 model/test_model.py        self-tests
 =========================  ===========================================================
 
-``pme_model.run(size, grid_a, grid_b, influence_words, lanes)`` takes the SIZE
-register value, both grids as integer arrays indexed ``[z, y, x]`` and the G
-words in load order. It returns the potential-out beats of grid A and grid B,
-both exponents and the number of saturated results of each operation.
+``pme_model.run(size, grid_a, grid_b, influence_words, lanes, block_scaling)``
+takes the SIZE register value, both grids as integer arrays indexed
+``[z, y, x]`` and the G words in load order. It returns the potential-out
+beats of grid A and grid B, both exponents, the number of saturated results
+of each operation and the shifts that the job used. ``block_scaling`` selects
+the final revision and is off by default.
 
 The engine runs the sequencer's command list: load, the forward x and y stages
 with the grids alternating, both transposes, forward z, the three spectral
@@ -47,6 +49,26 @@ Where the text leaves a choice, the model reads it as follows:
   previous command's last write.
 - Sub-pass 2 writes only A, ``L`` cycles after the A read. The T read has no
   write.
+
+Block scaling
+-------------
+
+With ``block_scaling`` the model runs the final revision of *kirkby-pme
+specification*, Final revision. After each lane command it takes the scale
+class of everything the command wrote, over all eight slices at once, which
+is the OR of the slices' flags that the top forms. The next FFT stage of that
+grid takes the class as its shift, except the first forward stage of each
+grid, which shifts by one. Sub-pass 2 aligns A and T by the difference of
+the grids' forward shift sums and rounds the influence product at
+``18 + shift``. The exponents follow the specification's formula. A load
+command starts a job and clears the classes, the shift sums and the
+alignment, so that one engine can run two jobs in a row. Without
+``block_scaling`` every stage shifts by one, and the model gives the same
+results as before the option existed.
+
+The model does not time the flags. Their round trip through the top is
+checked against the schedule in the specification, and the testbench of the
+final revision covers it.
 
 Floating-point check
 --------------------
@@ -105,6 +127,36 @@ but it is still a small fraction of the output (random outputs reach 15,000 to
 the check. The self-tests show this with the Nyquist bin taken as ``+N/2``,
 which gives errors of about 43,000 LSB.
 
+With block scaling the bound follows the shifts that the job used. A stage
+with shift ``k`` carries ``2 R / 2^k`` where the base stage carries ``R``, adds
+``rho`` for its own rounding only when ``k > 0``, and scales ``C`` and ``v``
+by ``sqrt(2)/2^k`` instead of ``1/sqrt(2)``. The alignment in sub-pass 2
+divides ``R``, ``C`` and ``v`` of the aligned grid by ``2^d`` and adds ``rho``
+when ``d > 0``, and the influence product uses ``Gmax/2``. The model's output
+times ``2^(E - S)`` is compared with the reference, and the bound is scaled by
+the same factor. In the base ``E = S``, so both revisions are measured in the
+same unit, the base's output LSB.
+
+``float_check.py`` runs the random jobs and the DFT check in both revisions,
+and the case generator checks every case of the final revision, fullscale
+included. No job saturated in the final revision.
+
+====================================  =============  ====================
+inputs, final revision                largest error  bound
+====================================  =============  ====================
+random, all eight sizes               1.2 LSB        414 to 731 LSB
+generated cases                       1.9 LSB        3.8 to 5,104 LSB
+generated cases, realistic charges    0.14 LSB       167 to 329 LSB
+====================================  =============  ====================
+
+The rounding part of the bound falls from 39 to 51 LSB in the base to 6.6 to
+7.8 LSB for the random jobs, because the words keep more bits. The coefficient
+part is a relative error of the quarter-wave table, the same in both
+revisions, and it now makes up nearly all of the bound. The self-tests show
+that the check fails with the alignment applied to the wrong grid (errors of
+362,572 LSB against a bound of 15,985) and with the exponent one too low
+(49,279 LSB against 320).
+
 Direct DFT check
 ~~~~~~~~~~~~~~~~
 
@@ -114,7 +166,9 @@ bin to ``z``, ``y``, ``x``, then bit reversal). It compares them with a direct
 3D DFT computed from DFT matrices, on asymmetric grids (a ramp with a different
 slope on each axis, noise and one large point). The bound is the forward part
 of the one above. All eight sizes pass, and a transpose that rotates the
-regions instead of exchanging them fails by a factor of about 18,000.
+regions instead of exchanging them fails by a factor of about 18,000. With
+block scaling the stored bins are scaled by ``2^(F - S)`` of their grid, and
+all eight sizes pass as well.
 
 Bank conflict replay
 --------------------
@@ -183,7 +237,39 @@ difference, the phase product, the influence product and the DIT difference.
 The full-scale grids alternate by plane rather than within a row, because
 rows that alternate in x reached at most three of these operations.
 
-The self-tests run in about 20 seconds, with ``python3 model/test_model.py``.
-They include the float and DFT checks at every size, the whole conflict sweep,
-the checks seen to fail on the faults above, and a regeneration of the cases
-that must match tests/cases byte for byte.
+Final revision cases
+~~~~~~~~~~~~~~~~~~~~
+
+``python3 model/gen_cases.py --final`` writes tests/cases_final in the same
+format, from the base's seven inputs and three more, all run with block
+scaling. The new cases use the G words of s161616 and charges spread as above
+at 2^23 LSB per charge (small charges).
+
+==========  ========  ===================================  =========  =========
+case        size      contents                             exponents  alignment
+                                                           A, B       A, T
+==========  ========  ===================================  =========  =========
+w323216     32x32x16  as in tests/cases                    -4, -4     0, 0
+s161616     16x16x16  as in tests/cases                    -3, -3     0, 1
+s161616b    16x16x16  as in tests/cases                    -2, -2     1, 0
+m321632     32x16x32  as in tests/cases                    -4, -4     0, 0
+m163216     16x32x16  as in tests/cases                    -3, -3     0, 0
+fullscale   16x16x16  as in tests/cases                    4, 4       0, 0
+asym        16x16x32  as in tests/cases                    1, 1       0, 1
+small       16x16x16  small charges in both grids          -10, -10   0, 0
+aligna      16x16x16  small charges in A, full-scale B     3, 3       13, 0
+alignt      16x16x16  full-scale A, small charges in B     3, 3       0, 13
+==========  ========  ===================================  =========  =========
+
+No case saturates. Fullscale, which saturates seven results in the base,
+shifts by two in its second and third forward stages and passes the float
+check. In the small case every stage after the first forward one shifts by
+0, which gives the lowest exponent, ``2 - S``. The two alignment cases round
+A and T by 13 bits in sub-pass 2.
+
+The self-tests run in about 30 seconds, with ``python3 model/test_model.py``.
+They include the float and DFT checks at every size in both revisions, the
+whole conflict sweep, the checks seen to fail on the faults above, the class
+thresholds, a second job on one engine against a fresh one, and a
+regeneration of both case folders that must match tests/cases and
+tests/cases_final byte for byte.

@@ -103,61 +103,88 @@ def stage_orders(geometry):
     return forward, inverse
 
 
-def forward_bound(geometry, norm):
+def base_scaling(geometry):
+    forward, inverse = stage_orders(geometry)
+    return pme.Scaling([[1] * len(forward)] * 2, [[1] * len(inverse)] * 2, 0, 0)
+
+
+def forward_bound(geometry, norm, shifts=None):
     """Rounding part (max norm), coefficient part (L2 norm) and exact L2 norm after the forward pass."""
     rounding, coefficient_part = 0.0, 0.0
-    for log_half in stage_orders(geometry)[0]:
+    orders = stage_orders(geometry)[0]
+    for log_half, shift in zip(orders, shifts or [1] * len(orders)):
         eta = stage_error(log_half)
         product = RHO if eta > 0 else 0.0
-        rounding = max(rounding + RHO, (rounding + RHO) * (1 + eta) + product)
-        coefficient_part = (1 + eta) / ROOT2 * coefficient_part + eta * norm / ROOT2
-        norm /= ROOT2
+        step = RHO if shift else 0.0
+        rounding = 2.0 * rounding / 2 ** shift + step
+        rounding = max(rounding, rounding * (1 + eta) + product)
+        gain = ROOT2 / 2 ** shift
+        coefficient_part = (1 + eta) * gain * coefficient_part + eta * gain * norm
+        norm *= gain
     return rounding, coefficient_part, norm
 
 
-def inverse_bound(geometry, rounding, coefficient_part, norm):
-    for log_half in stage_orders(geometry)[1]:
+def inverse_bound(geometry, rounding, coefficient_part, norm, shifts):
+    for log_half, shift in zip(stage_orders(geometry)[1], shifts):
         eta = stage_error(log_half)
         product = RHO if eta > 0 else 0.0
-        rounding = (rounding + (1 + eta) * rounding + product) / 2 + RHO
-        coefficient_part = (1 + eta) / ROOT2 * coefficient_part + eta * norm / ROOT2
-        norm /= ROOT2
+        rounding = (rounding + (1 + eta) * rounding + product) / 2 ** shift + (RHO if shift else 0.0)
+        gain = ROOT2 / 2 ** shift
+        coefficient_part = (1 + eta) * gain * coefficient_part + eta * gain * norm
+        norm *= gain
     return rounding + coefficient_part
 
 
-def error_bound(geometry, norm_a, norm_b, influence_max):
-    """Largest |model - reference| of each grid, in output LSB, for a job without saturation."""
+def error_bound(geometry, norm_a, norm_b, influence_max, scaling=None, block_scaling=False):
+    """Largest |model - reference| of each grid for a job without saturation, in units of the
+    output word (not yet scaled by the exponent)."""
+    scaling = scaling or base_scaling(geometry)
     eta = coefficient_error(range(64))
-    rounding_a, coefficient_a, spectrum_a = forward_bound(geometry, norm_a)
-    rounding_b, coefficient_b, spectrum_b = forward_bound(geometry, norm_b)
+    rounding_a, coefficient_a, spectrum_a = forward_bound(geometry, norm_a, scaling.forward[0])
+    rounding_b, coefficient_b, spectrum_b = forward_bound(geometry, norm_b, scaling.forward[1])
 
     rounding_t = (1 + eta) * rounding_b + RHO
     coefficient_t = (1 + eta) * coefficient_b + eta * spectrum_b
 
-    rounding_u = influence_max * ((rounding_a + rounding_t) / 2 + RHO) + RHO
-    coefficient_u = influence_max * (coefficient_a + coefficient_t) / 2
-    spectrum_u = influence_max * (spectrum_a + spectrum_b) / 2
+    # alignment to the common scale
+    aligned = []
+    for rounding, coefficient_part, spectrum, shift in ((rounding_a, coefficient_a, spectrum_a, scaling.align_a),
+                                                       (rounding_t, coefficient_t, spectrum_b, scaling.align_b)):
+        scale = 2.0 ** -shift
+        aligned.append((rounding * scale + (RHO if shift else 0.0), coefficient_part * scale, spectrum * scale))
+    (rounding_a, coefficient_a, spectrum_a), (rounding_t, coefficient_t, spectrum_b) = aligned
+
+    influence_gain = influence_max / 2 if block_scaling else influence_max
+    rounding_u = influence_gain * ((rounding_a + rounding_t) / 2 + RHO) + RHO
+    coefficient_u = influence_gain * (coefficient_a + coefficient_t) / 2
+    spectrum_u = influence_gain * (spectrum_a + spectrum_b) / 2
 
     rounding_v = (1 + eta) * rounding_u + RHO
     coefficient_v = (1 + eta) * coefficient_u + eta * spectrum_u
 
-    return (inverse_bound(geometry, rounding_u, coefficient_u, spectrum_u),
-            inverse_bound(geometry, rounding_v, coefficient_v, spectrum_u))
+    return (inverse_bound(geometry, rounding_u, coefficient_u, spectrum_u, scaling.inverse[0]),
+            inverse_bound(geometry, rounding_v, coefficient_v, spectrum_u, scaling.inverse[1]))
 
 
 # CHECKS
 
-def float_check(size, grid_a, grid_b, words, lanes=2):
+def float_check(size, grid_a, grid_b, words, lanes=2, block_scaling=False):
+    """Largest error and bound of each grid in units of the reference's output, which is the
+    potential divided by 2^(lx + ly + lz), so that both revisions compare on one scale."""
     geometry = pme.Geometry(size)
-    result = pme.run(size, grid_a, grid_b, words, lanes)
+    result = pme.run(size, grid_a, grid_b, words, lanes, block_scaling)
     expected_a, expected_b = reference(size, grid_a, grid_b, words)
-    model_a = pme.beats_to_grid(geometry, result.potential_a)
-    model_b = pme.beats_to_grid(geometry, result.potential_b)
     norm_a = float(np.linalg.norm(np.asarray(grid_a, dtype=np.float64)))
     norm_b = float(np.linalg.norm(np.asarray(grid_b, dtype=np.float64)))
-    bound_a, bound_b = error_bound(geometry, norm_a, norm_b, float(influence_grid(geometry, words).max()))
-    return Check(geometry.name, float(np.max(np.abs(model_a - expected_a))),
-                 float(np.max(np.abs(model_b - expected_b))), bound_a, bound_b,
+    bounds = error_bound(geometry, norm_a, norm_b, float(influence_grid(geometry, words).max()),
+                         result.scaling, block_scaling)
+    errors = []
+    for index, (potential, exponent, expected) in enumerate(((result.potential_a, result.exponent_a, expected_a),
+                                                            (result.potential_b, result.exponent_b, expected_b))):
+        scale = 2.0 ** (exponent - geometry.stages)
+        errors.append((float(np.max(np.abs(pme.beats_to_grid(geometry, potential) * scale - expected))),
+                       bounds[index] * scale))
+    return Check(geometry.name, errors[0][0], errors[1][0], errors[0][1], errors[1][1],
                  sum(result.saturations.values()))
 
 
@@ -166,10 +193,10 @@ def dft_matrix(length):
     return np.exp(-2j * np.pi * np.outer(index, index) / length)
 
 
-def spectrum_check(size, grid_a, grid_b, lanes=2):
-    """Forward result as stored after the z pass against a direct 3D DFT."""
+def spectrum_check(size, grid_a, grid_b, lanes=2, block_scaling=False):
+    """Forward result as stored after the z pass, scaled by its forward shifts, against a direct 3D DFT."""
     geometry = pme.Geometry(size)
-    engine = pme.Engine(size, lanes)
+    engine = pme.Engine(size, lanes, block_scaling)
     commands = pme.job_commands(geometry)
     for command in commands[:[c.operation for c in commands].index("spectral1")]:
         engine.execute(command, grid_a, grid_b)
@@ -185,9 +212,11 @@ def spectrum_check(size, grid_a, grid_b, lanes=2):
             value = (engine.real[slice_index, grid, bank, row, bin_index]
                      + 1j * engine.imag[slice_index, grid, bank, row, bin_index])
             stored[natural_frequency(geometry, position)] = value
-        errors.append(float(np.max(np.abs(stored - direct / geometry.points))))
-        rounding, coefficient_part, _ = forward_bound(geometry, float(np.linalg.norm(points)))
-        bounds.append(rounding + coefficient_part)
+        shifts = engine.forward_shifts[grid]
+        scale = 2.0 ** (sum(shifts) - geometry.stages)
+        errors.append(float(np.max(np.abs(stored * scale - direct / geometry.points))))
+        rounding, coefficient_part, _ = forward_bound(geometry, float(np.linalg.norm(points)), shifts)
+        bounds.append((rounding + coefficient_part) * scale)
     return Check(geometry.name, errors[0], errors[1], bounds[0], bounds[1], sum(engine.saturations.values()))
 
 
@@ -214,18 +243,20 @@ def asymmetric_grid(geometry, seed):
 
 def main():
     failures = 0
-    print("%-9s %-8s %12s %12s %12s %12s" % ("size", "check", "error A", "bound A", "error B", "bound B"))
+    print("%-9s %-6s %-6s %12s %12s %12s %12s" % ("size", "rev", "check", "error A", "bound A", "error B", "bound B"))
     for size in range(8):
         geometry = pme.Geometry(size)
-        checks = [("float", float_check(size, *random_job(size, 100 + seed))) for seed in range(2)]
-        checks.append(("dft", spectrum_check(size, asymmetric_grid(geometry, 200 + size),
-                                             asymmetric_grid(geometry, 300 + size))))
-        for label, check in checks:
-            good = check.error_a <= check.bound_a and check.error_b <= check.bound_b and check.saturations == 0
-            failures += not good
-            print("%-9s %-8s %12.2f %12.2f %12.2f %12.2f%s" % (
-                check.name, label, check.error_a, check.bound_a, check.error_b, check.bound_b,
-                "" if good else "  FAIL (%d saturations)" % check.saturations))
+        for revision, block_scaling in (("base", False), ("final", True)):
+            checks = [("float", float_check(size, *random_job(size, 100 + seed), block_scaling=block_scaling))
+                      for seed in range(2)]
+            checks.append(("dft", spectrum_check(size, asymmetric_grid(geometry, 200 + size),
+                                                 asymmetric_grid(geometry, 300 + size), block_scaling=block_scaling)))
+            for label, check in checks:
+                good = check.error_a <= check.bound_a and check.error_b <= check.bound_b and check.saturations == 0
+                failures += not good
+                print("%-9s %-6s %-6s %12.4g %12.4g %12.4g %12.4g%s" % (
+                    check.name, revision, label, check.error_a, check.bound_a, check.error_b, check.bound_b,
+                    "" if good else "  FAIL (%d saturations)" % check.saturations))
     print("float check: %d failed" % failures)
     return 1 if failures else 0
 

@@ -8,8 +8,11 @@ import numpy as np
 import float_check
 import pme_model as pme
 
-CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+TESTS = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests")
+CASE_ROOT = os.path.join(TESTS, "cases")
+FINAL_CASE_ROOT = os.path.join(TESTS, "cases_final")
 CHARGE_SCALE = 2.0 ** 31  # LSB per elementary charge
+SMALL_CHARGE_SCALE = 2.0 ** 23
 
 
 # CHARGE GRIDS
@@ -39,12 +42,12 @@ def spread(geometry, positions, charges):
     return grid
 
 
-def charge_grids(geometry, seed):
+def charge_grids(geometry, seed, scale=CHARGE_SCALE):
     """Grid A and grid B (sampled half a cell further on every axis) of one charge set."""
     positions, charges = ion_box(geometry, np.random.default_rng(seed))
     grid_a = spread(geometry, positions, charges)
     grid_b = spread(geometry, positions - 0.5, charges)
-    return [np.rint(grid * CHARGE_SCALE).astype(np.int64) for grid in (grid_a, grid_b)]
+    return [np.rint(grid * scale).astype(np.int64) for grid in (grid_a, grid_b)]
 
 
 def asymmetric_grids(geometry, seed):
@@ -113,6 +116,20 @@ def cases():
     ]
 
 
+def final_cases():
+    """The base's cases, a small charge set, and full-scale planes beside small charges either way."""
+    geometry = pme.Geometry(0)
+    influence = realistic_influence(geometry, 0.6, 1.5)
+    small = charge_grids(geometry, 18, SMALL_CHARGE_SCALE)
+    other = charge_grids(geometry, 19, SMALL_CHARGE_SCALE)
+    full = full_scale_grids(geometry)
+    return cases() + [
+        ("small", 0, small, influence),
+        ("aligna", 0, [other[0], full[1]], influence),
+        ("alignt", 0, [full[0], other[1]], influence),
+    ]
+
+
 def beat_lines(values):
     words = np.asarray(values, dtype=np.int64).reshape(-1, 8) & 0xFFFFFFFF
     return ["".join("%08x" % word for word in beat[::-1]) for beat in words]
@@ -123,15 +140,16 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def generate(root):
+def generate(root, block_scaling=False):
     summary = []
-    for name, size, (grid_a, grid_b), influence in cases():
+    for name, size, (grid_a, grid_b), influence in (final_cases() if block_scaling else cases()):
         geometry = pme.Geometry(size)
         for grid in (grid_a, grid_b):
             if grid.min() < pme.INT32_MIN or grid.max() > pme.INT32_MAX:
                 raise ValueError("%s: a point is out of the 32-bit range" % name)
-        result = pme.run(size, grid_a, grid_b, influence)
-        if result.saturations and name != "fullscale":
+        result = pme.run(size, grid_a, grid_b, influence, block_scaling=block_scaling)
+        checked = block_scaling or name != "fullscale"
+        if result.saturations and checked:
             raise ValueError("%s saturates: %s" % (name, result.saturations))
         folder = os.path.join(root, name)
         os.makedirs(folder, exist_ok=True)
@@ -140,21 +158,27 @@ def generate(root):
         write_lines(os.path.join(folder, "g.hex"), beat_lines(influence))
         write_lines(os.path.join(folder, "grid.hex"), beat_lines(grid_a) + beat_lines(grid_b))
         write_lines(os.path.join(folder, "pot.hex"), beat_lines(result.potential_a) + beat_lines(result.potential_b))
-        check = None if name == "fullscale" else float_check.float_check(size, grid_a, grid_b, influence)
+        check = float_check.float_check(size, grid_a, grid_b, influence, block_scaling=block_scaling) if checked else None
         if check and (check.error_a > check.bound_a or check.error_b > check.bound_b):
             raise ValueError("%s fails the float check: %s" % (name, check))
-        summary.append((name, geometry.name, sum(result.saturations.values()), check))
+        summary.append((name, geometry.name, sum(result.saturations.values()), check, result))
     return summary
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--output", default=CASE_ROOT, help="case folder (default tests/cases)")
+    parser.add_argument("--final", action="store_true",
+                        help="the final revision's cases, with block scaling (default folder tests/cases_final)")
+    parser.add_argument("--output", help="case folder (default tests/cases)")
     arguments = parser.parse_args()
-    for name, size_name, saturations, check in generate(os.path.normpath(arguments.output)):
+    root = arguments.output or (FINAL_CASE_ROOT if arguments.final else CASE_ROOT)
+    for name, size_name, saturations, check, result in generate(os.path.normpath(root), arguments.final):
         line = "%-10s %-9s saturations %-5d" % (name, size_name, saturations)
+        if arguments.final:
+            line += " exponents %3d %3d, alignment %2d %2d" % (result.exponent_a, result.exponent_b,
+                                                                result.scaling.align_a, result.scaling.align_b)
         if check:
-            line += " error %.2f %.2f LSB, bound %.2f %.2f LSB" % check[1:5]
+            line += " error %.3g %.3g, bound %.3g %.3g" % check[1:5]
         print(line.rstrip())
     return 0
 

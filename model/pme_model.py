@@ -20,7 +20,11 @@ ALL_SLICES = np.arange(SLICES)[:, None]
 BINS = np.arange(2)
 
 Command = namedtuple("Command", "operation grid axis log_half inverse pass_index")
-Result = namedtuple("Result", "potential_a potential_b exponent_a exponent_b saturations")
+Result = namedtuple("Result", "potential_a potential_b exponent_a exponent_b saturations scaling")
+
+# Shifts a job used: forward and inverse stage shifts of each grid in command order, and the
+# alignment of A and of T in the averaging step.
+Scaling = namedtuple("Scaling", "forward inverse align_a align_b")
 
 
 # COEFFICIENTS
@@ -89,6 +93,18 @@ def bit_reverse(value, bits):
 
 def signed_index(index, bits):
     return np.where(index >= (1 << (bits - 1)), index - (1 << bits), index)
+
+
+# BLOCK SCALING
+
+def scale_class(*parts):
+    """2 if a part reaches bit 30, 1 if one reaches bit 29, else 0 (the two scale_flag bits)."""
+    top = bottom = False
+    for part in parts:
+        part = np.asarray(part)
+        top = top or bool(np.any((part >= 1 << 30) | (part < -(1 << 30))))
+        bottom = bottom or bool(np.any((part >= 1 << 29) | (part < -(1 << 29))))
+    return 2 if top else int(bottom)
 
 
 # GEOMETRY
@@ -231,20 +247,28 @@ def job_commands(geometry):
 
 
 def rnd(value, shift):
-    return (value + (np.int64(1) << (shift - 1))) >> shift
+    shift = np.asarray(shift, dtype=np.int64)
+    half = np.where(shift > 0, np.int64(1) << np.maximum(shift - 1, 0), 0)
+    return (value + half) >> shift
 
 
 class Engine:
-    def __init__(self, size, lanes=2):
+    def __init__(self, size, lanes=2, block_scaling=False):
         self.geometry = Geometry(size)
         self.lanes = lanes
+        self.block_scaling = block_scaling
         self.real = np.zeros((SLICES, 2, BANKS, ROWS, 2), dtype=np.int64)
         self.imag = np.zeros_like(self.real)
         self.influence = np.zeros((SLICES, INFLUENCE_BANKS, ROWS, 4), dtype=np.int64)
         self.saturations = Counter()
-        self.shifts = [[0, 0], [0, 0]]
-        self.inverse_stages = [0, 0]
         self.unloaded = [None, None]
+        self.start_job()
+
+    def start_job(self):
+        self.forward_shifts = [[], []]
+        self.inverse_shifts = [[], []]
+        self.classes = [0, 0]
+        self.alignment = (0, 0)
 
     # ARITHMETIC
 
@@ -254,8 +278,8 @@ class Engine:
             self.saturations[operation] += over
         return np.clip(value, INT32_MIN, INT32_MAX)
 
-    def halve(self, x, operation):
-        return self.saturate(rnd(x[0], 1), operation), self.saturate(rnd(x[1], 1), operation)
+    def halve(self, x, operation, shift=1):
+        return self.saturate(rnd(x[0], shift), operation), self.saturate(rnd(x[1], shift), operation)
 
     def multiply(self, x, w, shift, operation):
         real = x[0] * w[0] - x[1] * w[1]
@@ -263,15 +287,15 @@ class Engine:
         return (self.saturate(rnd(real, shift), operation),
                 self.saturate(rnd(imag, shift), operation))
 
-    def dif(self, a, b, u):
-        upper = self.halve((a[0] + b[0], a[1] + b[1]), "dif sum")
-        difference = self.halve((a[0] - b[0], a[1] - b[1]), "dif difference")
+    def dif(self, a, b, u, shift):
+        upper = self.halve((a[0] + b[0], a[1] + b[1]), "dif sum", shift)
+        difference = self.halve((a[0] - b[0], a[1] - b[1]), "dif difference", shift)
         return upper, self.multiply(difference, coefficient(u), 16, "dif twiddle")
 
-    def dit(self, a, b, u):
+    def dit(self, a, b, u, shift):
         t = self.multiply(b, cos_sin(u), 16, "dit twiddle")
-        return (self.halve((a[0] + t[0], a[1] + t[1]), "dit sum"),
-                self.halve((a[0] - t[0], a[1] - t[1]), "dit difference"))
+        return (self.halve((a[0] + t[0], a[1] + t[1]), "dit sum", shift),
+                self.halve((a[0] - t[0], a[1] - t[1]), "dit difference", shift))
 
     # MEMORY
 
@@ -300,16 +324,25 @@ class Engine:
         self.influence[ALL_SLICES, influence_bank(address), address >> 3,
                        influence_field(address, bin_index)] = share
 
+    def stage_shift(self, grid, inverse):
+        """Right shift of a stage: the class of the grid's last lane results, 1 without block scaling."""
+        if not self.block_scaling:
+            return 1
+        if not inverse and not self.forward_shifts[grid]:
+            return 1
+        return self.classes[grid]
+
     def fft_stage(self, grid, axis, log_half, inverse):
         geometry = self.geometry
         flip = geometry.flip_bit(axis, log_half)
         stream = fft_stream(geometry, 0 if flip is None else flip, self.lanes)
         butterfly = self.dit if inverse else self.dif
+        shift = self.stage_shift(grid, inverse)
 
         if flip is None:
             address = stream.reshape(-1)
             real, imag = self.read(ALL_SLICES, grid, address)
-            a, b = butterfly((real[..., 0], imag[..., 0]), (real[..., 1], imag[..., 1]), 0)
+            a, b = butterfly((real[..., 0], imag[..., 0]), (real[..., 1], imag[..., 1]), 0, shift)
             real = np.stack((a[0], b[0]), axis=-1)
             imag = np.stack((a[1], b[1]), axis=-1)
             self.write(ALL_SLICES, grid, address, real, imag)
@@ -319,12 +352,12 @@ class Engine:
             lower_real, lower_imag = self.read(ALL_SLICES, grid, lower)
             upper_real, upper_imag = self.read(ALL_SLICES, grid, upper)
             u = twiddle_index(geometry.axis_position(axis, lower[:, None], BINS), log_half)
-            a, b = butterfly((lower_real, lower_imag), (upper_real, upper_imag), u)
+            a, b = butterfly((lower_real, lower_imag), (upper_real, upper_imag), u, shift)
             self.write(ALL_SLICES, grid, lower, a[0], a[1])
             self.write(ALL_SLICES, grid, upper, b[0], b[1])
 
-        self.shifts[grid][int(inverse)] += 1
-        self.inverse_stages[grid] += int(inverse)
+        self.classes[grid] = scale_class(a[0], a[1], b[0], b[1])
+        (self.inverse_shifts if inverse else self.forward_shifts)[grid].append(shift)
 
     def transpose(self, grid):
         for round_index in range(8):
@@ -342,20 +375,34 @@ class Engine:
 
         if step == 1:
             b = self.read(ALL_SLICES, 1, words)
-            self.write(ALL_SLICES, 1, words, *self.multiply(b, (-cos, sin), 16, "phase"))
+            result = self.multiply(b, (-cos, sin), 16, "phase")
+            grid = 1
         elif step == 2:
             a = self.read(ALL_SLICES, 0, words)
             t = self.read(ALL_SLICES, 1, words)
+
+            # With block scaling the grid with fewer forward shifts is rounded down to the other's
+            # scale, and the influence product shifts one bit more, because G reaches 2.
+            extra = 0
+            if self.block_scaling:
+                self.alignment = self.alignment_shifts()
+                a = tuple(rnd(part, self.alignment[0]) for part in a)
+                t = tuple(rnd(part, self.alignment[1]) for part in t)
+                extra = 1
+
             average = self.halve((a[0] - t[0], a[1] - t[1]), "average")
             word = self.influence[ALL_SLICES[..., None], influence_bank(address), address >> 3,
                                   influence_field(address, BINS)]
             mantissa = word & MANTISSA_MASK
             shift = np.minimum((word >> 18) & 31, 15)
-            u = self.multiply(average, (mantissa, np.zeros_like(mantissa)), 17 + shift, "influence")
-            self.write(ALL_SLICES, 0, words, *u)
+            result = self.multiply(average, (mantissa, np.zeros_like(mantissa)), 17 + extra + shift, "influence")
+            grid = 0
         else:
             a = self.read(ALL_SLICES, 0, words)
-            self.write(ALL_SLICES, 1, words, *self.multiply(a, (cos, sin), 16, "phase"))
+            result = self.multiply(a, (cos, sin), 16, "phase")
+            grid = 1
+        self.write(ALL_SLICES, grid, words, *result)
+        self.classes[grid] = scale_class(*result)
 
     def unload(self):
         slices, address = load_map(self.geometry)
@@ -366,6 +413,7 @@ class Engine:
     def execute(self, command, grid_a=None, grid_b=None):
         operation = command.operation
         if operation == "load":
+            self.start_job()
             self.load(grid_a, grid_b)
         elif operation == "fft":
             self.fft_stage(command.grid, command.axis, command.log_half, command.inverse)
@@ -376,20 +424,31 @@ class Engine:
         elif operation == "unload":
             self.unload()
 
+    def alignment_shifts(self):
+        difference = sum(self.forward_shifts[0]) - sum(self.forward_shifts[1])
+        return max(-difference, 0), max(difference, 0)
+
+    def averaged_exponent(self):
+        return max(sum(shifts) for shifts in self.forward_shifts) + int(self.block_scaling)
+
     def exponent(self, grid):
-        return self.shifts[grid][0] + self.shifts[grid][1] - self.inverse_stages[grid]
+        return self.averaged_exponent() + sum(self.inverse_shifts[grid]) - len(self.inverse_shifts[grid])
+
+    def scaling(self):
+        return Scaling([list(s) for s in self.forward_shifts], [list(s) for s in self.inverse_shifts],
+                       *self.alignment)
 
 
 # ENTRY POINTS
 
-def run(size, grid_a, grid_b, influence_words, lanes=2):
+def run(size, grid_a, grid_b, influence_words, lanes=2, block_scaling=False):
     """Potential-out beats of both grids and their exponents for one job."""
-    engine = Engine(size, lanes)
+    engine = Engine(size, lanes, block_scaling)
     engine.load_influence(influence_words)
     for command in job_commands(engine.geometry):
         engine.execute(command, grid_a, grid_b)
     return Result(engine.unloaded[0], engine.unloaded[1], engine.exponent(0), engine.exponent(1),
-                  dict(engine.saturations))
+                  dict(engine.saturations), engine.scaling())
 
 
 def grid_beats(grid):

@@ -100,10 +100,11 @@ def test_transpose_is_its_own_inverse():
 def test_one_and_two_lanes_agree():
     for size in (0, 6):
         job = float_check.random_job(size, 7)
-        one = pme.run(size, *job, lanes=1)
-        two = pme.run(size, *job, lanes=2)
-        assert np.array_equal(one.potential_a, two.potential_a)
-        assert np.array_equal(one.potential_b, two.potential_b)
+        for block_scaling in (False, True):
+            one = pme.run(size, *job, lanes=1, block_scaling=block_scaling)
+            two = pme.run(size, *job, lanes=2, block_scaling=block_scaling)
+            assert np.array_equal(one.potential_a, two.potential_a)
+            assert np.array_equal(one.potential_b, two.potential_b)
 
 
 def test_exponents():
@@ -161,6 +162,101 @@ def test_full_scale_saturates():
     assert len(result.saturations) >= 3, result.saturations
 
 
+# BLOCK SCALING
+
+def final_case(name):
+    return [c for c in gen_cases.final_cases() if c[0] == name][0]
+
+
+def test_scale_class_thresholds():
+    values = {(1 << 29) - 1: 0, -(1 << 29): 0, 1 << 29: 1, -(1 << 29) - 1: 1,
+              (1 << 30) - 1: 1, -(1 << 30): 1, 1 << 30: 2, -(1 << 30) - 1: 2, pme.INT32_MIN: 2}
+    for value, expected in values.items():
+        assert pme.scale_class(np.array([value]), np.array([0])) == expected, value
+        assert pme.scale_class(np.array([0]), np.array([value])) == expected, value
+
+
+def test_block_scaling_float_check_every_size():
+    for size in SIZES:
+        check = float_check.float_check(size, *float_check.random_job(size, 100 + size), block_scaling=True)
+        assert check.saturations == 0
+        assert check.error_a <= check.bound_a and check.error_b <= check.bound_b, check
+        geometry = pme.Geometry(size)
+        check = float_check.spectrum_check(size, float_check.asymmetric_grid(geometry, 1),
+                                           float_check.asymmetric_grid(geometry, 2), block_scaling=True)
+        assert check.error_a <= check.bound_a and check.error_b <= check.bound_b, check
+
+
+def test_block_scaling_removes_full_scale_saturation():
+    name, size, grids, influence = final_case("fullscale")
+    result = pme.run(size, *grids, influence, block_scaling=True)
+    assert not result.saturations, result.saturations
+    assert result.scaling.forward[0][:3] == [1, 2, 2], result.scaling.forward
+    check = float_check.float_check(size, *grids, influence, block_scaling=True)
+    assert check.error_a <= check.bound_a and check.error_b <= check.bound_b, check
+
+
+def test_small_charges_shift_by_zero():
+    name, size, grids, influence = final_case("small")
+    result = pme.run(size, *grids, influence, block_scaling=True)
+    geometry = pme.Geometry(size)
+    for grid in (0, 1):
+        assert result.scaling.forward[grid] == [1] + [0] * (geometry.stages - 1)
+        assert result.scaling.inverse[grid] == [0] * geometry.stages
+    assert result.exponent_a == result.exponent_b == 2 - geometry.stages
+
+
+def test_alignment_both_ways():
+    for name, expected in (("aligna", (13, 0)), ("alignt", (0, 13))):
+        _, size, grids, influence = final_case(name)
+        result = pme.run(size, *grids, influence, block_scaling=True)
+        assert (result.scaling.align_a, result.scaling.align_b) == expected, (name, result.scaling)
+
+
+def test_exponent_of_an_empty_job():
+    for size in (0, 7):
+        geometry = pme.Geometry(size)
+        zero = np.zeros((geometry.nz, geometry.ny, geometry.nx), dtype=np.int64)
+        result = pme.run(size, zero, zero, float_check.random_job(size, 1)[2], block_scaling=True)
+        assert result.exponent_a == result.exponent_b == 2 - geometry.stages
+        assert not np.any(result.potential_a) and not np.any(result.potential_b)
+
+
+def test_second_job_starts_clean():
+    first = final_case("fullscale")
+    second = final_case("small")
+    engine = pme.Engine(0, block_scaling=True)
+    engine.load_influence(second[3])
+    for case in (first, second):
+        for command in pme.job_commands(engine.geometry):
+            engine.execute(command, *case[2])
+    alone = pme.run(0, *second[2], second[3], block_scaling=True)
+    assert np.array_equal(engine.unloaded[0], alone.potential_a)
+    assert np.array_equal(engine.unloaded[1], alone.potential_b)
+    assert (engine.exponent(0), engine.exponent(1)) == (alone.exponent_a, alone.exponent_b)
+
+
+def test_float_check_sees_wrong_alignment():
+    original = pme.Engine.alignment_shifts
+    pme.Engine.alignment_shifts = lambda self: original(self)[::-1]
+    try:
+        _, size, grids, influence = final_case("alignt")
+        check = float_check.float_check(size, *grids, influence, block_scaling=True)
+    finally:
+        pme.Engine.alignment_shifts = original
+    assert check.error_a > check.bound_a
+
+
+def test_float_check_sees_exponent_off_by_one():
+    original = pme.Engine.averaged_exponent
+    pme.Engine.averaged_exponent = lambda self: original(self) - 1
+    try:
+        check = float_check.float_check(0, *float_check.random_job(0, 5), block_scaling=True)
+    finally:
+        pme.Engine.averaged_exponent = original
+    assert check.error_a > check.bound_a
+
+
 # BANK CONFLICTS
 
 def test_no_conflicts_anywhere():
@@ -195,14 +291,24 @@ def test_counter_sees_influence_bank_clash():
 
 # GENERATED CASES
 
-def test_cases_are_current():
+def cases_match(root, block_scaling):
     with tempfile.TemporaryDirectory() as folder:
-        gen_cases.generate(folder)
-        for name in sorted(os.listdir(folder)):
-            committed = os.path.join(gen_cases.CASE_ROOT, name)
+        gen_cases.generate(folder, block_scaling)
+        names = sorted(os.listdir(folder))
+        assert names == sorted(n for n in os.listdir(root) if os.path.isdir(os.path.join(root, n)))
+        for name in names:
+            committed = os.path.join(root, name)
             files = sorted(os.listdir(os.path.join(folder, name)))
             match, mismatch, errors = filecmp.cmpfiles(os.path.join(folder, name), committed, files, shallow=False)
             assert not mismatch and not errors, (name, mismatch, errors)
+
+
+def test_cases_are_current():
+    cases_match(gen_cases.CASE_ROOT, False)
+
+
+def test_final_cases_are_current():
+    cases_match(gen_cases.FINAL_CASE_ROOT, True)
 
 
 def main():
