@@ -377,6 +377,44 @@ about 115 ps later at FF than extraction gives. Hold repair there put three
 hold buffers on every input from a slice to the FIFO, which cost 65 ps of
 setup in the first whole sign-off run of the top.
 
+Margins for the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final revision adds about 8% of logic to the slice in the same outline,
+on the butterfly write-back path: a stage shift of 0, 1 or 2 bits in place of
+the fixed halving in the DIT sum and difference, and the flag detection that
+loads the lane's result registers. The base keeps these margins for it, all
+at SS on the routed slice of run slice_signoff_2, from the project's own
+timing of the extracted netlist (the slice alone, as flat timing reads it):
+
+==============================================  ========  ==============================
+endpoint group (SS)                             slack     path
+==============================================  ========  ==============================
+lane output word, ``out_word``                  +28.0 ps  write-back from the DIT butterfly
+lane result register, ``result_b``              +40.4 ps  DIT difference
+lane result register, ``result_a``              +63.8 ps  DIT sum
+worst register path, multiplier sum             +13.5 ps  not on the write-back path
+worst path in sign-off, input ports             +2.0 ps   ``gin_data`` and ``scan_in`` budgets
+==============================================  ========  ==============================
+
+A 3:1 shift select is one level of AO222 or two of mux, about 20 to 25 ps at
+SS. The result registers hold that, but ``out_word`` would keep only 3 to 8
+ps. The shift amount is fixed for a whole stage, so its select comes from a
+register and only the data passes the new level. The patch must therefore
+take the shift ahead of the output word's register by a pipeline stage or
+split that register's input mux, and take the flags from the result
+registers one cycle later. The +2.0 ps in sign-off sits on port paths that
+the final revision does not change.
+
+Below those slacks the flow keeps the margins it closes against: 21 ps of
+setup uncertainty and 8 ps of hold uncertainty in the constraints, 5% OCV on
+cells and wires (10% on the SRAMs' typical-only view), and 2 ps of setup and
+hold margin in the slice's ECO stage. Hold inside a slice reads 4 to 6 ps
+worse in flat timing than alone, and the routed slice holds +5.3 ps at FF in
+sign-off, so the final revision's ECO must keep its hold margin at 2 ps or
+more. The starting utilization rises from 59% to about 64%, which leaves the
+legalizer less room near the lanes. The slacks above count before that.
+
 Crossbar
 ~~~~~~~~
 
