@@ -137,7 +137,8 @@ slvt-share: $(CHECK_SLICE).v $(CHECK_TOP).v checks/netlist_cells.tcl checks/verd
 # IDLE POWER
 # The bench's workload and idle runs on the RTL give each window. The netlists then run the same test,
 # must reach the same window, and record the activity inside it, which the timer reads on the layout
-# with its parasitics. The run is cut a nanosecond past the window, where the bench prints it.
+# with its parasitics. The run is cut a nanosecond past the window, where the bench prints it. Both
+# runs must clock every root gate at the signed-off period, since idle power is the running tree's.
 CHECK_POWER = $(CHECK_FLAT)/power
 $(CHECK_POWER)/%.tsv: $(CHECK_SLICE).v $(CHECK_SLICE).spef $(CHECK_TOP).v $(CHECK_TOP).spef $(CHECK_CELLS) $(CHECK_SRAM) \
 		$(CHECK_BENCH) tb/pme_tb.sv checks/power/window.tcl checks/power/saif_pins.tcl checks/power/power.tcl
@@ -149,12 +150,14 @@ $(CHECK_POWER)/%.tsv: $(CHECK_SLICE).v $(CHECK_SLICE).spef $(CHECK_TOP).v $(CHEC
 	$(check_run) $(call check_sim_gates,,$(CHECK_CELLS) $(CHECK_SRAM) $(CHECK_SLICE).v $(CHECK_TOP).v tb/pme_tb.sv,pme_tb,+test=$* \
 		$(call check_activity,pme_tb.dut,$(CHECK_POWER)/$*.saif,$$1,$$(($$2 + 1000)))) > $(CHECK_POWER)/$*.gates.log 2>&1; \
 	if grep -q "BENCH FAIL" $(CHECK_POWER)/$*.gates.log; then grep "BENCH FAIL" $(CHECK_POWER)/$*.gates.log; exit 1; fi
-	tclsh checks/power/window.tcl $* $(CHECK_POWER)/$*.rtl.log $(CHECK_POWER)/$*.gates.log
-	tclsh checks/power/saif_pins.tcl $(CHECK_POWER)/$*.saif pme_tb/dut $(CHECK_POWER)/$*.pins.saif pme_top $(CHECK_TOP).v $(CHECK_SLICE).v
+	window=$$(tclsh checks/power/window.tcl $* $(CHECK_POWER)/$*.rtl.log $(CHECK_POWER)/$*.gates.log) || exit 1; \
+	tclsh checks/power/saif_pins.tcl $(CHECK_POWER)/$*.saif pme_tb/dut $(CHECK_POWER)/$*.pins.saif pme_top clk \
+		$(CHECK_TOP).v $(CHECK_SLICE).v > $(CHECK_POWER)/$*.clock || exit 1; \
 	CHECK_RESULT=$@ CHECK_CORNER=typical LIB_FILES='$(call check_libs,typical)' CHECK_SDC=$(TOP_SDC) \
 	CHECK_SLICE_NETLIST=$(CHECK_SLICE).v CHECK_SLICE_SPEF=$(CHECK_SLICE).spef \
 	CHECK_TOP_NETLIST=$(CHECK_TOP).v CHECK_TOP_SPEF=$(CHECK_TOP).spef CHECK_PARASITICS="$(check_parasitics)" \
-	CHECK_SCOPE=pme_tb/dut CHECK_SAIF=$(CHECK_POWER)/$*.pins.saif \
+	CHECK_SCOPE=pme_tb/dut CHECK_SAIF=$(CHECK_POWER)/$*.pins.saif CHECK_WINDOW="$$window" \
+	CHECK_CLOCK=clk CHECK_CLOCK_FIGURES=$(CHECK_POWER)/$*.clock \
 	$(check_pnr) checks/power/power.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 	rm -f $(CHECK_POWER)/$*.saif $(CHECK_POWER)/$*.pins.saif
 

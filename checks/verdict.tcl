@@ -139,15 +139,25 @@ switch $check {
         verdict slvt-share $pass "SLVT cells [join $parts {, }], at most $limit%"
     }
     power {
-        # Standard-cell power in the idle window against the workload window.
+        # Standard-cell power in the idle window against the workload window. Both runs must clock every
+        # root gate at the signed-off period.
         lassign $inputs limit workload idle
         set full [read_figures $workload]
         set rest [read_figures $idle]
         set ratio [expr {100.0 * [dict get $rest standard_cells] / [dict get $full standard_cells]}]
         set coverage [expr {min([dict get $full annotated_pct], [dict get $rest annotated_pct])}]
-        verdict idle-power [expr {$ratio <= $limit && $coverage >= 95}] [format \
-            "idle %.2f mW against %.2f mW at full load, %.1f%% (at most %s%%), SRAMs aside, %s corner, %.1f%% of pins annotated, %s" \
+        set clocked 1
+        foreach figures [list $full $rest] {
+            set period [dict get $figures sdc_period_ns]
+            if {abs([dict get $figures clock_period_ns] - $period) > 0.01 * $period} { set clocked 0 }
+            if {[dict get $figures root_gates] == 0 || [dict get $figures root_gates_stopped] > 0} { set clocked 0 }
+        }
+        lassign [dict get $full window_ns] from to
+        verdict idle-power [expr {$ratio <= $limit && $coverage >= 95 && $clocked}] [format \
+            "idle %.2f mW against %.2f mW at full load, %.1f%% (at most %s%%), SRAMs aside, idle clock tree %.2f mW with %d of %d root gates clocked at %.3f ns (constraints %.3f ns), full load from %.1f to %.1f ns, %s corner, %.1f%% of pins annotated, %s" \
             [expr {1e3 * [dict get $rest standard_cells]}] [expr {1e3 * [dict get $full standard_cells]}] $ratio $limit \
+            [expr {1e3 * [dict get $rest clock_tree]}] [expr {[dict get $rest root_gates] - [dict get $rest root_gates_stopped]}] \
+            [dict get $rest root_gates] [dict get $rest clock_period_ns] [dict get $rest sdc_period_ns] $from $to \
             [dict get $full corner] $coverage [parasitics_note $full]]
     }
     default {
