@@ -279,8 +279,8 @@ in control logic).
      - a 32x32x16 pair, the cycle figure against 56,000, and activity for
        power
      - Passed at 44,522 cycles a pair with two lanes (run slice_signoff). Its
-       activity on the netlists gave 282.43 mW of standard-cell power at full
-       load, at TT (``make idle-power``).
+       activity on the netlists gave 282.50 mW of standard-cell power at full
+       load over the pair, at TT (``make idle-power``, run idle_power_3).
    * - ``+test=sizes``, ``+test=two_jobs``, ``+test=fullscale``
      - grid sizes and size changes, two jobs on one G load, full-scale rows
        and an asymmetric case
@@ -302,9 +302,11 @@ in control logic).
        slice_signoff).
    * - ``+test=idle``
      - idle activity for the power figure
-     - Passed (run slice_signoff). Idle power was 4.77 mW against 282.43 mW
-       at full load, 1.7% against the 15% limit (``make idle-power``). The
-       top's wires were estimated, so the figure is an estimate.
+     - Passed (run slice_signoff). Idle power was 4.80 mW against 282.50 mW
+       at full load, 1.7% against the 15% limit, with the clock reaching all
+       200 root gates (``make idle-power``, run idle_power_3). The activity
+       comes through the SRAMs' typical-only model, so the figure is an
+       estimate.
    * - ``+test=xcheck`` in the four-state simulator
      - no control output is unknown after reset
      - Passed. ``make xcheck`` found no unknown control output in 2,261 core

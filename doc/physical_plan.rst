@@ -527,5 +527,7 @@ SLVT share of cells, top         32%        22.6%
 ===============================  =========  ========
 
 The figures come from ``make idle-power`` and ``make slvt-share`` on the
-routed levels (runs/top_route, Own checks). The power figure rests on the
+routed levels (runs/top_route, Own checks). The idle figure was taken again
+in run idle_power_3, with the clock seen reaching all 200 root gates (run
+record *Idle power and sign-off's power*). The power figure rests on the
 SRAMs' typical-only view and is an estimate.

@@ -181,24 +181,86 @@ Idle power
 
 ``make idle-power`` uses the bench's ``+test=workload`` (a 32x32x16 pair) and
 ``+test=idle`` (G loaded, engine enabled, no grid pending, 4,000 cycles). Each
-test first runs on the RTL, whose FIGURE lines give its window. The test then
-runs on the netlists, which must print the same window, and the simulator
-records the activity of every net inside it as SAIF. The timer's SAIF reader
-annotates cell pins, so ``checks/power/saif_pins.tcl`` gives each pin the
-activity of its net. The timer then reads both netlists flat with their
-parasitics, annotates the activity and reports power at the typical corner.
+test first runs on the RTL, whose FIGURE lines give its window. For the
+workload that is the pair itself, from its first grid beat to its last
+potential-out beat, so full load leaves out power-up, reset and the G load.
+The test then runs on the netlists, which must print the same window, and the
+simulator records the activity of every net inside it as SAIF. The timer's
+SAIF reader annotates cell pins, so ``checks/power/saif_pins.tcl`` gives each
+pin the activity of its net, bit by bit where a bus pin is joined to a
+concatenation (the SRAMs' data and address pins). The timer then reads both
+netlists flat with their parasitics, propagates the clocks, annotates the
+activity and reports power at the typical corner.
+
 Standard-cell power is the total less the SRAM macros, and idle must be at
-most 15% of full load. The check also fails if fewer than 95% of the pins
-take their activity from the simulation.
+most 15% of full load. The check also fails when:
 
-The SRAM model is typical only and its power is left out, so the comparison
-does not rest on it. The clock power does rest on the tree as built, and on
-estimated parasitics where a level is not routed.
+- fewer than 95% of the pins take their activity from the simulation,
+- a run's clock period, from the toggles of ``clk`` in its window, is more
+  than 1% off the period in the constraints,
+- a root clock gate misses any edge of ``clk`` in either run.
 
-Seen to fail. With the workload test given as the idle one
-(``make idle-power CHECK_IDLE_TEST=workload``) the ratio is 100%::
+Idle means the engine waits with the clock running, so idle power must hold
+the tree up to the root gates. ``saif_pins.tcl`` finds them in the netlists,
+from the ``clk`` port through buffers, inverters and the slices' ports to the
+first clock gate on each branch. The routed die has 200: the eight slices'
+entry gates, the top's crossbar and output-chain gates, and in the top 75
+gates that synthesis inferred and 115 copies that the tree builder made.
 
-    idle-power: FAIL, idle 311.70 mW against 311.70 mW at full load, 100.0% (at most 15%), ...
+The SRAM model is typical only. Its power is reported aside and is an
+estimate, and the ratio does not rest on it. The clock power does rest on the
+tree as built, and on estimated parasitics where a level is not routed.
+
+Against sign-off's power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off gives each level's power on the same workload, and its figures are
+not the same quantity as the check's full load:
+
+================  ==========================  ==========================================
+                  idle-power                  sign-off power
+================  ==========================  ==========================================
+netlist           flat, top with eight        slice alone as ``dut.u_slice_0`` (the rest
+                  slices, all simulated       RTL); top with each slice at its own run's
+                                              148.2 mW
+corner            TT                          TT
+window            the pair, 2,103.6 to        the whole run, 0 to 33,977.1 ns
+                  33,669.0 ns
+clock tree        propagated, simulated       propagated, simulated
+annotated         100.0% of pins, the top's   100% of 210,752 (slice) and 167,884 (top)
+                  641 ports aside             pins
+SRAMs             reported aside              Liberty view plus 2.0 mW a macro from the
+                                              limits, 116.8 mW a slice
+parasitics        the platform's rules        sign-off's own extraction, about 7% less
+                                              wire capacitance
+================  ==========================  ==========================================
+
+Over sign-off's window the check's activity gives 266.0 mW of standard cells
+over the die, against 262.3 mW from sign-off (8 x 31.4 mW in the slices and
+11.1 mW in the top's own cells). We put the 1.4% left down to extraction,
+since the check's reads about 7% more wire capacitance than sign-off's at
+both levels and the difference sits in the logic and the clock tree, not in
+the registers. The pair's own window gives 282.5 mW, because the slices'
+gates are mostly closed outside it. The run record *Idle power and sign-off's
+power* has the split by level.
+
+Seen to fail:
+
+- With the limit at 1% (``make idle-power CHECK_IDLE_PCT=1``) the ratio
+  fails::
+
+    idle-power: FAIL, idle 4.80 mW against 282.50 mW at full load, 1.7% (at most 1%), ...
+
+- In a copy of the idle SAIF with the net at the root of slice 3's tree held
+  still, that slice's entry gate is found stopped. Power hardly moves, since
+  one net changed, and only the root-gate count fails the check::
+
+    saif_pins: root gate pme_tb/dut/u_slice_3/u_entry_gate.u_icg sees fewer clock edges than clk
+    idle-power: FAIL, idle 4.80 mW against 282.50 mW at full load, 1.7% (at most 15%), SRAMs aside, idle clock tree 2.38 mW with 199 of 200 root gates clocked ...
+
+- The results of the check before the rework hold no root-gate count or
+  period, and the verdict stops on them with an error (``key "sdc_period_ns"
+  not known in dictionary``) and exit status 1.
 
 Last run
 --------
@@ -215,7 +277,7 @@ flat-timing    FAIL     setup +13.5 ps (func, slow), hold -17.6 ps (func, fast)
 clock-tree     PASS     insertion 596.5 ps (func, slow), skew 51.4 ps (func, fast)
 utilization    PASS     58.5% at the floorplan, 66.1% at the end, channels 10.10 um
 slvt-share     PASS     slice 10.0%, top 22.6%, both levels 11.2%
-idle-power     PASS     4.80 mW idle against 282.50 mW at full load, 1.7%
+idle-power     PASS     4.80 mW idle against 282.50 mW at full load, 1.7%, estimate
 =============  =======  ==============================================================
 
 The hold misses of flat timing are all at the top's output ports (255
@@ -231,10 +293,16 @@ by 6.6 ns from ``scan_en`` and insertion by 73.5 ps on estimated wires.
 
 The slice alone passes both timing checks on its extracted layout, with
 3.0 ps of setup slack (func, slow), 5.9 ps of hold slack (func, fast), 344.5 ps
-of insertion and 34.5 ps of skew. The full-load activity comes from 44,500
-cycles of the workload on the netlists, which took about 8 minutes. The idle
-figure is 4.77 mW at the typical corner, where leakage is about a seventh of
-that at SS, so it is an estimate until the top is routed.
+of insertion and 34.5 ps of skew.
+
+The idle-power row is run idle_power_3 (run record *Idle power and sign-off's
+power*), the reworked check on the layouts that top_signoff_2 and
+slice_signoff_2 signed off. It gave the same 4.80 and 282.50 mW as the check
+before the rework, now with all 200 root gates seen clocked at 0.709 ns in
+both runs. The full-load activity comes from the pair's 44,522 cycles on the
+netlists, which take about 8 minutes. Both figures are at the typical corner,
+where leakage is about a seventh of that at SS. The activity comes through
+the SRAMs' typical-only model, so the figures are estimates.
 
 Mutants
 -------
