@@ -91,11 +91,16 @@ $(TOP_DIR)/6_detail.odb $(TOP_DIR)/placed.def &: $(TOP_DIR)/5_repair.odb $(call 
 # From the clock tree on, the slow and the fast corner are timed together, each with its slice view.
 TOP_CORNERS = CORNERS='slow fast' SLOW_LIB_FILES='$(TOP_LIBS)' \
 	FAST_LIB_FILES='$(call asap7_libs,FF,$(TOP_VTS)) $(TOP_SLICE_FAST_LIB)'
-top_corner_run = $(call top_run,$(1),$(2),$(TOP_CORNERS) SLICE_SPREAD=$(TOP_SLICE_SPREAD))
+top_corner_run = $(call top_run,$(1),$(2),$(TOP_CORNERS) SLICE_SPREAD=$(TOP_SLICE_SPREAD) \
+	CLOCK_LINE_REACH=$(TOP_CLOCK_LINE_REACH))
 
 # The slice's registers spread over 26 ps of its insertion (run slice_cts), below the latest that its
 # view gives; the top's registers are balanced to the middle of that spread.
 TOP_SLICE_SPREAD ?= 26
+
+# The register branch's line runs this far along the strip and back (um). At 140 um the routed top's
+# registers met the slices' within 6 ps at SS and FF (run top_clock_line).
+TOP_CLOCK_LINE_REACH ?= 140
 $(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_repaired.odb $(TOP_DIR)/9_grouted.odb $(TOP_DIR)/10_routed.odb $(TOP_DIR)/final.odb: \
 	$(TOP_SLICE_FAST_LIB)
 

@@ -18,3 +18,10 @@ top_route_1,pme_top,final after ECO,-0.083,,,0,0,,top_route.rst
 top_route_2,pme_top,final after ECO,0.007,0.000,0.005,0,0,,top_route.rst
 top_route_3,pme_top,final after ECO,0.023,0.000,0.005,0,0,,top_route.rst
 top_route_4,pme_top,final after ECO,0.036,0.000,0.011,0,0,,top_route.rst
+top_line_200,pme_top,final after ECO,,,,,,,top_clock_line.rst
+top_line_140,pme_top,final after ECO,0.025,0.000,0.011,,,,top_clock_line.rst
+top_line_sdc,pme_top,final after ECO,,,,,,,top_clock_line.rst
+top_line_178,pme_top,final after ECO,,,,,,,top_clock_line.rst
+top_line_164,pme_top,final after ECO,,,,,,,top_clock_line.rst
+top_line_171,pme_top,final after ECO,,,,,,,top_clock_line.rst
+top_clock_line,pme_top,final after ECO,0.025,0.000,0.011,0,0,,top_clock_line.rst

@@ -127,6 +127,40 @@ set tree [expr {[mean [lmap pin $sample { mean_arrival $pin $corner }]] - [mean_
 set target [expr {[mean [lmap pin $slice_pins { mean_arrival $pin $corner }]] + [dict get $views $corner] - $spread / 2.0}]
 puts [format "cts: register tree %.1f ps below its root, target mean %.1f ps at %s" $tree $target $corner]
 
+# WIRE LINE
+# The slices' branch spends about a third of its delay in the trunk's long wires, which keep their delay
+# from SS to FF while the cells speed up by 40%. A line of buffers alone balanced the two branches at SS
+# and left the top's registers 26 ps early at FF. The register branch therefore runs along the strip to
+# a turn buffer and back, and buffers take up what is left at SS. The placement wires overstate the line
+# at FF by far, so its length comes from routed runs (run top_clock_line).
+# Each call puts a buffer between the registers and the net that fed them.
+proc hang_registers {cell name x y} {
+    set line [odb::dbNet_create $::block ${name}_out]
+    $line setSigType CLOCK
+    foreach term $::register_roots {
+        set input [$term getNet]
+        $term disconnect
+        $term connect $line
+    }
+    set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $line
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+lassign [[lindex $register_roots 0] getAvgXY] ok root_x root_y
+set reach [dbu $::env(CLOCK_LINE_REACH)]
+hang_registers BUFx16f_ASAP7_75t_L clock_line_out $root_x $root_y
+hang_registers BUFx12f_ASAP7_75t_L clock_line_return [expr {$root_x - $reach}] $root_y
+detailed_placement
+estimate_parasitics -placement
+foreach scene $::env(CORNERS) {
+    set line_arrival [expr {[mean_arrival $root_pin $scene] + $tree}]
+    set slice_mean [expr {[mean [lmap pin $slice_pins { mean_arrival $pin $scene }]] + [dict get $views $scene] - $spread / 2.0}]
+    puts [format "cts: wire line of %.0f um, registers %.1f ps against the slices' %.1f ps at %s (placement wires)" \
+        $::env(CLOCK_LINE_REACH) $line_arrival $slice_mean $scene]
+}
+
 # Buffers join the line one by one until the tree's mean reaches the target.
 set stages 0
 while {[mean_arrival $root_pin $corner] + $tree < $target - 8 && $stages < 20} {
