@@ -89,9 +89,10 @@ as the reset is seen. A read of CTRL and SIZE returns the value last taken by
 the core. The read-only registers return the core's status as last received.
 
 Status crosses from ``clk`` to ``pclk`` the same way, as a held word with a
-four-phase request, sent whenever it changes and the previous one has been
-taken. A read returns the last word received, so it may lag the core by a few
-``pclk`` cycles.
+four-phase request. The core sends the current word again each time the
+previous handshake has returned to idle, whether or not it has changed. A read
+returns the last word received, so it may lag the core by a few ``pclk``
+cycles.
 
 Operation
 ---------
@@ -116,18 +117,18 @@ resumes when it rises.
 Requests that meet
 ------------------
 
-=========================================================  ======================================================
-case                                                       outcome
-=========================================================  ======================================================
-core command while a job or influence load is active       refused with ``apb_pslverr``, no effect
-command reaching the core with the first grid beat        the beat is accepted and the job starts; the command is refused
-CTRL.enable cleared between jobs                           ``gin_ready`` falls, no new job starts
-SIZE changed while idle                                    taken; G must be loaded again before the next job
-CMD.load_g while the core is in reset                      ``apb_pslverr``, no effect
-APB reads at any time                                      complete in one access, never refused
-``pout_ready`` low for any time                            the engine waits, no beat is lost or repeated
-grid-in beat while ``gin_ready`` is low                    not a transfer; the tile holds it
-=========================================================  ======================================================
+==========================================================  ======================================================
+case                                                        outcome
+==========================================================  ======================================================
+core command while a job or influence load is active        refused with ``apb_pslverr``, no effect
+command reaching the core with the first grid beat          the beat is accepted and the job starts; the command is refused
+CTRL.enable cleared between jobs                            ``gin_ready`` falls, no new job starts
+SIZE changed while idle                                     taken; G must be loaded again before the next job
+CMD.load_g while the core is in reset                       ``apb_pslverr``, no effect
+APB reads at any time                                       complete in one access, never refused
+``pout_ready`` low for any time                             the engine waits, no beat is lost or repeated
+grid-in beat while ``gin_ready`` is low                     not a transfer; the tile holds it
+==========================================================  ======================================================
 
 Resets
 ------
@@ -176,18 +177,27 @@ read different values.
 - Both are updated when a job ends, from the same status word as CYCLES and
   JOBS. A read during a job returns the previous job's exponents.
 - After a core reset they read 0 again, as CYCLES and JOBS do, until a job
-  ends. A job abandoned by the reset is never reported.
+  ends. While the core is in reset, and until the first status word after it
+  arrives, they still read the values from before the reset. A job abandoned
+  by the reset is never reported.
+- ``presetn`` alone sets them to 0. A few ``pclk`` cycles after it ends the
+  next status word brings back the last job's exponents, which the core
+  keeps. A job that runs through the APB reset completes and is reported
+  normally.
 - A read that meets the update returns either the old or the new value of
   the whole register, never a mix. EXP_A and EXP_B read after JOBS has
   advanced belong to that job or a later one.
 
 Inside the top, the final revision uses the two slice pins that the base
-revision reserves:
+revision reserves, and a field of the spectral commands that the base leaves
+unread:
 
 ====================  =====================================  ================================================
 slice pin             base revision                          final revision
 ====================  =====================================  ================================================
 ``seq_cmd[15:14]``    1 on FFT stage commands, not read      shift of the FFT stage (0, 1 or 2), 0 otherwise
+``seq_cmd[10:6]``     axis and stage, not read in spectral   alignment in spectral sub-passes 1 and 2 (0 to 28)
+                      sub-passes
 ``scale_flag[1:0]``   tied to 0                              scale class of the slice's last lane command
 ====================  =====================================  ================================================
 

@@ -237,20 +237,20 @@ never meet on one bank.
 Schedule
 --------
 
-=============  ======================================================  ============
-phase          work in each slice                                       cycles (32x32x16, 2 lanes)
-=============  ======================================================  ============
-load           4,096 beats in all, one beat a cycle, four words a beat  4,096
-forward xy     2 grids x 2 planes x 5,120 butterflies on two lanes      10,240
-transpose      2 grids x 1,024 words, one word a cycle                  2,048
-forward z      2 grids x 4,096 butterflies                              4,096
-spectral       3 sub-passes x 1,024 words, a word a lane every 2 cycles 3,072
-inverse z      as forward z                                             4,096
-transpose      as forward                                               2,048
-inverse xy     as forward xy                                            10,240
-unload         4,096 beats                                              4,096
-total                                                                   44,032
-=============  ======================================================  ============
+=============  =========================================================  ============
+phase          work in each slice                                         cycles (32x32x16, 2 lanes)
+=============  =========================================================  ============
+load           4,096 beats in all, one beat a cycle, four words a beat    4,096
+forward xy     2 grids x 2 planes x 5,120 butterflies on two lanes        10,240
+transpose      2 grids x 1,024 words, one word a cycle                    2,048
+forward z      2 grids x 4,096 butterflies                                4,096
+spectral       3 sub-passes x 1,024 words, a word a lane every 2 cycles   3,072
+inverse z      as forward z                                               4,096
+transpose      as forward                                                 2,048
+inverse xy     as forward xy                                              10,240
+unload         4,096 beats                                                4,096
+total                                                                     44,032
+=============  =========================================================  ============
 
 The specification's limit is 56,000 cycles from the first grid-in word to the
 last potential-out word, which leaves about 12,000 cycles for phase changes and
@@ -506,7 +506,7 @@ The first forward stage has no earlier results to classify, so it keeps the
 base's shift. The last lane command before a stage is the previous stage of
 the same grid (a transpose between them keeps the class), or for the first
 inverse stage sub-pass 2 (grid A) and sub-pass 3 (grid B). The class of the
-last forward stage is not used, because the spectral step has fixed shifts.
+last forward stage is not used, because the spectral step takes no class.
 
 The butterflies take ``k`` in place of the base's 1, with ``rnd(v, 0) = v``:
 
@@ -519,32 +519,66 @@ DIT butterfly   ``t = mul(b, w, 16)``, ``a' = sat(rnd(a + t, k))``, ``b' = sat(r
 
 The rule keeps every result after the first forward stage below
 ``sqrt(2) 2^30 (1 + 1e-5) + 1`` in modulus, which is under 2^31, so no result
-after the first forward stage saturates. Inputs of class ``c`` below 2 have
-parts of at most ``2^(29 + c)``, so after a shift of ``c`` every sum and
-difference has parts of at most 2^30, and the twiddle keeps its modulus. Inputs
-of class 2 are already within the bound and are divided by at least two. The
-first forward stage takes real inputs and saturates only where the base does,
-in the difference of ``2^31 - 1`` and ``-2^31``.
+after the first forward stage saturates. The argument runs on the modulus,
+because the parts of a twiddled value can exceed those of its input by a
+factor of ``sqrt(2)``. A coefficient has a modulus of at most
+``1 + 3.8e-6``, and each rounding adds at most ``sqrt(2)/2``.
+
+- A stage with inputs of class ``c`` below 2 shifts by ``c``. Its inputs have
+  parts within ``2^(29 + c)``, so a sum or difference shifted by ``c`` has
+  parts within 2^30, and the twiddle adds only the coefficient's factor. In
+  the DIT butterfly ``a + t`` and ``a - t`` shifted by ``c`` stay within
+  ``sqrt(2) 2^30 (1 + 2e-6) + 2``, although one of their parts can then pass
+  2^30 (class 2).
+- A stage with inputs of class 2 shifts by 2. Its inputs are within the bound,
+  or within ``2^31 (1 + 4e-6)`` where they come from the first forward stage,
+  so its results are within half of that.
+- Sub-passes 1 and 3 grow by at most the coefficient's factor, and sub-pass 2
+  halves a sum of two values and multiplies by at most ``1 - 2^-18``. Sub-pass
+  1 gives the largest results of the job after the first forward stage, within
+  ``sqrt(2) 2^30 (1 + 7.5e-6) + 2``.
+
+The first forward stage takes real inputs and saturates only where the base
+does, in the difference of ``2^31 - 1`` and ``-2^31``. No other saturation of
+the final revision ever acts, so a testbench may treat any other saturated
+result as a fault, and the DIT butterfly needs no saturation logic.
 
 Averaging step
 ~~~~~~~~~~~~~~
 
-Sub-passes 1 and 3 are as in the base. Sub-pass 2 first brings the grid with
-fewer forward shifts to the scale of the other, and its influence product
-shifts one bit more:
+Sub-passes 1 and 2 bring the grid with fewer forward shifts to the scale of
+the other, and the influence product shifts one bit more. Sub-pass 3 is as in
+the base.
 
-- ``dA = max(F_B - F_A, 0)`` and ``dB = max(F_A - F_B, 0)``
-- ``a = rnd(A, dA)`` and ``t = rnd(T, dB)``, each part on its own
-- ``U = mul(sat(rnd(a - t, 1)), G, 18 + shift)``
+=========  ===============================================================
+sub-pass   operation
+=========  ===============================================================
+1          ``T = mul(B, -p, 16 + dB)``
+2          ``a = rnd(A, dA)``, each part on its own, then ``U = mul(sat(rnd(a - T, 1)), G, 18 + shift)``
+=========  ===============================================================
 
-The alignment ``|F_A - F_B|`` is at most ``2S - 2`` (28). The extra bit of the
-influence product is needed because block scaling leaves the spectrum near
-full scale and G reaches 2, so ``G (A + p B) / 2`` would otherwise saturate.
+with ``dA = max(F_B - F_A, 0)`` and ``dB = max(F_A - F_B, 0)``, so at most one
+of them is nonzero. The alignment ``|F_A - F_B|`` is at most ``2S - 2`` (28).
+T takes its alignment as a later rounding point of the product that sub-pass
+1 forms anyway, so it is rounded once, and nothing is added on the lane's
+input, where bin 0 of T goes straight into the butterfly's operand register.
+A is rounded as it leaves the lane's stage-1 register, a path with time to
+spare. The extra bit of the influence product is needed because block scaling
+leaves the spectrum near full scale and G reaches 2, so ``G (A + p B) / 2``
+would otherwise saturate.
 
-Every slice keeps ``F_A - F_B`` itself, as a 6-bit signed count that the
-shift field of each forward stage command adds to (grid A) or subtracts from
-(grid B). The load command clears it. The command has no room for an
-alignment of up to 28, and the count needs no pin.
+The sequencer has both sums when sub-pass 1 issues, and sends the alignment
+in the command fields that spectral commands leave unused. The slices keep
+no count of their own.
+
+=============  ==========================================  ====================================
+command        ``seq_cmd[10:6]``                           ``seq_cmd[15:14]``
+=============  ==========================================  ====================================
+FFT stage      axis and stage, as in the base              shift ``k`` (0, 1 or 2)
+sub-pass 1     ``dB`` (0 to 28)                            0
+sub-pass 2     ``dA`` (0 to 28)                            0
+others         as in the base                              0
+=============  ==========================================  ====================================
 
 Exponent
 ~~~~~~~~
@@ -563,7 +597,8 @@ the output words carry 14 to 18 more bits of each potential.
 
 The sequencer counts ``F_A``, ``F_B``, ``K_A`` and ``K_B`` from the shifts
 it sends and forms both exponents when the job ends. They reach the register
-file in the status word that also carries the job's cycle count. EXP_A
+file in the status word that also carries the job's cycle count, each as a
+7-bit two's complement field, which the register file sign-extends. EXP_A
 (0x010) and EXP_B (0x014) read them as 32-bit two's complement from then
 until the next job ends, so a read during a job returns the previous job's
 exponents. Their reset value is 0, and a core reset returns them to 0 as it
@@ -582,21 +617,23 @@ the OR is the class of the command over the whole grid, and the shift is
 ``{scale_flag_or[1], scale_flag_or[0] & !scale_flag_or[1]}``: 2, 1 or 0.
 
 The sequencer puts the shift of each FFT stage command into ``seq_cmd[15:14]``
-(0, 1 or 2). Other commands carry 0. A slice takes the value 3, which is never
-sent, as 2.
+(0, 1 or 2). A slice takes the value 3, which is never sent, as 2.
 
 The class is taken from each lane's result register, beside the write path,
 so the write data path gains no logic. Flags are cleared in these places:
 
 - Each lane command's class starts empty in every slice.
-- A slice clears ``scale_flag`` and its ``F_A - F_B`` count on reset and when
-  it accepts a load command, at each job's start.
-- The top clears its flag registers, both grids' classes and the four shift
-  sums on reset and when a job starts.
+- A slice clears ``scale_flag`` on reset and when it accepts a load command.
+- The top clears its flag registers on reset. The sequencer clears both
+  grids' classes and the four shift sums on reset and when a job starts.
 
-A core reset in mid-job therefore leaves nothing of the abandoned job, and
-the first forward stage of the next job shifts by one whatever the classes
-hold.
+The top's flag registers follow the slices in every cycle, so from a job's
+start until the slices take the load command they still show the last class
+of the previous job. That does no harm, because the sequencer takes a class
+only at a fixed cycle after a lane command (Flag timing), and the first
+forward stage takes none. What must be cleared at a job's start are the shift
+sums. A core reset in mid-job leaves nothing of the abandoned job, and the
+first forward stage of the next job shifts by one whatever the flags show.
 
 Flag timing
 ~~~~~~~~~~~
@@ -626,10 +663,11 @@ issue cycle of stage n + 1 of A, with the shift from A's class     ``D + W + 7``
 =================================================================  ============================
 
 A slice holds each class on ``scale_flag`` from ``D + L + 4`` until its next
-lane command's class replaces it, and transposes, loads and unloads leave it
-unchanged. The top's registered copy is therefore steady from ``D + 19`` to
-``D + W + 23``, and the sequencer takes it at ``D + 19``, ``L + 4`` cycles
-after its own ``seq_done`` register shows the pulse.
+lane command's class replaces it. Transposes, G loads and unloads leave it
+unchanged, and a load command clears it. The top's registered copy is
+therefore steady from ``D + 19`` to ``D + W + 23``, and the sequencer takes
+it at ``D + 19``, ``L + 4`` cycles after its own ``seq_done`` register shows
+the pulse.
 
 A's class is ready ``W - 13`` cycles before A's next stage issues: 115 cycles
 at 16x16x16, 499 at 32x32x16 and 1,011 at 32x32x32. The same holds for B,
@@ -639,4 +677,13 @@ A's first inverse stage runs between sub-pass 3 (B's class) and B's. No
 command waits for a class, so the final revision keeps the base's command
 timing. With ``L`` unchanged a 32x32x16 pair takes the base's cycle count. A
 patch that lengthens ``L`` moves the flag events by the same amount, and the
-class is still ready in time while ``W >= L - 1``.
+class is still ready in time while ``W >= L - 1``. Because ``L mod 4 = 2``,
+``L`` grows in steps of 4, and each step adds 28 cycles to a pair, 4 at each
+of the seven commands that wait for the previous one's writes (44,550 cycles
+at ``L = 18``).
+
+The class logic must run on the slice's clock, not on a lane's gated clock.
+After the last lane command before a transpose the lane gate passes its last
+edge at the end of cycle ``D + L + 1``, before the class is due on
+``scale_flag``, and a class held up there would leave grid B's next stage
+with grid A's class.
