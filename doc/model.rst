@@ -58,13 +58,17 @@ specification*, Final revision. After each lane command it takes the scale
 class of everything the command wrote, over all eight slices at once, which
 is the OR of the slices' flags that the top forms. The next FFT stage of that
 grid takes the class as its shift, except the first forward stage of each
-grid, which shifts by one. Sub-pass 2 aligns A and T by the difference of
-the grids' forward shift sums and rounds the influence product at
-``18 + shift``. The exponents follow the specification's formula. A load
-command starts a job and clears the classes, the shift sums and the
-alignment, so that one engine can run two jobs in a row. Without
+grid, which shifts by one. Sub-pass 1 rounds T to the common scale in its
+own product, at ``16 + dB``, sub-pass 2 rounds A by ``dA`` and rounds the
+influence product at ``18 + shift``. The exponents follow the specification's
+formula. A load command starts a job and clears the classes, the shift sums
+and the alignment, so that one engine can run two jobs in a row. Without
 ``block_scaling`` every stage shifts by one, and the model gives the same
 results as before the option existed.
+
+The model counts saturated results after the first forward stage apart from
+the others. The specification rules them out, so the case generator fails on
+any of them.
 
 The model does not time the flags. Their round trip through the top is
 checked against the schedule in the specification, and the testbench of the
@@ -130,16 +134,17 @@ which gives errors of about 43,000 LSB.
 With block scaling the bound follows the shifts that the job used. A stage
 with shift ``k`` carries ``2 R / 2^k`` where the base stage carries ``R``, adds
 ``rho`` for its own rounding only when ``k > 0``, and scales ``C`` and ``v``
-by ``sqrt(2)/2^k`` instead of ``1/sqrt(2)``. The alignment in sub-pass 2
-divides ``R``, ``C`` and ``v`` of the aligned grid by ``2^d`` and adds ``rho``
-when ``d > 0``, and the influence product uses ``Gmax/2``. The model's output
+by ``sqrt(2)/2^k`` instead of ``1/sqrt(2)``. The alignment divides ``R``,
+``C`` and ``v`` of the aligned grid by ``2^d``. It adds ``rho`` for A when
+``d > 0``, and nothing for T, whose product rounds once at ``16 + d``. The
+influence product uses ``Gmax/2``. The model's output
 times ``2^(E - S)`` is compared with the reference, and the bound is scaled by
 the same factor. In the base ``E = S``, so both revisions are measured in the
 same unit, the base's output LSB.
 
 ``float_check.py`` runs the random jobs and the DFT check in both revisions,
-and the case generator checks every case of the final revision, fullscale
-included. No job saturated in the final revision.
+and the case generator checks every case of the final revision but fullrow,
+fullscale included. No other job saturated in the final revision.
 
 ====================================  =============  ====================
 inputs, final revision                largest error  bound
@@ -241,9 +246,10 @@ Final revision cases
 ~~~~~~~~~~~~~~~~~~~~
 
 ``python3 model/gen_cases.py --final`` writes tests/cases_final in the same
-format, from the base's seven inputs and three more, all run with block
-scaling. The new cases use the G words of s161616 and charges spread as above
-at 2^23 LSB per charge (small charges).
+format, from the base's seven inputs and five more, all run with block
+scaling. Small, aligna and alignt use the G words of s161616 and charges
+spread as above at 2^23 LSB per charge (small charges). Fullrow and split use
+G mantissas near 2^18 - 1 with shift 0, as fullscale does.
 
 ==========  ========  ===================================  =========  =========
 case        size      contents                             exponents  alignment
@@ -259,17 +265,31 @@ asym        16x16x32  as in tests/cases                    1, 1       0, 1
 small       16x16x16  small charges in both grids          -10, -10   0, 0
 aligna      16x16x16  small charges in A, full-scale B     3, 3       13, 0
 alignt      16x16x16  full-scale A, small charges in B     3, 3       0, 13
+fullrow     16x16x16  full-scale rows, halves opposite     4, 4       0, 1
+split       16x16x16  one cosine wave, kx = 4, at 0.7 of     3, 2       0, 1
+                      full scale, grid B half a cell on
 ==========  ========  ===================================  =========  =========
 
-No case saturates. Fullscale, which saturates seven results in the base,
+Only fullrow saturates, in the first forward stage, which takes the
+difference of 0x7FFFFFFF and 0x80000000 in 1,024 butterflies of each grid, as
+the base does. Its second forward stage shifts by two and nothing after the
+first stage saturates. Fullscale, which saturates seven results in the base,
 shifts by two in its second and third forward stages and passes the float
 check. In the small case every stage after the first forward one shifts by
 0, which gives the lowest exponent, ``2 - S``. The two alignment cases round
-A and T by 13 bits in sub-pass 2.
+A in sub-pass 2 and T in sub-pass 1 by 13 bits. In split, sub-pass 1 writes
+class 1, sub-pass 2 class 1 and sub-pass 3 class 0, so the first inverse stage
+shifts A by one and B by none, and the grids end with different exponents. It
+is the one case in which the first inverse stages shift at all, and in which
+EXP_A and EXP_B differ.
 
 The self-tests run in about 30 seconds, with ``python3 model/test_model.py``.
 They include the float and DFT checks at every size in both revisions, the
 whole conflict sweep, the checks seen to fail on the faults above, the class
-thresholds, a second job on one engine against a fresh one, and a
-regeneration of both case folders that must match tests/cases and
-tests/cases_final byte for byte.
+thresholds, second jobs on one engine against fresh ones (fullscale then
+small, small then fullscale, split then aligna), the shift sources of the
+first inverse stages in split, no saturation after fullrow's first stage, the
+lane operations at the extremes of each input class against the
+specification's bound, and a regeneration of both case folders that must
+match tests/cases and tests/cases_final byte for byte. ``make model`` runs
+all 31.

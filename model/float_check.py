@@ -143,16 +143,16 @@ def error_bound(geometry, norm_a, norm_b, influence_max, scaling=None, block_sca
     rounding_a, coefficient_a, spectrum_a = forward_bound(geometry, norm_a, scaling.forward[0])
     rounding_b, coefficient_b, spectrum_b = forward_bound(geometry, norm_b, scaling.forward[1])
 
-    rounding_t = (1 + eta) * rounding_b + RHO
-    coefficient_t = (1 + eta) * coefficient_b + eta * spectrum_b
+    # T is rounded once, at 16 + align_b in its own product, and A by align_a in sub-pass 2.
+    t_scale = 2.0 ** -scaling.align_b
+    rounding_t = (1 + eta) * rounding_b * t_scale + RHO
+    coefficient_t = ((1 + eta) * coefficient_b + eta * spectrum_b) * t_scale
+    spectrum_b *= t_scale
 
-    # alignment to the common scale
-    aligned = []
-    for rounding, coefficient_part, spectrum, shift in ((rounding_a, coefficient_a, spectrum_a, scaling.align_a),
-                                                       (rounding_t, coefficient_t, spectrum_b, scaling.align_b)):
-        scale = 2.0 ** -shift
-        aligned.append((rounding * scale + (RHO if shift else 0.0), coefficient_part * scale, spectrum * scale))
-    (rounding_a, coefficient_a, spectrum_a), (rounding_t, coefficient_t, spectrum_b) = aligned
+    a_scale = 2.0 ** -scaling.align_a
+    rounding_a = rounding_a * a_scale + (RHO if scaling.align_a else 0.0)
+    coefficient_a *= a_scale
+    spectrum_a *= a_scale
 
     influence_gain = influence_max / 2 if block_scaling else influence_max
     rounding_u = influence_gain * ((rounding_a + rounding_t) / 2 + RHO) + RHO

@@ -62,6 +62,23 @@ def asymmetric_grids(geometry, seed):
     return grids
 
 
+def full_row_grids(geometry):
+    """Rows of 0x7FFFFFFF beside 0x80000000 in x, in an order that changes with the row and plane."""
+    z, y, x = np.meshgrid(np.arange(geometry.nz), np.arange(geometry.ny), np.arange(geometry.nx), indexing="ij")
+    upper = x >= geometry.nx // 2
+    return [np.where(upper ^ (pattern == 1), pme.INT32_MIN, pme.INT32_MAX).astype(np.int64)
+            for pattern in ((y ^ z) & 1, (y >> 1) & 1)]
+
+
+def wave_grids(geometry, frequency, amplitude):
+    """One cosine wave in grid A and the same wave half a cell further on in grid B."""
+    z, y, x = np.meshgrid(np.arange(geometry.nz), np.arange(geometry.ny), np.arange(geometry.nx), indexing="ij")
+    kx, ky, kz = frequency
+    phase = 2 * np.pi * (kx * x / geometry.nx + ky * y / geometry.ny + kz * z / geometry.nz)
+    shift = np.pi * (kx / geometry.nx + ky / geometry.ny + kz / geometry.nz)
+    return [np.rint(amplitude * pme.INT32_MAX * np.cos(phase + offset)).astype(np.int64) for offset in (0, shift)]
+
+
 def full_scale_grids(geometry):
     """Planes of 0x7FFFFFFF rows beside planes of 0x80000000 rows, in two different orders."""
     z = np.arange(geometry.nz)[:, None, None] + np.zeros((1, geometry.ny, geometry.nx), dtype=np.int64)
@@ -117,7 +134,9 @@ def cases():
 
 
 def final_cases():
-    """The base's cases, a small charge set, and full-scale planes beside small charges either way."""
+    """The base's cases, a small charge set, full-scale planes beside small charges either way,
+    full-scale rows that saturate the first stage, and a wave whose grids end with different
+    exponents."""
     geometry = pme.Geometry(0)
     influence = realistic_influence(geometry, 0.6, 1.5)
     small = charge_grids(geometry, 18, SMALL_CHARGE_SCALE)
@@ -127,6 +146,8 @@ def final_cases():
         ("small", 0, small, influence),
         ("aligna", 0, [other[0], full[1]], influence),
         ("alignt", 0, [full[0], other[1]], influence),
+        ("fullrow", 0, full_row_grids(geometry), full_scale_influence(geometry, 20)),
+        ("split", 0, wave_grids(geometry, (4, 0, 0), 0.7), full_scale_influence(geometry, 16)),
     ]
 
 
@@ -148,9 +169,17 @@ def generate(root, block_scaling=False):
             if grid.min() < pme.INT32_MIN or grid.max() > pme.INT32_MAX:
                 raise ValueError("%s: a point is out of the 32-bit range" % name)
         result = pme.run(size, grid_a, grid_b, influence, block_scaling=block_scaling)
-        checked = block_scaling or name != "fullscale"
-        if result.saturations and checked:
-            raise ValueError("%s saturates: %s" % (name, result.saturations))
+
+        # With block scaling only the first forward stage may saturate, and a case that does is
+        # not held to the float bound.
+        if block_scaling:
+            if result.later_saturations:
+                raise ValueError("%s saturates after the first stage: %s" % (name, result.later_saturations))
+            checked = not result.saturations
+        else:
+            checked = name != "fullscale"
+            if result.saturations and checked:
+                raise ValueError("%s saturates: %s" % (name, result.saturations))
         folder = os.path.join(root, name)
         os.makedirs(folder, exist_ok=True)
         info = [size, geometry.points // 8, geometry.points // 4, result.exponent_a, result.exponent_b]

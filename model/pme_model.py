@@ -20,10 +20,10 @@ ALL_SLICES = np.arange(SLICES)[:, None]
 BINS = np.arange(2)
 
 Command = namedtuple("Command", "operation grid axis log_half inverse pass_index")
-Result = namedtuple("Result", "potential_a potential_b exponent_a exponent_b saturations scaling")
+Result = namedtuple("Result", "potential_a potential_b exponent_a exponent_b saturations scaling later_saturations")
 
 # Shifts a job used: forward and inverse stage shifts of each grid in command order, and the
-# alignment of A and of T in the averaging step.
+# alignment of A (in sub-pass 2) and of T (in sub-pass 1).
 Scaling = namedtuple("Scaling", "forward inverse align_a align_b")
 
 
@@ -269,6 +269,8 @@ class Engine:
         self.inverse_shifts = [[], []]
         self.classes = [0, 0]
         self.alignment = (0, 0)
+        self.later_saturations = Counter()
+        self.first_stage = False
 
     # ARITHMETIC
 
@@ -276,6 +278,8 @@ class Engine:
         over = int(np.count_nonzero((value > INT32_MAX) | (value < INT32_MIN)))
         if over:
             self.saturations[operation] += over
+            if not self.first_stage:
+                self.later_saturations[operation] += over
         return np.clip(value, INT32_MIN, INT32_MAX)
 
     def halve(self, x, operation, shift=1):
@@ -338,6 +342,7 @@ class Engine:
         stream = fft_stream(geometry, 0 if flip is None else flip, self.lanes)
         butterfly = self.dit if inverse else self.dif
         shift = self.stage_shift(grid, inverse)
+        self.first_stage = not inverse and not self.forward_shifts[grid]
 
         if flip is None:
             address = stream.reshape(-1)
@@ -358,6 +363,7 @@ class Engine:
 
         self.classes[grid] = scale_class(a[0], a[1], b[0], b[1])
         (self.inverse_shifts if inverse else self.forward_shifts)[grid].append(shift)
+        self.first_stage = False
 
     def transpose(self, grid):
         for round_index in range(8):
@@ -374,20 +380,24 @@ class Engine:
         words = address[:, 0]
 
         if step == 1:
+            # With block scaling T is rounded to the common scale in its own product, so the
+            # grid with fewer forward shifts pays one rounding, not two.
+            extra = 0
+            if self.block_scaling:
+                self.alignment = self.alignment_shifts()
+                extra = self.alignment[1]
             b = self.read(ALL_SLICES, 1, words)
-            result = self.multiply(b, (-cos, sin), 16, "phase")
+            result = self.multiply(b, (-cos, sin), 16 + extra, "phase")
             grid = 1
         elif step == 2:
             a = self.read(ALL_SLICES, 0, words)
             t = self.read(ALL_SLICES, 1, words)
 
-            # With block scaling the grid with fewer forward shifts is rounded down to the other's
-            # scale, and the influence product shifts one bit more, because G reaches 2.
+            # A is rounded to the common scale here, and the influence product shifts one bit
+            # more, because G reaches 2.
             extra = 0
             if self.block_scaling:
-                self.alignment = self.alignment_shifts()
                 a = tuple(rnd(part, self.alignment[0]) for part in a)
-                t = tuple(rnd(part, self.alignment[1]) for part in t)
                 extra = 1
 
             average = self.halve((a[0] - t[0], a[1] - t[1]), "average")
@@ -448,7 +458,7 @@ def run(size, grid_a, grid_b, influence_words, lanes=2, block_scaling=False):
     for command in job_commands(engine.geometry):
         engine.execute(command, grid_a, grid_b)
     return Result(engine.unloaded[0], engine.unloaded[1], engine.exponent(0), engine.exponent(1),
-                  dict(engine.saturations), engine.scaling())
+                  dict(engine.saturations), engine.scaling(), dict(engine.later_saturations))
 
 
 def grid_beats(grid):

@@ -223,17 +223,91 @@ def test_exponent_of_an_empty_job():
 
 
 def test_second_job_starts_clean():
-    first = final_case("fullscale")
-    second = final_case("small")
+    for names in (("fullscale", "small"), ("small", "fullscale"), ("split", "aligna")):
+        first, second = final_case(names[0]), final_case(names[1])
+        engine = pme.Engine(0, block_scaling=True)
+        engine.load_influence(second[3])
+        for case in (first, second):
+            for command in pme.job_commands(engine.geometry):
+                engine.execute(command, *case[2])
+        alone = pme.run(0, *second[2], second[3], block_scaling=True)
+        assert np.array_equal(engine.unloaded[0], alone.potential_a), names
+        assert np.array_equal(engine.unloaded[1], alone.potential_b), names
+        assert (engine.exponent(0), engine.exponent(1)) == (alone.exponent_a, alone.exponent_b), names
+        assert engine.scaling() == alone.scaling, names
+
+
+def test_only_the_first_stage_saturates():
+    name, size, grids, influence = final_case("fullrow")
+    result = pme.run(size, *grids, influence, block_scaling=True)
+    assert result.saturations == {"dif difference": 2048}, result.saturations
+    assert not result.later_saturations, result.later_saturations
+    assert result.scaling.forward[0][:2] == [1, 2] and result.scaling.forward[1][:2] == [1, 2]
+    for name, size, grids, influence in gen_cases.final_cases():
+        assert not pme.run(size, *grids, influence, block_scaling=True).later_saturations, name
+
+
+def test_first_inverse_stages_follow_sub_passes_2_and_3():
+    name, size, grids, influence = final_case("split")
+    engine = pme.Engine(size, block_scaling=True)
+    engine.load_influence(influence)
+    classes = {}
+    for command in pme.job_commands(engine.geometry):
+        engine.execute(command, *grids)
+        if command.operation.startswith("spectral"):
+            classes[command.operation] = list(engine.classes)
+    assert classes["spectral2"][0] == 1 and classes["spectral3"][1] == 0, classes
+    assert classes["spectral1"][1] != classes["spectral3"][1], classes
+    assert engine.inverse_shifts[0][0] == 1 and engine.inverse_shifts[1][0] == 0
+    assert (engine.exponent(0), engine.exponent(1)) == (3, 2)
+
+
+def test_lane_operations_stay_in_range():
+    """The lane operations of every lane command after the first forward stage, fed the extremes
+    of their inputs, stay below the specification's bound and never saturate."""
     engine = pme.Engine(0, block_scaling=True)
-    engine.load_influence(second[3])
-    for case in (first, second):
-        for command in pme.job_commands(engine.geometry):
-            engine.execute(command, *case[2])
-    alone = pme.run(0, *second[2], second[3], block_scaling=True)
-    assert np.array_equal(engine.unloaded[0], alone.potential_a)
-    assert np.array_equal(engine.unloaded[1], alone.potential_b)
-    assert (engine.exponent(0), engine.exponent(1)) == (alone.exponent_a, alone.exponent_b)
+    bound = np.sqrt(2.0) * 2.0 ** 30 * (1 + 1e-5) + 1
+    angles = np.arange(64)
+
+    def circle(radius):
+        theta = np.arange(64) * np.pi / 32
+        return (np.rint(radius * np.cos(theta)).astype(np.int64), np.rint(radius * np.sin(theta)).astype(np.int64))
+
+    def largest(results):
+        return max(float(np.max(np.hypot(*result))) for result in results)
+
+    # FFT stages: classes 0 and 1 at the corners of their parts, class 2 on the first stage's outputs
+    stage_limit = 0.0
+    for scale_class in (0, 1):
+        top = 1 << (29 + scale_class)
+        parts = np.array([-top, -top + 1, -1, 0, 1, top - 1])
+        a_re, a_im, b_re, b_im = [v.reshape(-1) for v in np.meshgrid(parts, parts, parts, parts, indexing="ij")]
+        for angle in angles:
+            for butterfly in (engine.dif, engine.dit):
+                stage_limit = max(stage_limit, largest(butterfly((a_re, a_im), (b_re, b_im), angle, scale_class)))
+    # Class 2 reaches a DIF stage from the first stage's outputs (up to 2^31 (1 + 4e-6)), and a
+    # DIT stage only from results within the bound.
+    for butterfly, radius in ((engine.dif, 2.0 ** 31 * (1 + 4e-6)), (engine.dit, bound)):
+        edge = np.clip(circle(radius), pme.INT32_MIN, pme.INT32_MAX)
+        a_re, b_re = [v.reshape(-1) for v in np.meshgrid(edge[0], edge[0], indexing="ij")]
+        a_im, b_im = [v.reshape(-1) for v in np.meshgrid(edge[1], edge[1], indexing="ij")]
+        for angle in angles:
+            stage_limit = max(stage_limit, largest(butterfly((a_re, a_im), (b_re, b_im), angle, 2)))
+    assert stage_limit < bound, stage_limit
+
+    # spectral step: T from a stage result, U from A and T in opposite directions with G near 2, then conj(p) U
+    stage = circle(stage_limit)
+    t_limit = max(largest([engine.multiply(stage, (-cos, sin), 16, "phase")])
+                  for cos, sin in (pme.cos_sin(angle) for angle in angles))
+    t = circle(t_limit)
+    average = engine.halve((stage[0] + t[0], stage[1] + t[1]), "average")
+    mantissa = np.full(64, pme.MANTISSA_MASK, dtype=np.int64)
+    u_limit = largest([engine.multiply(average, (mantissa, 0 * mantissa), 18, "influence")])
+    u = circle(u_limit)
+    v_limit = max(largest([engine.multiply(u, (cos, sin), 16, "phase")])
+                  for cos, sin in (pme.cos_sin(angle) for angle in angles))
+    assert max(t_limit, u_limit, v_limit) < bound, (t_limit, u_limit, v_limit, bound)
+    assert not engine.saturations, engine.saturations
 
 
 def test_float_check_sees_wrong_alignment():
