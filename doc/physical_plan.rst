@@ -18,6 +18,28 @@ timing figures quoted below come from the kit's NLDM Liberty at SS (0.63 V,
 platform's per-layer resistance and capacitance. Figures that only a run can
 give are marked **pending**, with the run that fills them in.
 
+Size
+----
+
+The plan's estimate was about 300,000 placed cells and 160 SRAMs. With
+``LANES`` at 2 the die holds about 362,000 synthesized cells and 471,000
+placed ones (clock tree, repair and hold buffers included, taps and fill
+left out):
+
+=========================  ===========  ==========  =====
+level                      synthesized  placed      SRAMs
+=========================  ===========  ==========  =====
+slice, each                42,314       53,068      20
+top's own cells            23,858       46,231      0
+die, eight slices and top  362,370      470,775     160
+=========================  ===========  ==========  =====
+
+One lane would come nearer the estimate (about 252,000 synthesized cells) but
+needs 75,776 cycles for the 32x32x16 pair against the specification's 56,000,
+so the size was corrected to what was built rather than the design cut. The
+counts are those of the routed levels of run top_clock_line (synthesis
+reports and the final databases).
+
 Die
 ---
 
@@ -511,7 +533,7 @@ an enable belong in the top's control logic only.
 
 Leakage depends mainly on the SLVT share. At SS, 100 C, SDFHx1 leaks 25 nW in
 LVT and 162 nW in SLVT on average over its states, and BUFx4 23 and 144 nW.
-Each 10% of 300,000 cells moved to SLVT therefore adds about 4 mW.
+Each 10% of the 471,000 placed cells moved to SLVT therefore adds about 6 mW.
 
 - SLVT is used only where timing repair needs it, mostly on the lanes'
   multiplier and write-back paths. Flops and clock gates stay LVT.
