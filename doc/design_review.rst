@@ -5,7 +5,8 @@ The plan of kirkby-pme was reviewed against the requirements before any design
 work, by reviewers who had no part in it. Every finding came with a failing
 case worked through the plan, and the plan was changed as stated below. A
 second review of the plan followed, and the architecture changes made since
-were reviewed the same way. The design that came out of it is defined in
+were reviewed the same way, as was the final revision's block scaling before
+its patch was written. The design that came out of it is defined in
 *kirkby-pme specification*, *kirkby-pme interface* and *kirkby-pme physical
 plan*.
 
@@ -240,6 +241,223 @@ Architecture changes since the plan
      - model conflict counter, model float check, ``+test=workload``,
        ``+test=sizes``
 
+Final revision
+--------------
+
+The final revision's block scaling (*kirkby-pme specification*, Final
+revision) was reviewed before its RTL patch was written, by a reviewer who had
+no part in it, against the requirements' final-drop item, the specification,
+the interface, the model and the base RTL that it builds on. Each case below
+was worked by hand and, where it helped, run on the model. The timing figures
+come from a plain timing run on the routed base slice at SS (the slow
+extraction, the clock with its 21 ps of uncertainty and the 5% derates, no
+port constraints). The slice's sign-off read about 10 ps worse than the
+flow's extraction (runs/slice_route), so the figures are a guide, not a
+sign-off result. Cases 7, 9 and 10 changed the design, cases 1 and 3 added
+test cases, cases 2, 4, 5 and 8 corrected the text, and case 11 is left to
+the RTL patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A row with ``x[i] = 0x7FFFFFFF`` and ``x[i + 8] = 0x80000000`` at
+       ``Nx = 16``. The first forward stage keeps the base's shift of one, so
+       ``(2^32 - 1 + 1) >>> 1 = 2^31`` saturates to ``2^31 - 1`` as in the
+       base, and the second stage sees class 2 and shifts by two. It is the
+       one saturation left in the final revision, and no final case reached
+       it: fullscale alternates by plane, so its x pairs are equal.
+     - moderate
+     - Added the case fullrow (1,024 saturated differences in each grid, all
+       in the first stage, forward shifts starting 1, 2, exponents 4 and 4).
+       The model counts saturations after the first forward stage apart, and
+       the case generator fails on any.
+     - tests/cases_final/fullrow, model self-test
+       ``test_only_the_first_stage_saturates``; to be tested by the final
+       bench: fullrow
+   * - 2
+     - Job 1 ends with grid B's last inverse x stage. The slices hold its
+       class on ``scale_flag`` until they take job 2's load command, several
+       cycles after the sequencer's job start, so the top's flag registers,
+       cleared at the job start, take the old class again. The text promised
+       clean flags at each job's start, and also said that loads leave
+       ``scale_flag`` unchanged.
+     - minor
+     - No design change: the sequencer takes a class only ``L + 5`` cycles
+       after a lane command's ``seq_done``, and the first forward stage
+       takes none. The text now says where each item is cleared, and that
+       the shift sums are what must be cleared at a job's start.
+     - model self-test ``test_second_job_starts_clean`` (fullscale then
+       small, small then fullscale, split then aligna); to be tested by the
+       final bench: small, then a G load and fullscale. After small every
+       class is 0, so a first stage that took a stale class would shift by
+       0 and saturate, and uncleared sums would read 5 and 5 instead of 4
+       and 4.
+   * - 3
+     - The first inverse stage of A takes the class of sub-pass 2 and that
+       of B the class of sub-pass 3, as specified. But sub-passes 2 and 3
+       wrote class 0 in every generated case, so both first inverse stages
+       shifted by 0 and EXP_A equalled EXP_B everywhere. An RTL that swapped
+       the two sources, or tied the first inverse shift to 0, passed every
+       case.
+     - moderate
+     - Added the case split, one cosine wave at ``kx = 4`` and 0.7 of full
+       scale, grid B half a cell on, G near 2. Sub-passes 1, 2 and 3 write
+       classes 1, 1 and 0, the first inverse stages shift A by one and B by
+       none, and the exponents are 3 and 2.
+     - tests/cases_final/split, model self-test
+       ``test_first_inverse_stages_follow_sub_passes_2_and_3`` (seen to fail
+       with the sources swapped); to be tested by the final bench: split,
+       with EXP_A 3 and EXP_B 2
+   * - 4
+     - The saturation argument said that after a shift of ``c`` every sum
+       and difference has parts within 2^30. In the DIT butterfly it does
+       not: class 0 inputs ``a = b = (2^29 - 1)(1 + i)`` at ``u = 8`` give
+       ``t = (0, 759,250,943)`` and ``a + t = (536,870,911,
+       1,296,121,854)``, above 2^30. The argument also left out sub-passes
+       1 and 3, whose factor has a modulus of up to ``1 + 3.73e-6``.
+     - minor
+     - The conclusion holds, so the design stands. The text now argues on the
+       modulus. Sub-pass 1 gives the largest results, within
+       ``sqrt(2) 2^30 (1 + 7.5e-6) + 2``, under the stated bound. It follows
+       that only the first forward stage can saturate, so a testbench may
+       flag any later saturation and the DIT butterfly needs no saturation
+       logic.
+     - model self-test ``test_lane_operations_stay_in_range`` (every lane
+       operation at the extremes of its input class; seen to fail with DIF
+       shifts one below the class, at 3.04e9), the case generator's check on
+       every final case
+   * - 5
+     - Reset in mid-job. A core reset alone clears the flags, classes, sums
+       and exponents with the rest of the core. An APB reset alone was not
+       written for EXP_A and EXP_B, and the interface said that status is
+       sent only when it changes, which would leave them at 0 until the next
+       job ends. The RTL sends the word again whenever its handshake is idle.
+     - minor
+     - The interface now says that the status word is sent again each time
+       its handshake returns to idle, and what EXP_A and EXP_B read after
+       each reset alone: after ``presetn``, 0 and then the last job's
+       values; after ``rst_n``, the old values until the first word after
+       the reset, then 0 until a job ends.
+     - to be tested by the final bench: ``+test=reset_apb`` and
+       ``+test=reset_core`` reading EXP_A and EXP_B, with a job after the
+       core reset
+   * - 6
+     - Flag round trip at every size. Checked against the base RTL: the
+       sequencer sees ``seq_done`` at ``D + 1`` and issues B's stage at
+       ``D + 2``, B's first read reaches the banks at ``D + 6``, B's
+       ``seq_done`` comes at ``D + W + 5`` and A's next stage issues at
+       ``D + W + 7``. A's last result is in the lane's output register at
+       ``D + 13`` and written at ``D + 14``. The class is ready 115, 243,
+       499 and 1,011 cycles early at ``W`` of 128, 256, 512 and 1,024, and a
+       command would wait only if ``L`` exceeded ``W + 1``.
+     - none
+     - The table stands. The grids' results cannot mix in a slice's class,
+       because A's last result leaves the lane 6 cycles before B's first.
+     - to be tested by the final bench: every case, at each size it has
+       (16x16x16 is the smallest, ``W = 128``), and the workload's exact
+       cycle count
+   * - 7
+     - The class logic placed on a lane's gated clock. After B's last
+       forward y stage no lane command follows (the transposes use no
+       lane), and the lane gate passes its last edge at the end of
+       ``D + L + 1``, since ``lane_clk_en`` follows the write pipeline. The
+       class due at ``D + L + 4`` never reaches ``scale_flag``, and B's first
+       z stage takes A's class.
+     - serious
+     - The specification now requires the class logic to run on the slice's
+       clock.
+     - to be tested by the final bench: s161616, aligna, alignt and fullrow,
+       whose grids end the forward y pass in different classes. No case
+       differs at the inverse transpose, where both grids have class 0.
+   * - 8
+     - A patch that adds one lane stage makes ``L_MIN`` 15, and ``L mod 4 = 2``
+       brings ``L`` to 18. The text said only that the flag events move.
+     - minor
+     - The specification now gives the cost: 28 cycles a pair for each step
+       of 4, at the seven commands that wait for writes, so 44,550 cycles at
+       ``L = 18``. The bench's exact figure must follow ``L``.
+     - model replay of the 32x32x16 job (40,579, 40,607 and 40,635 slice
+       cycles at ``L`` of 14, 18 and 22); the final bench's workload count
+   * - 9
+     - Open question: alignment on T's input path. In sub-pass 2 bin 0 of T
+       goes from the lane's input port straight into its operand register
+       (``bin_b``), on a path that ends at +40.9 ps in the base. A rounding
+       shift of 0 to 28 places, five mux levels and a 32-bit increment, does
+       not fit there, and a lane stage for it costs ``L = 18``.
+     - moderate
+     - T is now aligned in sub-pass 1, as ``T = mul(B, -p, 16 + dB)``, by
+       the multiplier's variable rounding point and its five-bit final
+       shift, which the influence product already uses. A stays in sub-pass
+       2 and is rounded after the lane's stage-1 register, whose paths to
+       ``bin_a`` and ``stage2_bin1`` keep at least +367 ps. T is rounded once
+       instead of twice. The model, its float bound and the cases s161616
+       and asym changed, and the float check still holds (largest error 1.9
+       LSB).
+     - tests/cases_final (aligna, alignt, s161616, s161616b, asym), model
+       self-tests ``test_alignment_both_ways`` and
+       ``test_float_check_sees_wrong_alignment``
+   * - 10
+     - Open question: the ``F_A - F_B`` count in every slice. The text gave
+       as its reason that the command has no room for an alignment of 28,
+       but spectral commands leave bits 10:4 unread, and bits 10:6 hold 0 to
+       31. The count was an eighth copy of what the sequencer's sums hold,
+       with a clear of its own at the load command.
+     - minor
+     - The sequencer sends ``dB`` in sub-pass 1's command and ``dA`` in
+       sub-pass 2's, in ``seq_cmd[10:6]``. The slices keep no count.
+     - to be tested by the final bench: aligna and alignt (13 in sub-pass
+       2's and sub-pass 1's command)
+   * - 11
+     - Open question: the variable shift on the write-back path. The base's
+       +2.0 ps is the slice's sign-off slack on a scan input path
+       (runs/slice_route), not on the write-back. The DIT sum reaches
+       ``out_word`` at +28.2 ps and ``result_b`` at +40.6 ps. The DIF's
+       shift sits before the multiplier, on paths into the multiplier's
+       operand register (worst +24.1 ps) and into ``tag_side[0]`` (worst
+       +29.1 ps). A select of 0, 1 or 2 places is about one gate level on
+       each.
+     - moderate
+     - Left to the RTL patch, with this plan: add ``2^(k-1)`` to the DIT's
+       ``a`` in one of the four ``tag_side`` stages and to the DIF's operands
+       as they load, leave out the DIT saturation (case 4), and merge the
+       shift select into the existing output select. If the patched slice
+       still misses, add a lane stage (case 8). The class taps only bits 31
+       to 29 of each part of ``out_word``, whose path to the write data
+       register keeps +416 ps.
+     - open for the RTL patch: placed and routed timing of the patched
+       slice at SS
+   * - 12
+     - Open question: the status word. -13 to 45 needs 7-bit two's
+       complement, since 6 bits hold -32 to 31. Two such fields replace the
+       4-bit one, and the word grows from 60 to 70 bits.
+     - none
+     - It stays one held register, loaded under one enable while its
+       handshake is idle, and the crossing check names it as a qualified
+       crossing by instance (``u_apb_regs.status_held``), so it needs no new
+       entry while the name is kept. The register file sign-extends bit 6.
+     - to be tested by the final bench: EXP_A and EXP_B of small (-10,
+       0xFFFFFFF6) and split (3 and 2); the final revision's crossing check
+   * - 13
+     - Open question: the exponent's range. ``E_g`` lies in ``2 - S`` to
+       ``3S``. The low end is reached (small, and a job of zero grids). The
+       high end is loose, because a shift of 2 halves the modulus and
+       classes of 2 cannot follow one another after the second stage.
+     - none
+     - The range is a bound and is kept, and 7 bits hold it.
+     - model self-test ``test_exponent_of_an_empty_job``, case small
+
+Open for the RTL patch are the timing of case 11, which only the patched
+slice's placed timing decides, and the lane stage and cycle figure that
+follow from it (case 8). Every case above is written down for the final
+bench. None of them has run on RTL yet, because the patch does not exist.
+
 Tests and runs named above
 --------------------------
 
@@ -259,7 +477,7 @@ in control logic).
    * - model float check
      - the reference model against a floating-point transform, including a
        direct 3D DFT on asymmetric data, scaled by the exponent
-     - Passed. ``make model`` passes all 18 self-tests. In the float check's
+     - Passed. ``make model`` passes all 31 self-tests. In the float check's
        own run the largest error over two random jobs at each of the eight
        sizes was 4.4 LSB, against bounds of 457 to 764 LSB, and the direct
        DFT check passed at every size (*Reference model*, Floating-point
