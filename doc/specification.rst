@@ -341,7 +341,11 @@ quarter-wave ROM  ``pme_quarter_wave``  the 17-entry table and its quadrant logi
 ================  ====================  =========================================================
 
 ``LANES`` is the sizing parameter, 2 as planned. The traversals above serve one
-or two lanes. Wrappers: ``pme_sram_256x128`` (the macro), ``pme_clock_gate``
+or two lanes. At 2 the die holds about 362,000 synthesized cells and 160 SRAMs,
+against the plan's estimate of about 300,000 cells. One lane would come nearer
+the estimate (about 252,000) but needs 75,776 cycles for the 32x32x16 pair,
+over the 56,000 that this specification sets, so the planned size is
+corrected to the built one. Wrappers: ``pme_sram_256x128`` (the macro), ``pme_clock_gate``
 (ICG with a test enable), ``pme_sync`` (two-flop synchronizer).
 
 Top
