@@ -53,7 +53,7 @@ $(TOP_SYNTH) $(TOP_DIR)/%.odb $(TOP_DIR)/placed.def $(TOP_DIR)/final.def check-t
 # SYNTHESIS
 # The slice is a black box here, timed by its own Liberty view.
 synth-top: $(TOP_SYNTH)
-$(TOP_SYNTH): $(TOP_SLICE_LIB) $(call content,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk)
+$(TOP_SYNTH): $(TOP_SLICE_LIB) $(TOP_SLICE_LEF) $(call content,$(TOP_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) tools/tools.mk flow/top.mk)
 	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/logs
 	SYNTH_TOP=pme_top SYNTH_BLACKBOXES=pme_slice SYNTH_FILES='$(TOP_FILES)' SYNTH_LIBS='$(TOP_LIBS)' \
 	SYNTH_LEFS='$(TOP_LEFS)' SYNTH_SDC=$(TOP_SDC) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(TOP_DIR)/synth \
