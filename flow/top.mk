@@ -147,5 +147,5 @@ early-top: $(TOP_DIR)/placed.def
 	signoff run $(TOP_SIGNOFF) --early $<
 
 # The whole sign-off of the routed top; the slice's own whole run must come first.
-signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds views-slice
 	signoff run $(TOP_SIGNOFF) --record --out build/signoff/pme_top
