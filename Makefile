@@ -17,6 +17,7 @@ include flow/slice.mk
 include flow/top.mk
 include tools/equiv.mk
 -include checks/checks.mk
+include eco/final/rtl.mk
 
 .PHONY: lint model bench mutants ci signoff
 
