@@ -38,6 +38,7 @@
       "+test=sizes",
       "+test=two_jobs +pclk_ns=12.5",
       "+test=fullscale",
+      "+test=scaling",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +pclk_ns=10.07",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
