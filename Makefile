@@ -36,6 +36,19 @@ bench:
 	signoff run signoff/pme_top.toml --only lock,design,bench,coverage --out build/signoff/pme_top.bench || status=1; \
 	exit $$status
 
+# The final revision's testbench is a copy of tb/ with its patch applied, which must apply exactly
+FINAL_TB_DIR   = build/final/tb
+FINAL_TB_PATCH = eco/final/tb.patch
+
+.PHONY: tb-final
+tb-final: $(FINAL_TB_DIR)/applied
+$(FINAL_TB_DIR)/applied: $(call content,$(wildcard tb/*.sv tb/models/*.v) $(FINAL_TB_PATCH))
+	rm -rf $(FINAL_TB_DIR)
+	mkdir -p $(FINAL_TB_DIR)
+	cp -r tb/. $(FINAL_TB_DIR)/
+	patch -d $(FINAL_TB_DIR) -p2 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(FINAL_TB_PATCH)
+	touch $@
+
 # Mutants of both levels side by side, away from the layout runs' first cores
 mutants:
 	status=0; \
