@@ -49,6 +49,17 @@ $(FINAL_TB_DIR)/applied: $(call content,$(wildcard tb/*.sv tb/models/*.v) $(FINA
 	patch -d $(FINAL_TB_DIR) -p2 --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(FINAL_TB_PATCH)
 	touch $@
 
+# Stage shifts, alignments and scale flags at the slice ports, in a build of the final bench with a
+# monitor bound to every slice, because sign-off's bench may not reach inside the design
+SLICE_PORTS_DESIGN  ?= designs/pme_top_final.json
+SLICE_PORTS_CPUS    ?= 12-14
+SLICE_PORTS_THREADS ?= 3
+
+.PHONY: slice-ports-final
+slice-ports-final: rtl-final tb-final
+	taskset -c $(SLICE_PORTS_CPUS) python3 eco/final/slice_ports.py $(SLICE_PORTS_DESIGN) eco/final/pme_slice_ports.sv \
+	  build/final/slice_ports $(SLICE_PORTS_THREADS)
+
 # Mutants of both levels side by side, away from the layout runs' first cores
 mutants:
 	status=0; \
