@@ -479,11 +479,13 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
    end
  
    // ISSUE REGISTERS
-@@ -178,10 +266,11 @@
+@@ -178,10 +266,13 @@
    reg         issue_word;
    reg         issue_phase;
    reg         issue_influence;
-+  reg [2:0]   issue_stage_shift;   // one-hot
++  reg [2:0]   issue_difference_shift;   // one-hot stage shifts, zero where they do not apply
++  reg [2:0]   issue_sum_shift;
++  reg [2:0]   issue_late_shift;
    reg [5:0]   issue_angle;
    reg [17:0]  issue_mantissa;
 -  reg [3:0]   issue_shift;
@@ -493,11 +495,13 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
    reg [63:0]  bin_b;
  
    always @(posedge clk) begin
-@@ -199,9 +288,10 @@
+@@ -199,9 +290,12 @@
        issue_word <= 1'b0;
        issue_phase <= stage2_phase;
        issue_influence <= stage2_influence;
-+      issue_stage_shift <= stage2_stage_shift;
++      issue_difference_shift <= stage2_dit ? 3'b000 : stage2_stage_shift;
++      issue_sum_shift <= stage2_dif ? stage2_stage_shift : 3'b000;
++      issue_late_shift <= stage2_dit ? stage2_stage_shift : 3'b000;
        issue_angle <= stage2_angle1;
        issue_mantissa <= stage2_mantissa1;
 -      issue_shift <= stage2_shift1;
@@ -505,11 +509,13 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
        bin_a <= stage2_bin1;
        bin_b <= stage1_word[127:64];
      end else if (stage1_issues) begin
-@@ -211,24 +301,30 @@
+@@ -211,24 +305,28 @@
        issue_word <= stage1_word_op;
        issue_phase <= stage1_phase;
        issue_influence <= stage1_influence;
-+      issue_stage_shift <= stage1_stage_shift;
++      issue_difference_shift <= stage1_dit ? 3'b000 : stage1_stage_shift;
++      issue_sum_shift <= stage1_dif ? stage1_stage_shift : 3'b000;
++      issue_late_shift <= stage1_dit ? stage1_stage_shift : 3'b000;
        issue_angle <= table_angle(stage1_angle0, stage1_conj, stage1_negate);
        issue_mantissa <= stage1_g0[17:0];
 -      issue_shift <= stage1_shift0;
@@ -523,10 +529,8 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
    // ISSUE
 -  wire [63:0] sum_half;
 -  wire [63:0] difference_half;
-+  // The shift selects come from registers, so they join the operand and side
-+  // selects in one level after the adders.
-+  wire [2:0]  difference_shift;
-+  wire [2:0]  sum_shift;
++  // The shift selects come straight from registers, so they join the operand
++  // and side selects in one level after the adders.
    wire [63:0] operand;
    wire [63:0] side;
  
@@ -534,17 +538,15 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
 -  assign difference_half = complex_half_difference(bin_a, bin_b);
 -  assign operand = issue_dit ? bin_b : (issue_phase ? bin_a : difference_half);
 -  assign side = issue_dif ? sum_half : bin_a;
-+  assign difference_shift = (issue_dif || issue_influence) ? issue_stage_shift : 3'b000;
-+  assign sum_shift = issue_dif ? issue_stage_shift : 3'b000;
 +  assign operand = ({64{issue_dit}} & bin_b) |
 +                   ({64{issue_phase}} & {bin_a[64:33], bin_a[31:0]}) |
-+                   complex_difference(bin_a, bin_b, difference_shift);
++                   complex_difference(bin_a, bin_b, issue_difference_shift);
 +  assign side = ({64{!issue_dif}} & {bin_a[64:33], bin_a[31:0]}) |
-+                complex_sum(bin_a, bin_b, sum_shift);
++                complex_sum(bin_a, bin_b, issue_sum_shift);
  
    // COEFFICIENT
    wire [17:0] cosine;
-@@ -256,7 +352,7 @@
+@@ -256,7 +354,7 @@
      .coefficient_re       (coefficient_re),
      .coefficient_im       (coefficient_im),
      .coefficient_unsigned (issue_influence),
@@ -553,7 +555,7 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
      .product_re           (product_re),
      .product_im           (product_im)
    );
-@@ -268,9 +364,16 @@
+@@ -268,9 +366,16 @@
    reg [3:0]  tag_pair;      // second half of a pair
    reg [3:0]  tag_product;   // second half of a phase or influence word
    reg [3:0]  tag_word;
@@ -571,11 +573,11 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
    always @(posedge clk) begin
      if (!rst_n)
        tag_valid <= 4'd0;
-@@ -283,6 +386,12 @@
+@@ -283,6 +388,12 @@
      tag_pair <= {tag_pair[2:0], issue_second && (issue_dif || issue_dit)};
      tag_product <= {tag_product[2:0], issue_second && (issue_phase || issue_influence)};
      tag_word <= {tag_word[2:0], issue_word};
-+    tag_shift[0] <= issue_dit ? issue_stage_shift : 3'b000;
++    tag_shift[0] <= issue_late_shift;
 +    tag_shift[1] <= tag_shift[0];
 +    tag_shift[2] <= tag_shift[1];
 +    late_shift_a <= tag_shift[2];
@@ -584,7 +586,7 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
      tag_side[0] <= side;
      for (index = 1; index < 4; index = index + 1)
        tag_side[index] <= tag_side[index - 1];
-@@ -294,8 +403,8 @@
+@@ -294,8 +405,8 @@
    wire [63:0] late_b;
  
    assign product = {product_im, product_re};
@@ -595,7 +597,7 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
  
    // RESULTS
    reg         result_valid;
-@@ -323,6 +432,8 @@
+@@ -323,6 +434,8 @@
    // OUTPUT WORD
    // p' of a pair leaves with its bin 1 straight from the butterfly, and q'
    // follows from the two stored b results. The word holds between outputs.
@@ -604,7 +606,7 @@ diff -ruN a/rtl/pme_lane.v b/rtl/pme_lane.v
    wire emit_p;
    wire emit_product;
    wire emit_q;
-@@ -341,14 +452,15 @@
+@@ -341,14 +454,15 @@
    end
  
    always @(posedge clk) begin
