@@ -383,3 +383,105 @@ The slice keeps one observable survivor, mutant 29, which only a cycle-exact
 reference for the schedule would catch. The eleven bench runs took 30.7 s of
 CPU together in the last bench check, on a loaded machine, against the limit
 of 40 s; ``+test=two_jobs`` went from 2.0 s to 1.7 s at the slower ``pclk``.
+
+Final revision testbench
+------------------------
+
+The final revision's testbench is the base's with a patch,
+``eco/final/tb.patch``, which ``make tb-final`` applies to a copy of ``tb/`` in
+``build/final/tb/``. The base's bench stays as it is. The patched bench reads
+the model's final cases in ``tests/cases_final`` (*Reference model*, Final
+revision cases), so every run compares the potentials and both exponents of
+each job with the model's block-scaled results. It keeps the base's eleven
+runs and adds ``+test=scaling`` as the twelfth.
+
+===============  ==============================  ==================================================================
+run              final cases                     added checks
+===============  ==============================  ==================================================================
+``workload``     w323216                         the pair at exactly 44,522 cycles, which moves by 28 cycles for each step of 4 in ``L``
+``sizes``        s161616, m163216, m321632       exponents at three sizes
+``two_jobs``     s161616, s161616b, s161616      two jobs in a row, and EXP_A and EXP_B read in mid-job give the job before's (0, then -3)
+``fullscale``    small, fullscale, asym          small at -10 (0xFFFFFFF6), then a G load and fullscale at 4, whose first stage must shift by one after a job of class 0
+``scaling``      split, aligna, alignt, fullrow  EXP_A 3 and EXP_B 2 in split, alignments of 13 in A and in T, the first stage's saturation
+``stalls``       s161616, s161616b               random reads of EXP_A and EXP_B in mid-job
+``reset_core``   s161616, s161616b               the last job's exponents during a core reset, 0 after it, the abandoned job never reported, and a job after it
+``reset_apb``    s161616, s161616b               after ``presetn`` alone both read 0 or the last job's, and return to the last job's
+``reset_both``   s161616                         0 after both resets, and after a core reset alone that follows a job
+===============  ==============================  ==================================================================
+
+``reset_sweep`` and ``idle`` run s161616 as in the base. In every run, EXP_A
+and EXP_B read after JOBS has reached a job's count must belong to that job or
+a later one.
+
+The stage shifts, alignments and scale flags can be seen only at the slice
+ports, and sign-off's design check refuses a bench that binds a monitor into
+the design (``bench/inside``). ``make slice-ports-final`` therefore builds the
+same bench with ``eco/final/pme_slice_ports.sv``, a monitor bound to each
+slice's command and flag ports, and repeats sign-off's twelve runs with
+``+slice_ports``. With ``D`` the cycle of a lane command's ``seq_done`` it
+checks that:
+
+- every FFT stage command carries shift 1 if it is the first forward stage of
+  its grid, and otherwise the class of its grid's last lane command, which is
+  the OR of the eight slices' ``scale_flag`` at ``D + L + 4``
+- sub-passes 1 and 2 carry ``dB`` and ``dA`` from the forward shifts sent, and
+  no other command carries a shift
+- ``scale_flag`` reads only 00, 01 or 11, reads 00 in reset and from 4 cycles
+  after a load command until the next class, and changes only at ``D + L + 4``
+  or to 00 in those two cases
+- lane commands reach all eight slices in one cycle and their ``seq_done``
+  rises in all eight together
+- the exponents that the sent shifts give equal the model's at every job's
+  end
+
+A run fails when fewer than eight monitors are attached.
+
+Each new check was seen to fail once. We ran single runs with
+``+slice_ports`` on a scratch copy of the bench with one expected value
+changed, or on a scratch copy of the patched RTL of commit 7d185bb with one
+fault behind a plusarg. The same runs passed on those copies with no change or
+fault. The base RTL ran against the first version of this bench:
+
+===========================================  =======================  =====================================================================
+bad input                                    run                      first failure
+===========================================  =======================  =====================================================================
+base RTL, shift 1 on every stage             ``workload``             stage command 5b03 of grid A carries shift 1, expected 0
+first forward stage takes its grid's class   ``fullscale``            stage command 0303 of grid A carries shift 0, expected 1
+sources of the first inverse shifts swapped  ``scaling``              stage command 40b3 of grid B carries shift 1, expected 0
+``dA`` and ``dB`` swapped                    ``scaling``              spectral command 0005 carries alignment 0, expected 1
+flag bits swapped (01 sent as 10)            ``workload``             scale_flag of a slice reads 10, which is no class
+flags one cycle late                         ``workload``             scale_flag of a slice changed from 00 to 01 with no class due
+flags not cleared by the load command        ``two_jobs``             scale_flag of a slice reads 01 4 cycles after the load command
+flags not reset                              ``reset_core``           scale_flag of a slice reads 01 in the core reset
+EXP_A not sign-extended                      ``two_jobs``             JOBS reads 1, but EXP_A 125 and EXP_B -3 belong to no job since
+exponents kept through a core reset          ``reset_both``           EXP_A after power-up reads 00000004, expected 00000000
+expected EXP_B of split 3                    ``scaling``              the stage shifts sent give exponents 3 and 2, expected 3 and 3
+the same, without ``+slice_ports``           ``scaling``              JOBS reads 1, but EXP_A 3 and EXP_B 2 belong to no job since
+one expected potential of split changed      ``scaling``              potential-out beat 17 of job 0 (split), point 0
+expected EXP_A during job 0 changed          ``two_jobs``             during job 0 (s161616) EXP_A reads 0
+expected EXP_A of random reads changed       ``stalls``               EXP_A reads -3 during a job
+expected EXP_A after the APB reset changed   ``reset_apb``            EXP_A and EXP_B did not return to the last job's -3 and -3
+expected EXP_A during a core reset changed   ``reset_core``           EXP_A during a core reset reads fffffffd
+expected EXP_A after a core reset changed    ``reset_both``           EXP_A after a core reset while idle reads 00000000
+expected exponents after JOBS changed        ``two_jobs``             JOBS reads 1, but EXP_A -3 and EXP_B -3 belong to no job since
+expected count 28 cycles longer              ``workload``             the pair took 44522 cycles
+class due one cycle late in the bench        ``workload``             scale_flag of a slice reads 01 4635 cycles after the load command
+monitor file left out                        ``idle``                 0 slice port monitors attached, expected 8
+===========================================  =======================  =====================================================================
+
+The lane clock hazard of the review (*kirkby-pme design review*, Final
+revision, case 7) was not planted. A class held back by a closed lane gate
+gives a grid the other grid's class after the forward transposes, which the
+potentials of s161616, aligna, alignt and fullrow would show, but the port
+checks cannot tell it from a true class.
+
+On the RTL patch of commit 7d185bb, ``signoff run signoff/pme_top_final.toml
+--only design,bench`` passed the design check and all twelve runs, which took
+29.5 s of CPU together against the limit of 40 s. The pair took 44,522 cycles,
+the base's count, so the patch keeps ``L`` at 14. ``make
+slice-ports-final`` passed all twelve runs on the same RTL and checked 2,136
+stage shifts. Class 2 came only in ``+test=fullscale`` and
+``+test=scaling``, 13 times in all, and class 1 in every run with a job. The
+slice's design check (``signoff/pme_slice_final.toml``) passed too. Its bench
+runs are the same simulations and were not repeated. Coverage, mutants and
+gate-level runs of the final revision have not been run.
