@@ -1,10 +1,6 @@
 include = "signoff/pme_slice.limits.toml"
 design = "designs/pme_slice.json"
 
-# Time-outs are doubled for the mutants' proofs, whose limits are in CPU seconds. The proof that sets
-# slice mutant 24 aside took 16 of its 19 seconds on a quiet machine and ran out beside other jobs.
-patience = 2
-
 [files]
 synth = "build/pme_slice/synth/pme_slice.v"
 def = "build/pme_slice/final.def"
