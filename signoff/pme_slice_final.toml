@@ -1,9 +1,6 @@
 include = "signoff/pme_slice.limits.toml"
 design = "designs/pme_slice_final.json"
 
-# Time-outs are doubled as for the base slice, whose mutant proofs ran out beside other jobs.
-patience = 2
-
 [files]
 synth = "build/final/pme_slice/synth/pme_slice.v"
 
