@@ -60,11 +60,19 @@ slice-ports-final: rtl-final tb-final
 	taskset -c $(SLICE_PORTS_CPUS) python3 eco/final/slice_ports.py $(SLICE_PORTS_DESIGN) eco/final/pme_slice_ports.sv \
 	  build/final/slice_ports $(SLICE_PORTS_THREADS)
 
-# Mutants of both levels side by side, away from the layout runs' first cores
+# MUTANTS
+# The top's draw and the slice's side by side, each on cores of its own with a thread for each core.
+# The check limits its proofs in CPU seconds, and with both levels on three shared cores a slice mutant
+# that its own rule sets aside was left a survivor. The defaults are CI's cores.
+MUTANT_TOP_CPUS      ?= 8-12
+MUTANT_TOP_THREADS   ?= 5
+MUTANT_SLICE_CPUS    ?= 13-14
+MUTANT_SLICE_THREADS ?= 2
+
 mutants:
 	status=0; \
-	taskset -c 8-10 signoff run signoff/pme_top.toml --only mutants --out build/signoff/pme_top.mutants & top=$$!; \
-	taskset -c 5-7 signoff run signoff/pme_slice.toml --only mutants --out build/signoff/pme_slice.mutants & slice=$$!; \
+	taskset -c $(MUTANT_TOP_CPUS) signoff run signoff/pme_top.toml --only mutants -j $(MUTANT_TOP_THREADS) --out build/signoff/pme_top.mutants & top=$$!; \
+	taskset -c $(MUTANT_SLICE_CPUS) signoff run signoff/pme_slice.toml --only mutants -j $(MUTANT_SLICE_THREADS) --out build/signoff/pme_slice.mutants & slice=$$!; \
 	wait $$top || status=1; \
 	wait $$slice || status=1; \
 	exit $$status
@@ -82,7 +90,17 @@ gate-slice: $(SLICE_DIR)/final.def flow/gate.py signoff/pending
 gate-top: $(TOP_DIR)/final.def flow/gate.py signoff/pending
 	python3 flow/gate.py pme_top $(TOP_DIR)/reports signoff/pending
 
-ci: lint model bench flow-ci
+# The mutants start first and keep cores 8 to 14. Everything else stays on 0 to 7, where the slice's
+# layout runs first and the top's after it, so the top's layout moves there from 8-11 and the routed
+# netlists' proofs from 12-14, each onto cores that the jobs before it have left.
+ci:
+	mkdir -p build
+	status=0; \
+	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
+	taskset -c 0-7 $(MAKE) lint model bench flow-ci TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 || status=1; \
+	wait $$mutants || status=1; \
+	grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; \
+	exit $$status
 
 # Every level from a clean checkout to GDS and its whole sign-off, then the project's own checks
 signoff:
