@@ -312,77 +312,149 @@ control logic, and the benches must catch 26 and 14 of them. The top's draw
 comes from ``design.json`` and the slice's from ``designs/pme_slice.json``,
 whose mutants sit in ``u_slice_0`` under the same bench. A survivor gets a
 better test, or a written reason why no legal stimulus can show it at the
-ports. We checked each new test on a scratch copy of the RTL with the mutant
-applied by hand and the assertions taken out, as the check itself reads the
-RTL without them, and ran the one bench run against it in Verilator.
+ports.
 
-One survivor of the top was observable. Mutant 11 lets the register file take
-a core command a second time while its request is still high
-(``!ack_taken`` dropped from the receiver's condition). For ``CMD.load_g`` the
-second decision finds the influence load running and refuses it, so the
-acknowledge changes from taken to refused about 5 ns after it was raised. At a
-10 ns ``pclk`` an edge always falls inside that window, and the write
-completes without error. ``+test=two_jobs`` now runs with ``pclk`` at
-12.5 ns, because the command crossing is a four-phase handshake and must not
-depend on the ratio of the clocks. On the mutant the first ``CMD.load_g``
-then completes with ``apb_pslverr``::
+Mutants in CI
+~~~~~~~~~~~~~
+
+``make mutants`` runs the top's draw on cores 8 to 12 with five threads and
+the slice's on cores 13 and 14 with two, side by side. ``make ci`` starts it
+first and keeps everything else on cores 0 to 7. Outside CI the top's layout
+runs on cores 8 to 11 and the proofs of the routed netlists on 12 to 14. In
+CI they run on 0 to 3 and 4 to 6, which the slice's layout has left by then,
+since the flow lays out the slice before the top. CI fails when either draw
+falls under a bar, when a bench run fails with no mutant on, and when the
+check cannot run.
+
+Each level has cores of its own because the check limits its proofs in CPU
+seconds, and a shared core slows them. In run mutants_ci_1, with both levels
+on the same three cores, the proof that sets slice mutant 24 aside by the
+check's own rule ran out of its 19 seconds, and the slice's draw fell from 27
+to 26 of 30, on the bar. On cores of its own the same proof takes 16.2 to
+17.4 seconds (mutants_ci_3 and mutants_ci_4). The top's control draw stands on
+its bar in every run (14 of 20), and its mutant 105 is replaced only after a
+proof that takes 42 of its 116 seconds. Neither draw has a catch to spare, so
+one more survivor, from a slower machine for instance, fails CI, and the check
+names it.
+
+The check's times, each run while other jobs used cores 0 to 11 (run record
+*Mutants in CI*):
+
+============  =========================================  =========================  ========================
+run           cores and threads                          top                        slice
+============  =========================================  =========================  ========================
+mutants_ci_1  12 to 14, both levels at once, three each  stopped from outside       17 min, 26 of 30
+mutants_ci_3  12 to 14, one level after the other,       46.4 min                   8.3 min
+              three, with other jobs on the same cores
+mutants_ci_4  13 and 14, two, as in CI                                              11.8 min, 22.1 CPU min
+mutants_ci_5  12 to 14, three                            28.3 min, 79.4 CPU min
+============  =========================================  =========================  ========================
+
+The top's draw spends its first 4 minutes on one thread, reading the RTL and
+building the mutated netlist and the bench, and then about 75 CPU minutes on
+the mutants. On CI's five cores it should take about 19 minutes. Both draws
+then end before the rest of CI, which took 13 to 21 minutes before the
+mutants joined, so CI still takes about 21 minutes. That figure is an
+estimate until a CI run gives it, because the top's draw on five cores could
+not be timed here while layout runs held cores 8 to 11.
+
+Better tests
+~~~~~~~~~~~~
+
+We checked each new test on a scratch copy of the RTL with the mutant applied
+by hand and the assertions taken out, as the check itself reads the RTL
+without them, and ran the one bench run against it in Verilator.
+
+Top mutant 11 lets the register file take a core command a second time while
+its request is still high (``!ack_taken`` dropped from the receiver's
+condition). For ``CMD.load_g`` the second decision finds the influence load
+running and refuses it, so the acknowledge changes from taken to refused about
+5 ns after it was raised. At a 10 ns ``pclk`` an edge always falls inside that
+window, and the write completes without error. ``+test=two_jobs`` now runs
+with ``pclk`` at 12.5 ns, because the command crossing is a four-phase
+handshake and must not depend on the ratio of the clocks. On the mutant the
+first ``CMD.load_g`` then completes with ``apb_pslverr``::
 
     BENCH FAIL CMD.load_g while idle was refused with apb_pslverr (test two_jobs, core cycle 868, 615.717 ns)
 
 The same run passes on the RTL, and so do ``+test=fullscale``,
 ``+test=stalls`` and ``+test=reset_apb`` at 12.5 ns, which were tried too.
 
-One survivor of the slice was observable as time alone. Mutant 29 makes the
-sequencer wait for each FFT stage's writes to drain before the next stage of
-the other grid starts, so the results stay right and the workload takes 44,990
-cycles instead of 44,522. The specification now gives the exact count, and
-``+test=workload`` holds the pair to it. On the mutant the run fails::
+Slice mutant 29 makes the sequencer wait for each FFT stage's writes to drain
+before the next stage of the other grid starts, so the results stay right and
+the workload takes 44,990 cycles instead of 44,522. The specification gives
+the exact count, and ``+test=workload`` holds the pair to it. On the mutant
+the run fails::
 
     BENCH FAIL the pair took 44990 cycles, not the schedule's 44522 (test workload, core cycle 47956, 34001.159 ns)
 
-The other survivors change nothing at the ports under any stimulus that the
-specification allows:
+Survivors
+~~~~~~~~~
 
-==========  ===========================================================  ==================================================================
-mutant      change                                                       why no port shows it
-==========  ===========================================================  ==================================================================
-top 4       ``output_done`` of the sequencer resets to 1                 it is read only in the flush phase, which only a job reaches, and the start of every job clears it
-top 16      the crossbar's reset stuck low, so it is neither reset nor   stale words leave in the first three gated cycles of the next transpose, whose clear restarts the count, and a slice writes a received word only at its own slot, which real words reach later
-            clocked during a core reset
-top 21      the potential-out gate always on                             power only: no slice sends outside an unload, and the FIFO is empty at the end of every job
-top 22      the drain after a transpose ignores its writes in stage 0    transpose writes come in unbroken runs of at least 256, so while one of those three stages holds a write, stage 3 holds the one before it
-            and stages 1 and 2 of the delay line
-top 91      lane 0 of slice 3 not clocked during a core reset            a lane that is on gets the reset at the edge that turns it off, and one that is off is empty or holds stale flags that drain before its first real result; writes are timed by the scheduler
-top 93      channel 5 of slice 1 reads its grid-B bank on every read     the extra read is never captured, because ``rdata1_q`` loads only on grid-B reads and a write takes the address first
-top 96      channel 8 of slice 4 loads ``rdata0_q`` on every read        the macro holds its output until its next read, so the register reloads its own value
-top 100     the command fields of slice 1 are loaded in every cycle      the slice's command register changes only with a command, and a command arrives only while the scheduler is idle
-top 102     slice 0's lane and spectral clock enables stay on            power only: the lane and spectral registers load under their valids or pass values that are never written
-top 104     slice 4's spectral clock always on                           power only, as above
-slice 19    bit 95 of G channel 9's write data inverted                  bit 31 of a G value, one of the bits 31:23 that are ignored
-slice 24    address bit 0 of an FFT read not set when ``e`` is 0         bank and row come from other bits, and the x twiddles of the two stages with ``e = 0`` do not depend on bit 0
-slice 30    the spectral clock on in every command                       power only
-slice 33    ``prev_fft`` loaded in every running cycle but the last      the command does not change while it runs, so the value is the same
-slice 99    ``prev_grid`` cleared when the drain ends                    the finish of that command loads it again before the next command is taken
-slice 101   the spectral clock enable's first term stuck high            power only
-slice 102   a command with operation 0 accepted                          the sequencer never sends operation 0
-==========  ===========================================================  ==================================================================
+Fifteen mutants survive the last runs, ten of the top and five of the slice,
+and slice mutant 24 where its proof runs out.
+None of them changes a port under any stimulus that the specification allows,
+so none has a test. Five of them only keep a clock gate open: the
+potential-out gate (top 21), the spectral gate (top 104, slice 30 and 101) and
+the lane and spectral gates together (top 102). The others change state that
+every use reloads first, a bit or a read that nothing uses, or a command that
+the sequencer never sends.
 
-Figures from the check's runs (the slice's "after" from run slice_signoff_2,
-whose draw set mutant 24 aside by the check's own rule):
+We traced each one in the RTL, and then compared each with the unmutated
+design in a scratch copy of the bench, built from the check's own mutated
+RTL. The copy folds every output port of ``pme_top`` into a signature at each
+falling ``clk`` edge. It was run with the check's arguments over the eleven
+bench runs, and over a scratch test that resets the core once in each of the
+eight phases of a job, from forward xy to unload, and then runs two jobs, with
+four seeds (two from a random start state). The only difference was in top
+mutant 21, from a random start: ``pout_data`` takes another value during the
+power-up reset, while ``pout_valid`` is low, where the interface defines no
+value. The copy and the reset test are not part of the project, and the test
+stays out of the bench, since it caught nothing.
 
-=====  =======  ==============================  ==============================
-level  draw     before                          after
-=====  =======  ==============================  ==============================
-top    all      25 of 30 (needs 26)             26 of 30, mutant 11 caught by ``+test=two_jobs``
-top    control  14 of 20 (needs 14)             14 of 20
-slice  all      25 of 30 (needs 26)             27 of 30, mutant 29 caught by ``+test=workload``
-slice  control  17 of 20 (needs 14)             18 of 20
-=====  =======  ==============================  ==============================
+=========  ==================================================  ==================================================================================
+mutant     change                                              why no port shows it
+=========  ==================================================  ==================================================================================
+top 4      ``output_done`` of the sequencer resets to 1        it is read only in the flush phase, which only a job reaches, and the start of every job clears it
+top 16     the crossbar's reset stuck low, so it is neither    words left in it by a core reset leave in the first three gated cycles of the next forward transpose A, whose clear also
+           reset nor clocked during a core reset               restarts the count; a slice writes a received word only in its own slot, 9 cycles after its own read, which the real word fills
+top 21     the potential-out gate always on                    power only: no slice sends outside an unload, and the gate closes after the job's last beat, when every register of the path holds its idle value; from a random start ``pout_data`` differs during the power-up reset, with ``pout_valid`` low
+top 22     the drain after a transpose ignores its write in    a transpose writes in one unbroken run, 9 cycles behind its reads and as long as they are (at least 256); the first stages
+           stage 0 and the first stages of its delay line      alone hold a write only in the run's first cycles, while the transpose is still reading, and the drain is read only when the next command is taken
+top 91     lane 0 of slice 3 not clocked during a core reset   a lane that runs at the reset is clocked once more, because its enable register clears on that edge, and takes the reset; a lane that is off has drained, or after power-up holds a start state that leaves its pipeline ahead of the first real word; writes are timed by the scheduler alone
+top 93     channel 5 of slice 1 reads its grid-B bank on       a write in the same cycle keeps its address and write enable, so no word changes, and ``rdata1_q`` loads one cycle after a grid-B read, before a later read can change the macro's output
+           every read
+top 96     channel 8 of slice 4 loads ``rdata0_q`` on every    the bus takes ``rdata0_q`` only while ``side_4`` is 0, and ``side_4`` loads with it on every read, so the bus word is the same in every cycle
+           read
+top 100    ``c_n`` of slice 1 loaded in every cycle            it follows the size field of the slice's command register, which changes only when a command arrives; the scheduler takes each command in the next cycle, since commands arrive only while it is idle, and both designs then load the same value
+top 102    slice 0's lane and spectral clock enables stay on   power only: the lanes and the spectral unit are pipelines whose registers load under their own valids, and a write slot takes only the word of its own read
+top 104    slice 4's spectral clock always on                  power only: the lanes read the spectral unit's outputs only in the spectral sub-passes, and its G register loads only under a G read
+slice 19   bit 95 of G channel 9's write data inverted         bit 31 of a G value, one of the bits 31:23 that are ignored; the lane takes bits 22:0 alone
+slice 24   address bit 0 of an FFT read not set when ``e`` is  a survivor only in runs where its proof runs out (above); bank and row come from other bits, and the x twiddles of the two
+           0                                                   stages with ``e = 0`` do not depend on bit 0
+slice 30   the spectral clock on in every command              power only, as top 104
+slice 33   ``prev_fft`` loaded in every running cycle but the  a command runs at least 64 cycles and does not change while it runs, so the value at the finish is the same
+           last
+slice 101  the spectral clock enable's first term stuck high   power only, as top 104
+slice 102  a command with operation 0 accepted                 the sequencer starts every job and influence load at operation 1 or 2 and steps only through 1 to 8; a slice that took operation 0 would never finish
+=========  ==================================================  ==================================================================================
 
-The slice keeps one observable survivor, mutant 29, which only a cycle-exact
-reference for the schedule would catch. The eleven bench runs took 30.7 s of
-CPU together in the last bench check, on a loaded machine, against the limit
-of 40 s; ``+test=two_jobs`` went from 2.0 s to 1.7 s at the slower ``pclk``.
+The draws of runs mutants_ci_4 (slice) and mutants_ci_5 (top) are those of
+the whole runs slice_signoff_2 and top_signoff_2. The bars are 26 of 30 and 14
+of 20.
+
+=====  =======  ========  =========================
+level  draw     caught    survivors
+=====  =======  ========  =========================
+top    all      26 of 30  4, 16, 21, 22
+top    control  14 of 20  91, 93, 96, 100, 102, 104
+slice  all      27 of 30  19, 30, 33
+slice  control  18 of 20  101, 102
+=====  =======  ========  =========================
+
+The eleven bench runs took 30.7 s of CPU together in the last bench check, on
+a loaded machine, against the limit of 40 s. No run was added for the
+survivors.
 
 Final revision testbench
 ------------------------
