@@ -98,8 +98,7 @@ ci:
 	status=0; \
 	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
 	taskset -c 0-7 $(MAKE) lint model bench flow-ci TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 || status=1; \
-	wait $$mutants || status=1; \
-	grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; \
+	if wait $$mutants; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
 	exit $$status
 
 # Every level from a clean checkout to GDS and its whole sign-off, then the project's own checks
