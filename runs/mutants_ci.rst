@@ -62,8 +62,9 @@ moves from 8-11 to 0-3 in CI and the routed netlists' proofs from 12-14 to
 part                       cores               time
 =========================  ==================  ============================================
 slice mutants              13, 14              11.8 min (mutants_ci_4)
-top mutants                8 to 12             about 19 min, estimate: 4 min on one thread,
-                                               then about 75 CPU min over five cores (mutants_ci_5)
+top mutants                8 to 12             about 20 min, estimate: 5 min mostly on one
+                                               thread, then about 74 CPU min over five cores
+                                               (mutants_ci_5)
 lint, model, bench, flow   0 to 7              13 to 21 min before the mutants joined
 =========================  ==================  ============================================
 
