@@ -330,12 +330,13 @@ Each level has cores of its own because the check limits its proofs in CPU
 seconds, and a shared core slows them. In run mutants_ci_1, with both levels
 on the same three cores, the proof that sets slice mutant 24 aside by the
 check's own rule ran out of its 19 seconds, and the slice's draw fell from 27
-to 26 of 30, on the bar. On cores of its own the same proof takes 16.2 to
-17.4 seconds (mutants_ci_3 and mutants_ci_4). The top's control draw stands on
-its bar in every run (14 of 20), and its mutant 105 is replaced only after a
-proof that takes 35 to 42 of its 116 seconds. Neither draw has a catch to spare, so
-one more survivor, from a slower machine for instance, fails CI, and the check
-names it.
+to 26 of 30, on the bar. On cores of its own the same proof takes 16.2 to 17.4
+seconds (mutants_ci_3 and mutants_ci_4). The top's control draw stands on its
+bar in every run (14 of 20), and its mutant 105 is replaced only after a proof
+that takes 35 to 42 of its 116 seconds. The top's control draw has no catch to
+spare, and the slice's draw over all modules has one, which mutant 24 takes
+when its proof runs out. One more survivor in either, from a slower machine
+for instance, fails CI, and the check names it.
 
 The check's times, each run while other jobs used cores 0 to 11 (run record
 *Mutants in CI*):
@@ -352,9 +353,9 @@ mutants_ci_5  12 to 14, three                            28.3 min, 79.4 CPU min
 
 The top's draw spends its first 5 minutes mostly on one thread, reading the
 RTL and building the mutated netlist and the bench, and then about 74 CPU
-minutes on the mutants. On CI's five cores it should take about 20 minutes. Both draws
-then end before the rest of CI, which took 13 to 21 minutes before the
-mutants joined, so CI still takes about 21 minutes. That figure is an
+minutes on the mutants. On CI's five cores it should take about 20 minutes.
+Both draws then end before the rest of CI, which took 13 to 21 minutes before
+the mutants joined, so CI still takes about 21 minutes. That figure is an
 estimate until a CI run gives it, because the top's draw on five cores could
 not be timed here while layout runs held cores 8 to 11.
 
