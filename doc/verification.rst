@@ -331,12 +331,11 @@ seconds, and a shared core slows them. In run mutants_ci_1, with both levels
 on the same three cores, the proof that sets slice mutant 24 aside by the
 check's own rule ran out of its 19 seconds, and the slice's draw fell from 27
 to 26 of 30, on the bar. On cores of its own the same proof takes 16.2 to 17.4
-seconds (mutants_ci_3 and mutants_ci_4). The top's control draw stands on its
-bar in every run (14 of 20), and its mutant 105 is replaced only after a proof
-that takes 35 to 42 of its 116 seconds. The top's control draw has no catch to
-spare, and the slice's draw over all modules has one, which mutant 24 takes
-when its proof runs out. One more survivor in either, from a slower machine
-for instance, fails CI, and the check names it.
+seconds (mutants_ci_3 and mutants_ci_4). Top mutant 105 is replaced only after
+a proof that takes 35 to 42 of its 116 seconds. The top's control draw (14 of
+20 in every run) has no catch to spare, and the slice's draw over all modules
+has one, which mutant 24 takes when its proof runs out. One more survivor in
+either, from a slower machine for instance, fails CI, and the check names it.
 
 The check's times, each run while other jobs used cores 0 to 11 (run record
 *Mutants in CI*):
