@@ -136,9 +136,9 @@ estimated at 570 to 670 ps in LVT buffers against the specification's 650 ps.
 The clock pin moved to the north edge over the channel between north slices 1
 and 2, which shortens the longest top route from about 730 to 575 um with the
 estimated outline (*kirkby-pme physical plan*, Clocks). On the routed top
-the project's clock-tree check measured at most 596.5 ps of insertion over
-both levels (func, slow) and at most 51.4 ps of skew (runs/top_route, Own
-checks), so the north pin keeps within the limit.
+the project's clock-tree check measured at most 598.0 ps of insertion over
+both levels (func, slow) and at most 38.0 ps of skew in the release run
+(runs/release_base), so the north pin keeps within the limit.
 
 Second review
 -------------

@@ -29,16 +29,16 @@ left out):
 =========================  ===========  ==========  =====
 level                      synthesized  placed      SRAMs
 =========================  ===========  ==========  =====
-slice, each                42,314       53,068      20
+slice, each                42,294       53,068      20
 top's own cells            23,858       46,231      0
-die, eight slices and top  362,370      470,775     160
+die, eight slices and top  362,210      470,775     160
 =========================  ===========  ==========  =====
 
 One lane would come nearer the estimate (about 252,000 synthesized cells) but
 needs 75,776 cycles for the 32x32x16 pair against the specification's 56,000,
 so the size was corrected to what was built rather than the design cut. The
-counts are those of the routed levels of run top_clock_line (synthesis
-reports and the final databases).
+counts are the sign-off figures of runs slice_signoff_3 and top_signoff_3
+(synthesized cells without the SRAMs, placed cells without taps and fill).
 
 Die
 ---
@@ -315,8 +315,11 @@ balancing.
 In the routed slice the clock reaches the registers 306 to 332 ps after the
 slice clock pin at SS, against the 290 ps estimated for the three slice stages
 (runs/slice_route, Clock tree). On the routed top the clock reaches the
-top's registers at 566 ps at SS with 27.8 ps of skew among them, and the
-registers of both levels at most 596.5 ps after the pin (runs/top_route).
+top's registers at 593 ps at SS with 26.1 ps of skew among them, and the
+registers of both levels at most 598.0 ps after the pin (runs/release_base).
+The top's registers hang on a line that runs 140 um along the strip and back,
+so that they hold wire in the same share as the slices' branch and track the
+slices from SS to FF (runs/top_clock_line).
 
 We split the specification's 120 ps of skew as 30 ps between the slice clock
 pins, 60 ps inside a slice, and 30 ps for OCV between branches.

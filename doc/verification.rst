@@ -265,41 +265,37 @@ Seen to fail:
 Last run
 --------
 
-Run on the routed slice and the routed top (``final.odb`` of each, extracted)
-after the top's clock-tree and ECO changes (runs/top_route).
+Run in the release run of the base revision (runs/release_base.rst), on the
+routed slice and the routed top (``final.odb`` of each, extracted), after the
+top's register branch was given its wire line (runs/top_clock_line.rst).
 
 =============  =======  ==============================================================
 check          verdict  figures
 =============  =======  ==============================================================
 scan-shift     PASS     slice 2 chains (5935, 5934); top 19 chains, all 105,062 flops
 xcheck         PASS     2,261 core and 161 APB cycles after reset, none unknown
-flat-timing    FAIL     setup +13.5 ps (func, slow), hold -17.6 ps (func, fast)
-clock-tree     PASS     insertion 596.5 ps (func, slow), skew 51.4 ps (func, fast)
+flat-timing    PASS     setup +13.5 ps (func, slow), hold +0.8 ps (func, fast)
+clock-tree     PASS     insertion 598.0 ps (func, slow), skew 38.0 ps (func, fast)
 utilization    PASS     58.5% at the floorplan, 66.1% at the end, channels 10.10 um
-slvt-share     PASS     slice 10.0%, top 22.6%, both levels 11.2%
-idle-power     PASS     4.80 mW idle against 282.50 mW at full load, 1.7%, estimate
+slvt-share     PASS     slice 10.0%, top 20.3%, both levels 11.0%
+idle-power     PASS     4.85 mW idle against 282.34 mW at full load, 1.7%, estimate
 =============  =======  ==============================================================
 
-The hold misses of flat timing are all at the top's output ports (255
-endpoints, ``pout_data`` among them), and every register endpoint across the
-levels meets hold, the worst at +5.9 ps inside the slices. In the flat netlist
-the ports' budgets count from the mean clock arrival over the registers of
-both levels, which the slices' registers set about 30 ps later at FF than the
-top's own. The top's sign-off, which measures the ports against its own
-registers, passes. The miss stands in ``signoff/pending`` under
-``flat-timing``. An earlier run on the top after global routing, before the
-shift-mode bound between the clocks was set to the shift period, missed setup
-by 6.6 ns from ``scan_en`` and insertion by 73.5 ps on estimated wires.
+Before the wire line, flat timing missed hold by 17.6 ps at 255 of the top's
+output ports at FF and TT, because the top's registers took their clock about
+26 ps before the slices' at FF while the two balanced at SS. The worst hold
+is now +0.8 ps at ``pout_data[145]`` at FF, a thin margin that rests on the
+router's layer choice for the line's two nets.
 
 The slice alone passes both timing checks on its extracted layout, with
 3.0 ps of setup slack (func, slow), 5.9 ps of hold slack (func, fast), 344.5 ps
 of insertion and 34.5 ps of skew.
 
-The idle-power row is run idle_power_3 (run record *Idle power and sign-off's
-power*), the reworked check on the layouts that top_signoff_2 and
-slice_signoff_2 signed off. It gave the same 4.80 and 282.50 mW as the check
-before the rework, now with all 200 root gates seen clocked at 0.709 ns in
-both runs. The full-load activity comes from the pair's 44,522 cycles on the
+The idle-power row comes from the release run, on the layouts that
+slice_signoff_3 and top_signoff_3 signed off. Run idle_power_3 (run record
+*Idle power and sign-off's power*) gave 4.80 and 282.50 mW with the same check
+on the layouts of top_signoff_2. Both runs saw all 200 root gates clocked at
+0.709 ns. The full-load activity comes from the pair's 44,522 cycles on the
 netlists, which take about 8 minutes. Both figures are at the typical corner,
 where leakage is about a seventh of that at SS. The activity comes through
 the SRAMs' typical-only model, so the figures are estimates.
