@@ -25,3 +25,5 @@ top_line_178,pme_top,final after ECO,,,,,,,top_clock_line.rst
 top_line_164,pme_top,final after ECO,,,,,,,top_clock_line.rst
 top_line_171,pme_top,final after ECO,,,,,,,top_clock_line.rst
 top_clock_line,pme_top,final after ECO,0.025,0.000,0.011,0,0,,top_clock_line.rst
+slice_signoff_3,pme_slice,sign-off,0.0020,0.000,0.0053,0,0,8667,release_base.rst
+top_signoff_3,pme_top,sign-off,0.0245,0.000,0.0105,0,0,7187,release_base.rst
