@@ -19,8 +19,15 @@ CHECK_TOP     = $(CHECK_DIR)/pme_top.$(basename $(notdir $(CHECK_TOP_DB)))/pme_t
 CHECK_FLAT    = $(CHECK_DIR)/flat.$(basename $(notdir $(CHECK_SLICE_DB)))-$(basename $(notdir $(CHECK_TOP_DB)))
 CHECK_ALONE   = $(CHECK_DIR)/alone.$(basename $(notdir $(CHECK_SLICE_DB)))
 CHECK_CELLS   = $(CHECK_DIR)/cells.v
-CHECK_SRAM    = tb/models/fakeram_256x128.v
-CHECK_BENCH   = tests/xcheck/pme_xcheck.f
+
+# BENCH
+# The file list of the RTL with the bench, the bench and the SRAM model for the netlists' runs, and the
+# watchers of the four-state run with the verdict line that each prints.
+CHECK_BENCH   ?= tests/xcheck/pme_xcheck.f
+CHECK_TB      ?= tb/pme_tb.sv
+CHECK_SRAM    ?= tb/models/fakeram_256x128.v
+CHECK_WATCHES ?= checks/xcheck/pme_xcheck_watch.sv
+CHECK_WATCH_VERDICTS ?= xcheck
 
 # LIMITS
 CHECK_INSERTION_PS ?= 650
@@ -77,12 +84,15 @@ scan-shift-top: $(CHECK_TOP).v $(CHECK_SLICE).v $(CHECK_CELLS) $(CHECK_SRAM) $(S
 	$(check_verdict) sim "scan-shift top" $$? $(CHECK_TOP).scan.log
 
 # FOUR-STATE RESET RUN
-# The bench's xcheck run on the RTL, with a watcher bound into the top for the slices' outputs.
-xcheck: $(CHECK_BENCH) checks/xcheck/pme_xcheck_watch.sv $(SLICE_FILES) tb/pme_tb.sv
+# The bench's xcheck run on the RTL, with watchers bound into the top for the slices' outputs and, in
+# the final revision, the scale flags and exponents.
+xcheck: $(CHECK_BENCH) $(CHECK_WATCHES) $(SLICE_FILES) $(CHECK_TB)
 	mkdir -p $(CHECK_DIR)
-	$(check_run) $(call check_sim,$(CHECK_BENCH),checks/xcheck/pme_xcheck_watch.sv,pme_tb,+test=xcheck) \
+	$(check_run) $(call check_sim,$(CHECK_BENCH),$(CHECK_WATCHES),pme_tb,+test=xcheck) \
 		> $(CHECK_DIR)/xcheck.log 2>&1; \
-	$(check_verdict) sim xcheck $$? $(CHECK_DIR)/xcheck.log
+	status=$$?; verdict=0; \
+	for name in $(CHECK_WATCH_VERDICTS); do $(check_verdict) sim $$name $$status $(CHECK_DIR)/xcheck.log || verdict=1; done; \
+	exit $$verdict
 
 # FLAT TIMING AND CLOCK TREE
 # One session a mode and corner on both levels linked flat, each slice with its own parasitics.
@@ -141,13 +151,13 @@ slvt-share: $(CHECK_SLICE).v $(CHECK_TOP).v checks/netlist_cells.tcl checks/verd
 # runs must clock every root gate at the signed-off period, since idle power is the running tree's.
 CHECK_POWER = $(CHECK_FLAT)/power
 $(CHECK_POWER)/%.tsv: $(CHECK_SLICE).v $(CHECK_SLICE).spef $(CHECK_TOP).v $(CHECK_TOP).spef $(CHECK_CELLS) $(CHECK_SRAM) \
-		$(CHECK_BENCH) tb/pme_tb.sv checks/power/window.tcl checks/power/saif_pins.tcl checks/power/power.tcl
+		$(CHECK_BENCH) $(CHECK_TB) checks/power/window.tcl checks/power/saif_pins.tcl checks/power/power.tcl
 	mkdir -p $(@D)
 	$(check_run) $(call check_sim,$(CHECK_BENCH),,pme_tb,+test=$*) > $(CHECK_POWER)/$*.rtl.log 2>&1 \
 		|| { tail -5 $(CHECK_POWER)/$*.rtl.log; exit 1; }
 	window=$$(tclsh checks/power/window.tcl $* $(CHECK_POWER)/$*.rtl.log) || exit 1; \
 	set -- $$window; \
-	$(check_run) $(call check_sim_gates,,$(CHECK_CELLS) $(CHECK_SRAM) $(CHECK_SLICE).v $(CHECK_TOP).v tb/pme_tb.sv,pme_tb,+test=$* \
+	$(check_run) $(call check_sim_gates,,$(CHECK_CELLS) $(CHECK_SRAM) $(CHECK_SLICE).v $(CHECK_TOP).v $(CHECK_TB),pme_tb,+test=$* \
 		$(call check_activity,pme_tb.dut,$(CHECK_POWER)/$*.saif,$$1,$$(($$2 + 1000)))) > $(CHECK_POWER)/$*.gates.log 2>&1; \
 	if grep -q "BENCH FAIL" $(CHECK_POWER)/$*.gates.log; then grep "BENCH FAIL" $(CHECK_POWER)/$*.gates.log; exit 1; fi
 	window=$$(tclsh checks/power/window.tcl $* $(CHECK_POWER)/$*.rtl.log $(CHECK_POWER)/$*.gates.log) || exit 1; \

@@ -39,6 +39,7 @@ switch $check {
             close $channel
         }
         if {$line eq ""} { verdict $name 0 "the simulation ended without a verdict (exit $status), see $log" }
+        if {$status != 0} { verdict $name 0 "the simulation exited with status $status (see $log), although it printed: $line" }
         puts $line
         exit [expr {$status == 0 && [string match "$name: PASS*" $line] ? 0 : 1}]
     }
