@@ -18,6 +18,7 @@ include flow/top.mk
 include tools/equiv.mk
 -include checks/checks.mk
 include eco/final/rtl.mk
+include flow/handoff.mk
 
 .PHONY: lint model bench mutants ci signoff
 
