@@ -192,7 +192,7 @@ for level in LEVELS:
     verdict(pin_bits == len(lef_signal), f"{level} pins: {pin_bits} signal pins in the DEF's table")
 
     # TIMING VIEWS
-    arcs, insertion = {}, {}
+    arcs, insertion, areas = {}, {}, {}
     for corner, (voltage, temperature) in CORNERS.items():
         library = parse_liberty(view(level, f"_{corner}.lib"))
         cells = children(library, "cell")
@@ -208,7 +208,12 @@ for level in LEVELS:
                 f"{level} {corner} lib: {len(pins)} pins and {len(supply)} supply pins against the lef"
                 + ("" if set(pins) == lef_signal else f"; differ at {', '.join(sorted(set(pins) ^ lef_signal)[:5])}"))
         arcs[corner] = clock_to_output(pins)
+        areas[corner] = cell[2].get("area") if cell else None
         insertion[corner] = clock_tree(pins, "max_clock_tree_path")
+
+    # Views of one layout give one area at every corner.
+    verdict(None not in areas.values() and len(set(areas.values())) == 1,
+            f"{level} lib corners: area " + " / ".join(str(areas[corner]) for corner in CORNERS) + " um2")
 
     # Corners in order: every clock-to-output arc and the latest insertion shorten from slow to fast.
     common = set(arcs["slow"]) & set(arcs["typical"]) & set(arcs["fast"])
