@@ -1,151 +1,223 @@
 kirkby-pme integration notes
 ============================
 
-kirkby-pme is delivered as one hard block, ``pme_top``, which holds the
-reciprocal-space engine: eight hardened slices (``pme_slice``) with 160 SRAMs,
-and the top logic between them. The charge-spreading tiles abut its west edge,
-the force tiles face its east edge across a channel, and the APB bus, clocks
-and resets enter from the north. Its function and registers are defined in
-*kirkby-pme specification* and *kirkby-pme interface*, and its floorplan in
-*kirkby-pme physical plan*.
+kirkby-pme is delivered as one hard block, ``pme_top``, of 802.062 x 523.260
+um. It holds eight copies of the hardened slice (``pme_slice``, 20 SRAMs each)
+in two rows, with the top logic in a strip between them. The charge-spreading
+tiles abut its west edge, the force tiles face its east edge across a channel,
+and APB, clocks, resets and scan enter from the north. Signals route on M1 to
+M7 and the supply grid fills M7 to M9, so nothing of the chip can route over
+the block. Function, registers and resets are defined in *kirkby-pme
+specification* and *kirkby-pme interface*, and the floorplan in *kirkby-pme
+physical plan*.
 
-Figures marked **pending** come from runs that have not been made yet.
-
-Outline and layers
-------------------
-
-=====================  ===================================================
-item                   value
-=====================  ===================================================
-die                    about 802 x 474 um (estimate), **pending**
-signal routing         M1 to M7 (slices M1 to M6)
-power grid             M7 to M9 in the top, fed at bumps on M9
-routing over block     none planned, since the block uses M7 and its grid
-                       fills M8 and M9
-=====================  ===================================================
-
-Pins
-----
-
-=================  =========================================  =====  ======
-interface          pins                                       edge   layer
-=================  =========================================  =====  ======
-grid-in            ``gin_*``                                  west   M4, M6
-potential-out      ``pout_*``                                 east   M4, M6
-clocks and resets  ``clk``, ``pclk``, ``rst_n``, ``presetn``  north  M7
-APB                ``apb_*``                                  north  M5, M7
-scan               ``scan_*``                                 north  M5, M7
-=================  =========================================  =====  ======
-
-Grid-in and potential-out sit on the strip between the two slice rows. The
-clock and reset pins sit at the middle of the channel between north slices 1
-and 2, the APB pins over the same channel, and the scan pins over the channel
-between north slices 2 and 3.
-
-Exact pin positions come with the LEF abstract (**pending**, first top
-floorplan with the slice's outline).
-
-Clocks
-------
-
-=========  ==========================  =============================================
-clock      period                      notes
-=========  ==========================  =============================================
-``clk``    709 ps (1.41 GHz) at SS     insertion at most 650 ps, skew 120 ps
-``pclk``   10 ns                       asynchronous to ``clk``
-shift      10 ns on both clocks        ``scan_en`` and ``scan_mode`` high
-=========  ==========================  =============================================
-
-The block's clock insertion must be balanced with the force tiles' on the same
-spine. Its estimate is 480 ps at SS, and the measured figure at each corner is
-**pending** (first top clock tree). The Liberty view carries it.
-
-Resets
-------
-
-Both resets are asserted low and asynchronous at the pins. Each passes a
-synchronizer into its own domain and clears only that domain. Their minimum
-lengths and the effect of each reset alone are given in *kirkby-pme
-interface*, Resets (64 ``clk`` cycles for ``rst_n``, 4 ``pclk`` cycles for
-``presetn``).
-
-Port timing
------------
-
-Port delays count from the mean clock arrival at the block's registers, since
-the tiles' clocks are balanced with the block's on the same spine.
-
-=====================================  =========  ============  ============
-ports                                  clock      input delay   output delay
-=====================================  =========  ============  ============
-``gin_data``, ``gin_valid``            ``clk``    285 ps
-``gin_ready``                          ``clk``                  285 ps
-``pout_ready``                         ``clk``    355 ps
-``pout_data``, ``pout_valid``          ``clk``                  355 ps
-``apb_*`` inputs                       ``pclk``   4.0 ns
-``apb_*`` outputs                      ``pclk``                 4.0 ns
-=====================================  =========  ============  ============
-
-Inputs are timed with a BUFx4 (LVT) driver. The loads are 2 fF on
-``gin_ready``, 8 fF on the potential-out outputs and 5 fF on the APB outputs.
-``gin_ready`` and ``pout_valid`` are low while the core is in reset.
-
-Power
------
-
-=====================================  ========================================
-item                                   value
-=====================================  ========================================
-supply                                 VDD, VSS, 0.63 V at SS
-static IR drop per rail                3% in all, 2.2% in the top and 0.8% in
-                                       each slice
-SRAMs                                  160 at 2 mW each, 0.32 W
-standard-cell power, full load         **pending** (``+test=workload``)
-standard-cell power, idle              **pending** (``+test=idle``), at most
-                                       15% of full load
-measured IR drop                       **pending** (first routed top)
-=====================================  ========================================
-
-Slices
-------
-
-=====  =====  ======  ===========  ==========================
-slice  row    column  orientation  instance
-=====  =====  ======  ===========  ==========================
-0      north  0       R0           **pending** (top RTL)
-1      north  1       R0           **pending** (top RTL)
-2      north  2       R0           **pending** (top RTL)
-3      north  3       R0           **pending** (top RTL)
-4      south  0       MX           **pending** (top RTL)
-5      south  1       MX           **pending** (top RTL)
-6      south  2       MX           **pending** (top RTL)
-7      south  3       MX           **pending** (top RTL)
-=====  =====  ======  ===========  ==========================
-
-Columns count from the west. The eight instances share one hardened layout and
-one set of views.
+Both revisions, the base and the final one with block scaling, have the same
+outline, pins and supply straps, so the pin and supply figures below serve
+both. The clock and drop figures are those of the base revision.
 
 Views
 -----
 
-For ``pme_slice`` and ``pme_top``, in the base and the final revision:
+``make handoff`` builds the views of both levels in both revisions into
+``build/handoff/base`` and ``build/handoff/final``, and checks them
+(``make handoff-base`` or ``make handoff-final`` builds one revision). Each
+level has its own folder:
 
-- GDS
-- LEF abstract
-- Liberty timing views at SS and FF, function mode, written from constraints
-  without driving cells
-- gate-level netlist, SPEF and SDC
+=========================  ==================================================================
+file                       content
+=========================  ==================================================================
+``LEVEL.gds``              layout, the top's with the slice's own GDS placed eight times
+``LEVEL.lef``              abstract, with every layer that the level uses blocked whole
+``LEVEL_CORNER.lib``       timing view at ``slow``, ``typical`` or ``fast``
+``LEVEL.v``                routed netlist, the top's with the slices as instances only
+``LEVEL_CORNER.spef``      extracted wires of the level itself
+``LEVEL_MODE.sdc``         constraints of ``func`` or ``shift`` as signed off
+``LEVEL.pins``             ports by edge, layer and place, from the routed DEF
+=========================  ==================================================================
 
-The Makefile will build these views, and none has been built yet.
+=========  ======  =======  ===========
+corner     cells   supply   temperature
+=========  ======  =======  ===========
+slow       SS      0.63 V   100 C
+typical    TT      0.70 V   25 C
+fast       FF      0.77 V   0 C
+=========  ======  =======  ===========
 
-Not done yet
+Chip integration places ``pme_top`` from its LEF and GDS and times it with its
+Liberty views. The slice's views serve flat timing of the block, with the
+slice netlist and SPEF read once for each of the eight instances.
+
+Note the following about the views:
+
+- The SRAM ``fakeram_256x128`` has no layout in the kit and stays an empty
+  cell in both GDS files. Its layout must be merged by name at chip level.
+- The timing views are of ``func`` mode with ``scan_en`` left free, as in the
+  layout. They were written one corner a session, because with several
+  corners loaded the fast view takes the slow corner's clock to output. They
+  were written from constraints without the input drivers, which would
+  otherwise be counted into every arc. The model leaves out path exceptions
+  given with ``-through`` or ``-to``, so it can be tighter than sign-off.
+- The top's ``clk`` pin carries the tree's earliest and latest path as
+  ``min_clock_tree_path`` and ``max_clock_tree_path``, with the slices'
+  insertion from their own views.
+- ASAP7 has one set of extraction rules, so the three SPEF files of a level
+  hold the same extraction.
+- The written SDC gives each port delay against a reference register at the
+  mean clock arrival (see Port budgets). That register is chosen at SS, while
+  sign-off chooses it again at each corner.
+
+Pins
+----
+
+All of the top's signal pins are on the west, east and north edges. Places
+are measured from the block's south-west corner.
+
+=========  ==============================================  =======  ======================
+edge       ports                                           layers   place
+=========  ==============================================  =======  ======================
+west       ``gin_data[255:0]``, ``gin_valid``,              M4, M6   y 233.3 to 291.0 um
+           ``gin_ready``
+east       ``pout_data[255:0]``, ``pout_valid``,            M4, M6   y 233.1 to 288.4 um
+           ``pout_ready``
+north      ``apb_*`` (81 pins)                             M5       x 396.0 to 406.0 um
+north      ``clk``, ``rst_n``, ``pclk``, ``presetn``       M7       x 400.5 to 401.5 um
+north      ``scan_in[18:0]``, ``scan_out[18:0]``,           M5       x 596.5 to 606.4 um
+           ``scan_en``, ``scan_mode``
+south      none
+=========  ==============================================  =======  ======================
+
+Grid-in and potential-out lie on the strip between the slice rows. ``clk``
+is at x 400.848 um, over the channel between north slices 1 and 2, where the
+clock trunk runs down to the strip.
+
+The slice has its 805 signal pins on M5 along its port edge alone (x 1.2 to
+189.1 um on the 190.35 um edge), with ``clk`` at its middle. Its supply pins
+are its M6 straps, 41 for each net.
+
+Clock
+-----
+
+The block's clock insertion runs from the ``clk`` pin to every register of both
+levels. The force tiles' clock on the same spine must be balanced against it.
+The figures come from the clock-tree check's sessions on the layout of run
+top_clock_line, which the release run repeated bit for bit and whose own
+checks gave the same 598.0 ps and 38.0 ps (run record *Release run of the base
+revision*):
+
+=========  ==============  ============  ======
+corner     earliest (ps)   latest (ps)   skew
+=========  ==============  ============  ======
+SS         560.1           598.0         37.8
+TT         433.1           466.2         33.1
+FF         356.3           394.3         38.0
+=========  ==============  ============  ======
+
+The specification's limits are 650 ps of insertion and 120 ps of skew. The
+mean arrival over the slices' registers is 562.9 ps at SS and 367.6 ps at FF,
+and the top's own registers come within 6 ps of it at both corners (run record
+*Top register branch against the slices across corners*). Because the top's
+register branch holds wire in the same share as the slices' branch, the
+block's arrival scales from SS to FF as a wire-heavy branch does, by about
+0.65.
+
+Supply
+------
+
+The block takes VDD and VSS from bumps on M9. The bumps stand in a 40 um
+checkerboard, VDD and VSS alternating, 20 columns by 13 rows, and each bump
+feeds the M9 straps of its net under its 16 um pad. The M8 and M9 straps are
+1.6 um wide at a 12.96 um pitch. M7 straps of 0.544 um run at a 10.368 um
+pitch over the strip and at 4.32 um over each slice, where they join the
+slice's M6 straps at every crossing. The top's LEF gives each net's 62 M9
+straps as supply pins, beside the grid's stubs on M1, M2 and M8 at the east
+and west edges. Sign-off's drop analysis feeds the grid at points on those
+straps under each pad, written from the routed DEF.
+
+The specification allows 3% static drop per rail (18.9 mV at 0.63 V). The
+levels share it because their drops add:
+
+=====  ======  =====================================  =================
+level  share   measured, worse rail                   run
+=====  ======  =====================================  =================
+slice  0.8%    0.51% (VSS)                            slice_signoff_3
+top    2.2%    1.19% (VSS), 1.11% (VDD)               top_signoff_3
+=====  ======  =====================================  =================
+
+The drop analysis takes each of the 160 SRAMs at 2 mW. Sign-off's power under
+the testbench's workload, at TT, is 148.2 mW for a slice and 1,196.3 mW for
+the block (slice_signoff_3, top_signoff_3). These rest on the SRAMs'
+typical-only view and are estimates.
+
+Port budgets
 ------------
 
-- No level has been synthesized, placed or routed, so the outline, the pin
-  positions, the clock insertion, IR drop and power are estimates or pending.
-- The final revision (block scaling) is not built. It keeps the top's pins,
-  and the slice pins it needs (``scale_flag`` and the shift field of the slice
-  command) exist from the first layout, so the outlines and pin positions stay
-  the same.
-- Scan chains are not stitched, and their lengths are **pending**.
-- Neither revision is signed off.
+Port delays count from the mean clock arrival at the block's registers,
+because the tiles' clocks are balanced with the block's on the same spine.
+The grid-in, potential-out and APB budgets are the specification's. Setup
+uncertainty is 21 ps and hold uncertainty 8 ps, with 5% OCV on cells and
+wires. Every input is timed with a BUFx4 (LVT) driver.
+
+==========================================  ========  ============  ============  ======
+ports                                       clock     input delay   output delay  load
+==========================================  ========  ============  ============  ======
+``gin_data``, ``gin_valid``                 ``clk``   0 to 285 ps
+``gin_ready``                               ``clk``                 0 to 285 ps   2 fF
+``pout_ready``                              ``clk``   0 to 355 ps
+``pout_data``, ``pout_valid``               ``clk``                 0 to 355 ps   8 fF
+APB inputs                                  ``pclk``  0 to 4.0 ns
+APB outputs                                 ``pclk``                0 to 4.0 ns   5 fF
+``scan_in[17:0]``, ``scan_out[17:0]``       ``clk``   0 to 3.3 ns   0 to 3.3 ns   2 fF
+``scan_in[18]``, ``scan_out[18]``           ``pclk``  0 to 3.3 ns   0 to 3.3 ns   2 fF
+``scan_en`` (shift mode)                    both      0 to 3.3 ns
+==========================================  ========  ============  ============  ======
+
+The scan ports are timed in shift mode only, with both clocks at 10 ns, and
+are false paths in function. ``rst_n`` is bounded to 1,418 ps (two core
+periods) from the pin and ``presetn`` to 5 ns, without a clock and with no hold
+check, because each also holds its stream outputs or ``apb_pready`` low from
+the start of a reset. Inside the block, each slice port takes 60% of the
+period for the top's wire and ``rst_n`` 30%. These budgets are closed inside
+the block and ask nothing of the chip.
+
+Resets and modes
+----------------
+
+- ``rst_n`` and ``presetn`` are asserted low and asynchronous at the pins.
+  Each passes a synchronizer into its own domain and clears only that domain.
+- ``rst_n`` must be held low for at least 64 ``clk`` cycles, and ``presetn``
+  for at least 4 ``pclk`` cycles (*kirkby-pme interface*, Resets). The
+  lengths count cycles of a running clock, because every flop resets
+  synchronously behind its domain's synchronizer.
+- No port accepts a transfer while the logic behind it is in reset:
+  ``gin_ready`` and ``pout_valid`` are low while the core is in reset, and
+  ``apb_pready`` is low while the APB side is. An access or beat in the first
+  cycle after a reset ends is handled normally.
+- The effect of each reset alone, and of both together, is given in
+  *kirkby-pme interface*, Resets.
+- In function the chip must hold ``scan_en`` and ``scan_mode`` at 0. Shift
+  mode sets both to 1 with both clocks at 10 ns (*kirkby-pme specification*,
+  Clocks, resets and modes).
+
+Runs and open points
+--------------------
+
+``make handoff-base`` built and checked every view of the base revision in
+54 s on two cores, at commit b8dd39a, with the check passing all 46 items.
+It first refused the build folder's GDS files, which were older than their
+DEFs (the slice's DEF had been written again, bit for bit, and the top's GDS
+came from the layout before the clock line), so both were merged again from
+the routed DEFs by the flow's own GDS step. The check was seen to fail on
+bad inputs: a fast view replaced by the slow one under the fast corner's name
+and conditions (clock to output and clock tree out of order), the final
+revision's typical slice view beside the base's other two (36,535.3 against
+36,186.0 um2), the final revision's slice GDS beside the base top (857,668
+against 900,595 instances), and a missing SDC. ``make handoff-final``
+stopped on its first missing input, the final top's GDS, which its flow had
+not yet written.
+
+- The top's GDS holds the slice's GDS: the check finds the ``pme_slice`` cell
+  placed eight times, with the same instances and outline as the slice's own
+  GDS, and only the SRAM empty.
+- The Liberty views were not compared against flat timing of both levels, and
+  the written SDC files were not read back by sign-off.
+- No shift-mode timing view is written.
