@@ -212,8 +212,12 @@ and conditions (clock to output and clock tree out of order), the final
 revision's typical slice view beside the base's other two (36,535.3 against
 36,186.0 um2), the final revision's slice GDS beside the base top (857,668
 against 900,595 instances), and a missing SDC. ``make handoff-final``
-stopped on its first missing input, the final top's GDS, which its flow had
-not yet written.
+at first stopped on its missing input, the final top's GDS, which its flow had
+not yet written. Once that was written it built and checked every view of the
+final revision in 46 s, passing all 46 items, at the same commit. The pin
+tables of both levels are the same in both revisions. The final revision's
+views are those of its layout in the build folder at that time, and its
+sign-off was not complete then.
 
 - The top's GDS holds the slice's GDS: the check finds the ``pme_slice`` cell
   placed eight times, with the same instances and outline as the slice's own
