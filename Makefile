@@ -18,6 +18,7 @@ include flow/top.mk
 include tools/equiv.mk
 -include checks/checks.mk
 include eco/final/rtl.mk
+include eco/final/layout.mk
 include flow/handoff.mk
 
 .PHONY: lint model bench mutants ci signoff
@@ -35,6 +36,14 @@ bench:
 	status=0; \
 	signoff run signoff/pme_slice.toml --only lock,design,bench,coverage --out build/signoff/pme_slice.bench || status=1; \
 	signoff run signoff/pme_top.toml --only lock,design,bench,coverage --out build/signoff/pme_top.bench || status=1; \
+	exit $$status
+
+# The final revision's bench and coverage, on its patched RTL
+.PHONY: bench-final
+bench-final: rtl-final tb-final
+	status=0; \
+	signoff run signoff/pme_slice_final.toml --only lock,design,bench,coverage --out build/signoff/pme_slice_final.bench || status=1; \
+	signoff run signoff/pme_top_final.toml --only lock,design,bench,coverage --out build/signoff/pme_top_final.bench || status=1; \
 	exit $$status
 
 # The final revision's testbench is a copy of tb/ with its patch applied, which must apply exactly
@@ -86,19 +95,21 @@ flow-ci:
 	$(MAKE) route-top check-top early-top gate-top equiv-top-routed
 
 .PHONY: gate-slice gate-top
+SLICE_LEVEL ?= pme_slice
+TOP_LEVEL   ?= pme_top
 gate-slice: $(SLICE_DIR)/final.def flow/gate.py signoff/pending
-	python3 flow/gate.py pme_slice $(SLICE_DIR)/reports signoff/pending
+	python3 flow/gate.py $(SLICE_LEVEL) $(SLICE_DIR)/reports signoff/pending
 gate-top: $(TOP_DIR)/final.def flow/gate.py signoff/pending
-	python3 flow/gate.py pme_top $(TOP_DIR)/reports signoff/pending
+	python3 flow/gate.py $(TOP_LEVEL) $(TOP_DIR)/reports signoff/pending
 
-# The mutants start first and keep cores 8 to 14. Everything else stays on 0 to 7, where the slice's
-# layout runs first and the top's after it, so the top's layout moves there from 8-11 and the routed
-# netlists' proofs from 12-14, each onto cores that the jobs before it have left.
+# The mutants start first and keep cores 8 to 14. Everything else stays on 0 to 7: the base's slice
+# and top, then the final revision's, which starts from them. The top's layout moves there from 8-11
+# and the routed netlists' proofs from 12-14, each onto cores that the jobs before it have left.
 ci:
 	mkdir -p build
 	status=0; \
 	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
-	taskset -c 0-7 $(MAKE) lint model bench flow-ci TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 || status=1; \
+	taskset -c 0-7 $(MAKE) lint model bench bench-final flow-ci flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 || status=1; \
 	if wait $$mutants; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
 	exit $$status
 

@@ -3,6 +3,14 @@ design = "designs/pme_slice_final.json"
 
 [files]
 synth = "build/final/pme_slice/synth/pme_slice.v"
+def = "build/final/pme_slice/final.def"
+gds = "build/final/pme_slice/final.gds"
+
+# The final revision is an ECO of the base slice: its pins and outline stay the base's.
+[frozen]
+start = "build/pme_slice/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the top places the final slice where the base one stands, and routes to the same pins"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -2,6 +2,17 @@ include = ["signoff/pme_top.limits.toml", "signoff/pme_top.bumps.toml"]
 design = "designs/pme_top_final.json"
 patience = 3
 
+[files]
+synth = "build/final/pme_top/synth/pme_top.v"
+def = "build/final/pme_top/final.def"
+gds = "build/final/pme_top/final.gds"
+
+# The final revision is an ECO of the base top: its pins and outline stay the base's.
+[frozen]
+start = "build/pme_top/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "chip integration keeps the base's bumps, pins and die for either revision"
+
 [[macro]]
 name = "pme_slice"
 lef = "build/final/pme_slice/views/pme_slice.lef"

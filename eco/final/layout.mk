@@ -1,0 +1,80 @@
+# FINAL REVISION LAYOUT
+# The final revision is laid out as an ECO of the base: each level starts from the floorplan in the
+# base's routed DEF (die, rows, tracks, pins, SRAM or slice places, taps), and from there runs the
+# base's own stages, scripts and options in a folder of its own. Only the first stage differs, and
+# only by what is written here; the base's rules and scripts are untouched, so the base rebuilds as
+# it was. make warns that the first stage's recipe is overridden in the final revision's folders.
+FINAL_SLICE_DIR = $(FINAL_DIR)/pme_slice
+FINAL_TOP_DIR   = $(FINAL_DIR)/pme_top
+BASE_SLICE_DIR  = build/pme_slice
+BASE_TOP_DIR    = build/pme_top
+
+# The final slice has 8% more cells in the same core: its placement density and the floorplan
+# check's bounds rise with it (starting utilization measured at the scan stage).
+FINAL_SLICE_DENSITY   ?= 0.76
+FINAL_UTIL_FLOORPLAN  ?= 0.66
+FINAL_UTIL_PLACED     ?= 0.76
+final_make = $(MAKE) SLICE_DIR=$(FINAL_SLICE_DIR) TOP_DIR=$(FINAL_TOP_DIR) SLICE_FILES='$(FINAL_RTL)' \
+	SLICE_DENSITY=$(FINAL_SLICE_DENSITY) SLICE_UTIL_FLOORPLAN=$(FINAL_UTIL_FLOORPLAN) \
+	SLICE_UTIL_PLACED=$(FINAL_UTIL_PLACED) SLICE_SIGNOFF=signoff/pme_slice_final.toml \
+	TOP_SIGNOFF=signoff/pme_top_final.toml SLICE_LEVEL=pme_slice_final TOP_LEVEL=pme_top_final \
+	EQUIV_ROUTED_DIR=$(FINAL_DIR)/equiv_routed
+
+# The base's floorplan of each level, from its routed DEF
+$(FINAL_SLICE_DIR)/base/floorplan.def $(FINAL_SLICE_DIR)/base/taps.tcl &: $(BASE_SLICE_DIR)/final.def \
+		$(call content,flow/base_floorplan.py)
+	mkdir -p $(@D)
+	python3 flow/base_floorplan.py $< fakeram_256x128 $(FINAL_SLICE_DIR)/base/floorplan.def $(FINAL_SLICE_DIR)/base/taps.tcl
+$(FINAL_TOP_DIR)/base/floorplan.def $(FINAL_TOP_DIR)/base/taps.tcl &: $(BASE_TOP_DIR)/final.def \
+		$(call content,flow/base_floorplan.py)
+	mkdir -p $(@D)
+	python3 flow/base_floorplan.py $< pme_slice $(FINAL_TOP_DIR)/base/floorplan.def $(FINAL_TOP_DIR)/base/taps.tcl
+
+# The first stage of each level in the final revision's folders
+ifeq ($(SLICE_DIR),$(FINAL_SLICE_DIR))
+$(SLICE_DIR)/floorplan.odb: $(SLICE_SYNTH) $(FINAL_SLICE_DIR)/base/floorplan.def \
+		$(call content,flow/slice/final_start.tcl flow/slice/outline.tcl $(SLICE_STAGE))
+	mkdir -p $(SLICE_DIR)/logs
+	BASE_FLOORPLAN_DEF=$(FINAL_SLICE_DIR)/base/floorplan.def BASE_FLOORPLAN_TAPS=$(FINAL_SLICE_DIR)/base/taps.tcl \
+		$(slice_run) flow/slice/final_start.tcl 2>&1 | tee $(SLICE_DIR)/logs/final_start.log; test $${PIPESTATUS[0]} -eq 0
+endif
+ifeq ($(TOP_DIR),$(FINAL_TOP_DIR))
+$(TOP_DIR)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SLICE_LEF) $(FINAL_TOP_DIR)/base/floorplan.def \
+		$(call content,flow/top/final_start.tcl $(top_stage))
+	mkdir -p $(TOP_DIR)/logs
+	export BASE_FLOORPLAN_DEF=$(FINAL_TOP_DIR)/base/floorplan.def BASE_FLOORPLAN_TAPS=$(FINAL_TOP_DIR)/base/taps.tcl; \
+		$(top_layout) flow/top/final_start.tcl 2>&1 | tee $(TOP_DIR)/logs/final_start.log; test $${PIPESTATUS[0]} -eq 0
+$(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb
+	cp $< $@
+endif
+
+# STEPS
+# Each level of the final revision through detailed routing, with the base's checks and gates; the
+# base's routed levels come first, since the final one starts from them.
+.PHONY: route-slice-final route-top-final flow-final gds-final signoff-slice-final signoff-top-final
+route-slice-final: rtl-final
+	$(final_make) route-slice views-slice
+route-top-final: route-slice-final
+	$(final_make) route-top
+gds-final: route-top-final
+	$(final_make) gds-slice gds-top
+flow-final: rtl-final
+	$(final_make) route-slice views-slice check-slice gate-slice equiv-slice equiv-slice-routed
+	$(final_make) route-top check-top gate-top equiv-top-routed
+
+# The whole sign-off of each level of the final revision, in folders of their own
+signoff-slice-final: rtl-final
+	$(final_make) $(FINAL_SLICE_DIR)/final.def $(FINAL_SLICE_DIR)/final.gds
+	signoff run signoff/pme_slice_final.toml --record --out build/signoff/pme_slice_final
+signoff-top-final: rtl-final
+	$(final_make) $(FINAL_TOP_DIR)/final.def $(FINAL_TOP_DIR)/final.gds views-slice
+	signoff run signoff/pme_top_final.toml --record --out build/signoff/pme_top_final
+
+# Pictures of the routed final revision, as for the base
+.PHONY: image-final
+image-final:
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(SLICE_LEFS)' SLICE_DIR=$(FINAL_SLICE_DIR) \
+		IMAGE=$(CURDIR)/doc/images/pme_slice_final_layout.png openroad -exit -no_init flow/slice/image.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES='$(call asap7_lefs,$(TOP_VTS)) $(FINAL_SLICE_DIR)/views/pme_slice.lef' \
+		DEFINITION=$(FINAL_TOP_DIR)/final.def IMAGE=$(CURDIR)/doc/images/pme_top_final_layout.png \
+		openroad -exit -no_init flow/top/image.tcl
