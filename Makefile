@@ -19,6 +19,7 @@ include tools/equiv.mk
 -include checks/checks.mk
 include eco/final/rtl.mk
 include eco/final/layout.mk
+include eco/final/checks.mk
 include flow/handoff.mk
 
 .PHONY: lint model bench mutants ci signoff
