@@ -553,3 +553,116 @@ stage shifts. Class 2 came only in ``+test=fullscale`` and
 slice's design check (``signoff/pme_slice_final.toml``) passed too. Its bench
 runs are the same simulations and were not repeated. Coverage, mutants and
 gate-level runs of the final revision have not been run.
+
+Final revision checks
+---------------------
+
+``make own-checks-final`` runs the seven checks above on the final revision
+by the same rules, with the final revision's layouts in ``build/final/``, its
+patched RTL and bench (``tests/xcheck/pme_xcheck_final.f`` and
+``build/final/tb/``), and writes to ``build/checks_final/``. It then runs
+``make places-final``. Two checks take more than the base's:
+
+- ``xcheck`` also binds ``checks/xcheck/pme_xcheck_scaling.sv`` into
+  ``pme_top``. It samples every slice's ``scale_flag`` and the sequencer's
+  ``exponent_a`` and ``exponent_b`` at each falling ``clk`` edge, and the
+  register file's ``status_exponent_a`` and ``status_exponent_b`` at each
+  falling ``pclk`` edge, from the end of the first reset of each domain, and
+  prints its own line (``xcheck-scaling``). Both lines must pass.
+- ``utilization`` holds the slice's starting figure to 64% within 3 points.
+  The outline is the base's, so the figure follows from the final slice's
+  cells, and the requirements give it only as near 64%. The global placer's
+  own figure reads higher on the same layouts, 66.0% for the final slice and
+  62.6% for the base's, since it counts the core and cells its own way.
+
+A simulation that exits with an error now fails its check even where the
+watcher's line says PASS, since the bench can stop a run before the watcher
+has seen all of it.
+
+Places
+~~~~~~
+
+``make places-final`` (``checks/places.py``) reads each level's routed DEF of
+the base and of the final revision and fails on any difference in:
+
+- the place and orientation of every SRAM of the slice and of every slice of
+  the top, whatever its placement status
+- the die and the distance units
+- every pin's net, direction and use, and each of its ports' shapes, layers,
+  place and orientation (the supply pins included)
+- the supply nets' connections and every special wire, compared as a set
+
+It parses every statement of the sections that it compares and names the
+line of any it cannot read. It also fails on a missing file, a missing
+section (units, die, components, pins, special nets, end of design), a
+section whose count is not its header's, and an unknown statement between
+sections.
+
+Seen to fail. Against the base's routed slice, a copy of its DEF with
+``u_xbar.g_channel[0].u_sram1.u_macro`` moved one site (0.054 um) east and
+the pin ``xb_out_valid`` one M5 track (0.048 um) east::
+
+    places: slice fakeram_256x128 u_xbar.g_channel\[0\].u_sram1.u_macro at (22046 1104) N, base (21992 1104) N
+    places: slice pin xb_out_valid ports LAYER M5 ( -12 -42 ) ( 12 42 ) at (102300 42) N, base LAYER M5 ( -12 -42 ) ( 12 42 ) at (102252 42) N
+    places: FAIL, slice 2 differences from the base (20 fakeram_256x128, 807 pins, 2 supply nets of 64,670 wires, the die)
+
+Copies with one SRAM mirrored (FN for N), one supply wire moved by 1 nm, the
+special nets cut out, an unknown word at the end of a pin shape, a pin's line
+deleted, the file cut short, an unknown statement added, and a missing file
+failed too, each with its line or reason, for example::
+
+    places: FAIL, slice: unparsed.def line 196290: expected + at 'FOO'
+    places: FAIL, slice: nospecial.def: no SPECIALNETS
+
+The base's DEFs against themselves pass.
+
+The scale-flag watcher was seen to fail on a scratch copy of the patched RTL
+with the reset of ``scale_flag_q`` taken out of ``pme_slice``, and on one
+with the reset of ``exponent_a`` taken out of ``pme_seq``::
+
+    unknown u_slice_0 scale_flag at 45.376 ns
+    xcheck-scaling: FAIL, 2401 unknown scale flags or exponents in 265 core and 20 APB cycles after reset
+
+    unknown u_seq exponent_a at 45.376 ns
+    xcheck-scaling: FAIL, 281 unknown scale flags or exponents in 265 core and 20 APB cycles after reset
+
+In both the bench itself stopped at its read of EXP_A after power-up.
+
+Last run of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the final revision's first routed slice and top (``final.odb`` of each,
+extracted), with both levels started from the base's routed floorplan. The
+checks were run one by one with make's ``-o`` on the final databases, because
+the slice's database had been written again with the same content after the
+top was laid out, and ``make own-checks-final`` would have laid out the top
+once more. The base's quick checks (``scan-shift``, ``xcheck``,
+``utilization``, ``slvt-share``) were run again after the changes to the
+checks and gave the release run's verdicts and figures.
+
+=============  =======  ========================================================================
+check          verdict  figures
+=============  =======  ========================================================================
+scan-shift     PASS     slice 2 chains (6030, 6030); top 19 chains, all 106,666 flops
+xcheck         PASS     2,430 core and 173 APB cycles after reset, none unknown, scale flags and
+                        exponents included
+flat-timing    FAIL     setup +3.0 ps (func, slow); hold -7.6 ps (func and shift, fast), TNS
+                        -196.3 ps
+clock-tree     PASS     insertion 618.9 ps (func, slow), skew 73.5 ps (func, slow)
+utilization    PASS     61.7% at the floorplan (64% +/- 3), 68.7% at the end, channels 10.10 um
+slvt-share     PASS     slice 8.7%, top 22.5%, both levels 10.0%
+idle-power     PASS     4.82 mW idle against 292.86 mW at full load, 1.6%, 213 of 213 root gates
+                        clocked, estimate
+places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of the slice, and 8
+                        slices, 643 pins, 196,346 supply wires and the die of the top, as in the
+                        base
+=============  =======  ========================================================================
+
+The hold misses are the output ports again, as in the base before the
+top's clock line: the 20 worst paths end at ``pout_data`` at FF. The port's
+reference comes from a slice register, which the final slice's deeper tree
+clocks 11 ps later at FF than the base's (406.3 against 395.3 ps on the worst
+path), while the top's output registers take their clock 6 ps later (346.4
+against 340.4 ps). The base held +0.8 ps there, so the final top's clock line
+needs about 8 ps more delay at FF. Register paths across the levels were not
+read separately from this run.
