@@ -1,9 +1,9 @@
 # FINAL REVISION LAYOUT
 # The final revision is laid out as an ECO of the base: each level starts from the floorplan in the
 # base's routed DEF (die, rows, tracks, pins, SRAM or slice places, taps), and from there runs the
-# base's own stages, scripts and options in a folder of its own. Only the first stage differs, and
-# only by what is written here; the base's rules and scripts are untouched, so the base rebuilds as
-# it was. make warns that the first stage's recipe is overridden in the final revision's folders.
+# base's own stages, scripts and options in a folder of its own. Only the first and the last stage
+# differ, by what is written here; the base's rules and scripts are untouched, so the base rebuilds
+# as it was. make warns that those recipes are overridden in the final revision's folders.
 FINAL_SLICE_DIR = $(FINAL_DIR)/pme_slice
 FINAL_TOP_DIR   = $(FINAL_DIR)/pme_top
 BASE_SLICE_DIR  = build/pme_slice
@@ -37,6 +37,12 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_SYNTH) $(FINAL_SLICE_DIR)/base/floorplan.def
 	mkdir -p $(SLICE_DIR)/logs
 	BASE_FLOORPLAN_DEF=$(FINAL_SLICE_DIR)/base/floorplan.def BASE_FLOORPLAN_TAPS=$(FINAL_SLICE_DIR)/base/taps.tcl \
 		$(slice_run) flow/slice/final_start.tcl 2>&1 | tee $(SLICE_DIR)/logs/final_start.log; test $${PIPESTATUS[0]} -eq 0
+
+# The last stage is the base's ECO followed by a clock-gate ECO of the final revision's own.
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/routed.odb \
+		$(call content,flow/slice/eco.tcl flow/slice/final_eco.tcl $(SLICE_STAGE))
+	$(call slice_corner_stage,eco)
+	$(call slice_corner_stage,final_eco)
 endif
 ifeq ($(TOP_DIR),$(FINAL_TOP_DIR))
 $(TOP_DIR)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SLICE_LEF) $(FINAL_TOP_DIR)/base/floorplan.def \
@@ -46,6 +52,14 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SLICE_LEF) $(FINAL_TOP_DIR)/base/
 		$(top_layout) flow/top/final_start.tcl 2>&1 | tee $(TOP_DIR)/logs/final_start.log; test $${PIPESTATUS[0]} -eq 0
 $(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb
 	cp $< $@
+
+# The last stage is the base's ECO followed by a port hold ECO of the final revision's own, which
+# holds the output ports this much more (ps).
+FINAL_PORT_HOLD ?= 48
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb \
+		$(call content,flow/top/eco.tcl flow/top/final_eco.tcl $(top_stage))
+	$(call top_corner_run,11_eco,eco)
+	export PORT_HOLD_EXTRA=$(FINAL_PORT_HOLD); $(call top_corner_run,12_final_eco,final_eco)
 endif
 
 # STEPS
