@@ -4,13 +4,14 @@ SHELL := /bin/bash
 # SOURCE STAMPS
 # A stage depends on the content of its sources, not their dates: each source has a checksum stamp
 # that is rewritten only when the source changes. A stamp made for the first time carries an old
-# date, so that a build tree made before it stands.
+# date, so that a build tree made before it stands. Each make writes its own temporary file, since
+# makes that run side by side check the same stamps.
 STAMPS = build/stamps
 content = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 $(STAMPS)/%.sha256: %
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.next
-	@if [ ! -e $@ ]; then mv $@.next $@; touch -d @0 $@; elif cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; sha256sum $< > $$next; \
+	if [ ! -e $@ ]; then touch -d @0 $$next; mv $$next $@; elif cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 
 include tools/tools.mk
 include flow/slice.mk
@@ -114,8 +115,19 @@ ci:
 	if wait $$mutants; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
 	exit $$status
 
-# Every level from a clean checkout to GDS and its whole sign-off, then the project's own checks
+# Every level of both revisions from a clean checkout to GDS and its whole sign-off, then the
+# project's own checks. Once the base slice is laid out, two lines run side by side: the base's
+# sign-offs and own checks on one; on the other the base top's layout, the final revision's layouts
+# (which start from the base's) and its sign-offs. The final slice's layout takes cores 8 to 14, at
+# the same thread count, while the base slice's sign-off runs.
 signoff:
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) own-checks
+	$(MAKE) route-slice views-slice gds-slice
+	status=0; \
+	$(MAKE) signoff-slice & slice=$$!; \
+	$(MAKE) route-top gds-top && $(MAKE) route-slice-final SLICE_CPUS=8-14 || status=1; \
+	wait $$slice || status=1; \
+	( $(MAKE) signoff-top; top=$$?; $(MAKE) own-checks && exit $$top ) & base=$$!; \
+	$(MAKE) signoff-slice-final && $(MAKE) signoff-top-final || status=1; \
+	wait $$base || status=1; \
+	$(MAKE) own-checks-final || status=1; \
+	exit $$status
