@@ -440,6 +440,32 @@ sign-off, so the final revision's ECO must keep its hold margin at 2 ps or
 more. The starting utilization rises from 59% to about 64%, which leaves the
 legalizer less room near the lanes. The slacks above count before that.
 
+Final revision layout
+~~~~~~~~~~~~~~~~~~~~~
+
+The final revision keeps the base's floorplan at both levels and is laid out
+as an ECO of it (``eco/final/layout.mk``): each level reads the die, rows,
+tracks, pins, SRAM or slice places and taps from the base's routed DEF, then
+runs the base's own stages, and one stage of its own closes it. The grid is
+built again by the base's script and comes out the same; the places check
+holds SRAMs, slices, pins, die and supply wires to the base. The standard
+cells are placed anew, since the patch touches all 16 lanes.
+
+- The final slice starts at 61.7% by the utilization check (66.0% by the
+  placer's count) against the base's 58.5%, and ends at 68.7%. Placement
+  density goes from 0.70 to 0.76.
+- The margins above held on the write-back path: the final slice's worst
+  paths were the input register's clock-gate enables from ``gin_valid``, not
+  the lanes. The slice's ECO stage gives those five gates the SLVT flavour of
+  the same footprint.
+- With the final slices the top's registers no longer match the slices' at
+  FF (the clock line was tuned on the base), and flat timing read the top's
+  core-clock outputs 37 to 43 ps short of hold. The top's ECO stage holds
+  those outputs 48 ps more than its own constraints ask; they give up about
+  66 ps of their setup at SS and keep 37.9 ps.
+
+Figures and runs are in the run record *Final revision layout ECO*.
+
 Crossbar
 ~~~~~~~~
 
