@@ -30,5 +30,5 @@ top_signoff_3,pme_top,sign-off,0.0245,0.000,0.0105,0,0,7187,release_base.rst
 final_slice_1,pme_slice_final,final after ECO,-0.0095,-0.035,0.0064,2,0,,final_layout.rst
 final_top_1,pme_top_final,final after ECO,0.0208,0.000,0.0108,2,0,,final_layout.rst
 final_slice_2,pme_slice_final,final after clock-gate ECO,0.0015,0.000,0.0064,2,0,,final_layout.rst
-final_top_2,pme_top_final,final after port hold ECO,0.0379,0.000,0.0118,,0,,final_layout.rst
-final_top_3,pme_top_final,final after port hold ECO,0.0379,0.000,0.0103,,0,,final_layout.rst
+final_top_2,pme_top_final,final after port hold ECO,0.0379,0.000,0.0118,1,0,,final_layout.rst
+final_top_3,pme_top_final,final after port hold ECO,0.0379,0.000,0.0103,1,0,,final_layout.rst
