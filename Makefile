@@ -116,18 +116,17 @@ ci:
 	exit $$status
 
 # Every level of both revisions from a clean checkout to GDS and its whole sign-off, then the
-# project's own checks. Once the base slice is laid out, two lines run side by side: the base's
-# sign-offs and own checks on one; on the other the base top's layout, the final revision's layouts
-# (which start from the base's) and its sign-offs. The final slice's layout takes cores 8 to 14, at
-# the same thread count, while the base slice's sign-off runs.
+# project's own checks. The final revision starts from the base's routed layouts. Whole sign-offs
+# run one at a time: a top's beside a slice's, with other runs beside them, ran the 47 GB machine
+# out of memory. The base top's and the final slice's layouts run beside the base slice's
+# sign-off, the final slice's on cores 8 to 14 at the same thread count.
 signoff:
 	$(MAKE) route-slice views-slice gds-slice
 	status=0; \
 	$(MAKE) signoff-slice & slice=$$!; \
 	$(MAKE) route-top gds-top && $(MAKE) route-slice-final SLICE_CPUS=8-14 || status=1; \
 	wait $$slice || status=1; \
-	( $(MAKE) signoff-top; top=$$?; $(MAKE) own-checks && exit $$top ) & base=$$!; \
-	$(MAKE) signoff-slice-final && $(MAKE) signoff-top-final || status=1; \
-	wait $$base || status=1; \
-	$(MAKE) own-checks-final || status=1; \
+	for target in signoff-top signoff-slice-final signoff-top-final own-checks own-checks-final; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
 	exit $$status
