@@ -13,7 +13,8 @@ physical plan*.
 
 Both revisions, the base and the final one with block scaling, have the same
 outline, pins and supply straps, so the pin and supply figures below serve
-both. The clock and drop figures are those of the base revision.
+both. The clock figures are given for each revision; the drop figures are
+those of the base revision.
 
 Views
 -----
@@ -112,8 +113,19 @@ TT         433.1           466.2         33.1
 FF         356.3           394.3         38.0
 =========  ==============  ============  ======
 
-The specification's limits are 650 ps of insertion and 120 ps of skew. The
-mean arrival over the slices' registers is 562.9 ps at SS and 367.6 ps at FF,
+The final revision's clock-tree check, on the layouts of the release run
+(run record *Release run 1.0, both revisions*), read:
+
+=========  ==============  ============  ======
+corner     earliest (ps)   latest (ps)   skew
+=========  ==============  ============  ======
+SS         550.5           610.6         60.1
+TT         423.6           478.0         54.4
+FF         349.5           406.0         56.5
+=========  ==============  ============  ======
+
+The specification's limits are 650 ps of insertion and 120 ps of skew. In the
+base the mean arrival over the slices' registers is 562.9 ps at SS and 367.6 ps at FF,
 and the top's own registers come within 6 ps of it at both corners (run record
 *Top register branch against the slices across corners*). Because the top's
 register branch holds wire in the same share as the slices' branch, the
@@ -215,9 +227,10 @@ against 900,595 instances), and a missing SDC. ``make handoff-final``
 at first stopped on its missing input, the final top's GDS, which its flow had
 not yet written. Once that was written it built and checked every view of the
 final revision in 46 s, passing all 46 items, at the same commit. The pin
-tables of both levels are the same in both revisions. The final revision's
-views are those of its layout in the build folder at that time, and its
-sign-off was not complete then.
+tables of both levels are the same in both revisions. Those final views came
+from an earlier final layout. In the release run's clone, ``make handoff``
+then built and checked every view of both revisions from the released
+layouts in 2 minutes 34 seconds, passing 46 of 46 items for each revision.
 
 - The top's GDS holds the slice's GDS: the check finds the ``pme_slice`` cell
   placed eight times, with the same instances and outline as the slice's own

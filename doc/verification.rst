@@ -551,8 +551,11 @@ slice-ports-final`` passed all twelve runs on the same RTL and checked 2,136
 stage shifts. Class 2 came only in ``+test=fullscale`` and
 ``+test=scaling``, 13 times in all, and class 1 in every run with a job. The
 slice's design check (``signoff/pme_slice_final.toml``) passed too. Its bench
-runs are the same simulations and were not repeated. Coverage, mutants and
-gate-level runs of the final revision have not been run.
+runs are the same simulations and were not repeated. The whole sign-off of
+the final slice in the release run (final_slice_signoff_1) then ran its bench,
+coverage (100% of lines and branches), mutants (27 of 30, control 19 of 20)
+and gate-level runs (24 of 24) on the routed final slice; the final top's are
+in the run record *Release run 1.0, both revisions*.
 
 Final revision checks
 ---------------------
@@ -631,38 +634,31 @@ In both the bench itself stopped at its read of EXP_A after power-up.
 Last run of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-On the final revision's first routed slice and top (``final.odb`` of each,
-extracted), with both levels started from the base's routed floorplan. The
-checks were run one by one with make's ``-o`` on the final databases, because
-the slice's database had been written again with the same content after the
-top was laid out, and ``make own-checks-final`` would have laid out the top
-once more. The base's quick checks (``scan-shift``, ``xcheck``,
-``utilization``, ``slvt-share``) were run again after the changes to the
-checks and gave the release run's verdicts and figures.
+The release run (run record *Release run 1.0, both revisions*) ran ``make
+own-checks`` and ``make own-checks-final`` in a clean clone after both
+revisions were laid out, the final one with its two ECO stages (run record
+*Final revision layout ECO*):
 
 =============  =======  ========================================================================
 check          verdict  figures
 =============  =======  ========================================================================
 scan-shift     PASS     slice 2 chains (6030, 6030); top 19 chains, all 106,666 flops
 xcheck         PASS     2,430 core and 173 APB cycles after reset, none unknown, scale flags and
-                        exponents included
-flat-timing    FAIL     setup +3.0 ps (func, slow); hold -7.6 ps (func and shift, fast), TNS
-                        -196.3 ps
-clock-tree     PASS     insertion 618.9 ps (func, slow), skew 73.5 ps (func, slow)
+                        exponents included (``xcheck-scaling``)
+flat-timing    PASS     setup +3.0 ps (func, slow); hold +7.0 ps (func, fast)
+clock-tree     PASS     insertion 610.6 ps (func, slow), skew 60.1 ps (func, slow)
 utilization    PASS     61.7% at the floorplan (64% +/- 3), 68.7% at the end, channels 10.10 um
-slvt-share     PASS     slice 8.7%, top 22.5%, both levels 10.0%
-idle-power     PASS     4.82 mW idle against 292.86 mW at full load, 1.6%, 213 of 213 root gates
+slvt-share     PASS     slice 8.7%, top 21.2%, both levels 9.8%
+idle-power     PASS     4.95 mW idle against 293.12 mW at full load, 1.7%, 218 of 218 root gates
                         clocked, estimate
 places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of the slice, and 8
                         slices, 643 pins, 196,346 supply wires and the die of the top, as in the
                         base
 =============  =======  ========================================================================
 
-The hold misses are the output ports again, as in the base before the
-top's clock line: the 20 worst paths end at ``pout_data`` at FF. The port's
-reference comes from a slice register, which the final slice's deeper tree
-clocks 11 ps later at FF than the base's (406.3 against 395.3 ps on the worst
-path), while the top's output registers take their clock 6 ps later (346.4
-against 340.4 ps). The base held +0.8 ps there, so the final top's clock line
-needs about 8 ps more delay at FF. Register paths across the levels were not
-read separately from this run.
+The first routed final layouts missed flat hold by 7.6 ps at ``pout_data`` at
+FF: the port's reference comes from the slices' registers, which the final
+slice clocks later at FF than the top's own registers follow. The top's port
+hold ECO stage now holds its core-clock outputs 48 ps more than the top's own
+constraints ask, and flat timing passes with +7.0 ps. Register paths across
+the levels pass within the same run; their worst was not read separately.
