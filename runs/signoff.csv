@@ -16,6 +16,23 @@ pme_slice,setup_slack_ns,0.001997
 pme_slice,synth_cells,42294
 pme_slice,timed_endpoints,54244
 pme_slice,wire_length_um,670973
+pme_slice_final,bench_idle_from_ns,1014.23
+pme_slice_final,bench_idle_to_ns,3850.22
+pme_slice_final,bench_pair_cycles,44522
+pme_slice_final,bench_workload_from_ns,2103.6
+pme_slice_final,bench_workload_to_ns,33669
+pme_slice_final,cell_area_um2,9016.51
+pme_slice_final,core_area_um2,41208
+pme_slice_final,die_area_um2,42092.1
+pme_slice_final,excepted_endpoints,0
+pme_slice_final,exceptions,1
+pme_slice_final,hold_slack_ns,0.003064
+pme_slice_final,period_ns,0.709
+pme_slice_final,power_mw,149.453
+pme_slice_final,setup_slack_ns,0.009096
+pme_slice_final,synth_cells,45724
+pme_slice_final,timed_endpoints,55016
+pme_slice_final,wire_length_um,677409
 pme_top,bench_idle_from_ns,1014.23
 pme_top,bench_idle_to_ns,3850.22
 pme_top,bench_pair_cycles,44522
@@ -34,3 +51,21 @@ pme_top,setup_slack_ns,0.024528
 pme_top,synth_cells,23858
 pme_top,timed_endpoints,59760
 pme_top,wire_length_um,1.3756e+06
+pme_top_final,bench_idle_from_ns,1014.23
+pme_top_final,bench_idle_to_ns,3850.22
+pme_top_final,bench_pair_cycles,44522
+pme_top_final,bench_workload_from_ns,2103.6
+pme_top_final,bench_workload_to_ns,33669
+pme_top_final,cell_area_um2,7401.23
+pme_top_final,core_area_um2,58037.2
+pme_top_final,die_area_um2,419687
+pme_top_final,excepted_endpoints,22358
+pme_top_final,exceptions,12
+pme_top_final,hold_slack_ns,0.009886
+pme_top_final,max_delays_ns,17.127
+pme_top_final,period_ns,0.709
+pme_top_final,power_mw,1207.01
+pme_top_final,setup_slack_ns,0.04162
+pme_top_final,synth_cells,24225
+pme_top_final,timed_endpoints,60364
+pme_top_final,wire_length_um,1.38447e+06

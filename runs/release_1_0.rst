@@ -1,0 +1,89 @@
+Release run 1.0, both revisions
+===============================
+
+A clean clone at commit c3eb636, with an empty build folder, ran ``make
+signoff``, which builds every level of both revisions, runs the whole sign-off
+of each with ``--record`` and then the own checks of both revisions. It took 79
+minutes and ended with an error, for two reasons:
+
+- The final slice's sign-off started before the final bench was built and
+  stopped with the bench, coverage, mutants, power and drop checks unable to
+  run. The sign-off targets of the final revision now build the bench first
+  (commit 1f80f7d), which the clone then took by ``git pull``.
+- ``make signoff`` ran the base top's sign-off beside the final slice's, and
+  with three more runs from the working tree beside them (a base slice
+  release run, a timing run of the final top and the final top's mutants) the
+  machine ran out of memory (47 GB): the kernel killed the sign-offs. The base
+  top's was lost. Whole sign-offs are now run one at a time.
+
+In the same clone and build folder, ``make signoff-slice-final`` and ``make
+signoff-top-final`` were then run one after the other; they laid out nothing
+new. The base top's whole sign-off was run once more as ``signoff run
+signoff/pme_top.toml --release`` (below). Every layout of this run is bit for
+bit the one in the working tree (DEFs of all four levels compared by MD5), and
+the base's are those of the base's release run (run record *Release run of the
+base revision*), which signed them off at commit ffa656c.
+
+Sign-off
+--------
+
+The runs are slice_signoff_4 (base slice), final_slice_signoff_1 and
+final_top_signoff_1, each recorded in ``runs/signoff.csv``; the base slice's
+figures equal those of slice_signoff_3. The final top's sign-off took 66
+minutes, with the final revision's own checks and the hand-off beside it at
+first.
+
+::
+
+    SIGNOFF PASS pme_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS 0.001997 ns (at least 0), scan_in[0] to u_xbar.g_channel[0].rdata0_q[0]$_DFFE_PP_/SI
+    slack hold/func/FF 0.00528 ns (at least 0), u_xbar.g_channel[3].rdata1_q[28]$_DFFE_PP_/QN to u_xbar.g_channel[3].rdata0_q[91]$_DFFE_PP_/SI
+    ir drop/VSS 0.50971 % (at most 0.8), 3.57 mV at sram_clock_9 (133.272, 137.16)
+    mutants all 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent, 1 set aside)
+    mutants control 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+
+    SIGNOFF PASS pme_slice_final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    slack setup/func/SS 0.009096 ns (at least 0), g_lane[0].u_lane.u_cmul.imag_one[3]$_DFF_P_/QN to g_lane[0].u_lane.u_cmul.re_im_sum[23]$_DFF_P_/D
+    slack hold/func/FF 0.003064 ns (at least 0), xb_in_data[14] to xb_in_data_q[14]$_DFFE_PP_/D
+    ir drop/VSS 0.52414 % (at most 0.8), 3.67 mV at _062031_ (171.288, 137.16)
+    mutants all 90 % (at least 85), 27 of 30 caught (4 others proved equivalent, 1 set aside)
+    mutants control 95 % (at least 70), 19 of 20 caught (2 others proved equivalent, 1 set aside)
+
+    SIGNOFF PASS pme_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+    slack setup/func/SS 0.04162 ns (at least 0), pout_ready to u_pout.out_valid$_DFF_P_/D
+    slack hold/func/FF 0.009886 ns (at least 0), u_pout.out_data[3]$_DFFE_PP_/QN to u_pout.skid_data[0]$_DFFE_PP_/SI
+    slack output_hold/func/FF 0.083372 ns (at least 0), u_pout.out_data[163]$_DFFE_PP_/QN to pout_data[163]
+    clocks slew/func/TT 40.669 ps (at most 60), u_pout.west_data[188]$_DFFE_PP_/CLK; 0 of 10186 pins over
+    ir drop/VDD 1.1069 % (at most 2.2), 7.75 mV at clock_root (400.788, 261.63)
+    ir drop/VSS 1.3571 % (at most 2.2), 9.5 mV at clock_root (400.788, 261.9)
+    mutants all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+    mutants control 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+
+The base top's whole sign-off of this run was lost to the memory fault. Its
+layout is bit for bit the one that passed as top_signoff_3 (run record
+*Release run of the base revision*), whose figures the README gives.
+
+Own checks
+----------
+
+=============  ========================================  ==============================================
+check          base                                      final
+=============  ========================================  ==============================================
+scan-shift     PASS, slice 2 chains, top all 105,062     PASS, slice 2 chains, top all 106,666 flops
+               flops in 19 chains                        in 19 chains
+xcheck         PASS, 2,261 core and 161 APB cycles       PASS, 2,430 core and 173 APB cycles, scale
+                                                         flags and exponents included
+flat-timing    PASS, +13.5 ps setup, +0.8 ps hold        PASS, +3.0 ps setup, +7.0 ps hold
+clock-tree     PASS, 598.0 ps insertion, 38.0 ps skew    PASS, 610.6 ps insertion, 60.1 ps skew
+utilization    PASS, 58.5% start, 66.1% end, 10.10 um    PASS, 61.7% start, 68.7% end, 10.10 um
+slvt-share     PASS, slice 10.0%, top 20.3%              PASS, slice 8.7%, top 21.2%
+idle-power     PASS, 1.7% (4.85 of 282.34 mW), estimate  PASS, 1.7% (4.95 of 293.12 mW), estimate
+places         (base)                                    PASS, SRAMs, slices, pins, die, supply wires
+=============  ========================================  ==============================================
+
+Hand-off
+--------
+
+``make handoff`` in the same clone built and checked every view of both
+revisions in 2 minutes 34 seconds: ``handoff build/handoff/base: PASS, 46 of
+46 checks`` and ``handoff build/handoff/final: PASS, 46 of 46 checks``.
