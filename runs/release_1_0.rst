@@ -87,3 +87,17 @@ Hand-off
 ``make handoff`` in the same clone built and checked every view of both
 revisions in 2 minutes 34 seconds: ``handoff build/handoff/base: PASS, 46 of
 46 checks`` and ``handoff build/handoff/final: PASS, 46 of 46 checks``.
+
+Release bars
+------------
+
+``signoff run --release`` was run from the working tree, whose layouts are
+the release run's bit for bit, one level at a time after the release run:
+
+::
+
+    SIGNOFF PASS pme_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    record: the run's figures within 2% of runs/signoff.csv (final_slice_release_1, 35 minutes beside CI)
+
+The base slice's and the final top's release runs were not made: whole
+sign-offs run one at a time, and a top's takes over an hour.

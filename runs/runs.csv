@@ -35,3 +35,4 @@ final_top_3,pme_top_final,final after port hold ECO,0.0379,0.000,0.0103,1,0,,fin
 slice_signoff_4,pme_slice,sign-off,0.0020,0.000,0.0053,0,0,8667,release_1_0.rst
 final_slice_signoff_1,pme_slice_final,sign-off,0.0091,0.000,0.0031,0,0,9017,release_1_0.rst
 final_top_signoff_1,pme_top_final,sign-off,0.0416,0.000,0.0099,0,0,7401,release_1_0.rst
+final_slice_release_1,pme_slice_final,release sign-off,0.0091,0.000,0.0031,0,0,9017,release_1_0.rst
