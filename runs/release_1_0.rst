@@ -97,7 +97,11 @@ the release run's bit for bit, one level at a time after the release run:
 ::
 
     SIGNOFF PASS pme_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
-    record: the run's figures within 2% of runs/signoff.csv (final_slice_release_1, 35 minutes beside CI)
+    record listed 0 figures are not in runs/signoff.csv (--record writes them)
+    record bench_pair_cycles 44522, recorded as 44522 (within 890)
+
+The run is final_slice_release_1; it took 35 minutes, sharing cores 0 to 7
+with CI.
 
 The base slice's and the final top's release runs were not made: whole
 sign-offs run one at a time, and a top's takes over an hour.
