@@ -103,5 +103,21 @@ the release run's bit for bit, one level at a time after the release run:
 The run is final_slice_release_1; it took 35 minutes, sharing cores 0 to 7
 with CI.
 
-The base slice's and the final top's release runs were not made: whole
-sign-offs run one at a time, and a top's takes over an hour.
+    SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    levels pme_slice no run of its own has judged this GDS; see 'signoff help levels'
+    record power_mw 10.915, recorded as 1196.3 (within 23.9)
+    slack setup/func/SS 0.024528 ns (at least 0), u_slice_0/pout_valid to u_pout.west_data[72]$_DFFE_PP_/D
+    slack hold/func/FF 0.010475 ns (at least 0), u_pout.out_data[172]$_DFFE_PP_/QN to u_pout.memory[10][141]$_DFFE_PP_/SI
+
+The base top's release run (top_release_1, 71 minutes alone) failed on the
+working tree's state, not on the layout: the base slice's GDS there had been
+merged again from the same DEF after the slice's last run in that tree, and
+the two files differ from byte 20, in the library's date, so no slice run had
+judged that file. The top takes the
+slices' power from their own runs, so its power read 10.9 mW against the
+recorded 1,196.3 mW, and its drop figures of that run (0.90%) are too low and
+stand for nothing. Every other check passed, with the slack, clock and mutant
+figures of top_signoff_3. A run of the base slice in the same tree, then of
+the top, would clear both; the top's was not repeated for lack of time. The
+final top's release run was not made either: whole sign-offs run one at a
+time, and a top's takes over an hour.
