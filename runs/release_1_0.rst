@@ -101,7 +101,7 @@ the release run's bit for bit, one level at a time after the release run:
     record bench_pair_cycles 44522, recorded as 44522 (within 890)
 
 The run is final_slice_release_1; it took 35 minutes, sharing cores 0 to 7
-with CI.
+with CI. The base top's and the base slice's followed::
 
     SIGNOFF FAIL pme_top (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
     levels pme_slice no run of its own has judged this GDS; see 'signoff help levels'
@@ -109,15 +109,22 @@ with CI.
     slack setup/func/SS 0.024528 ns (at least 0), u_slice_0/pout_valid to u_pout.west_data[72]$_DFFE_PP_/D
     slack hold/func/FF 0.010475 ns (at least 0), u_pout.out_data[172]$_DFFE_PP_/QN to u_pout.memory[10][141]$_DFFE_PP_/SI
 
+::
+
+    SIGNOFF PASS pme_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The base slice's release run (slice_release_1, 19 minutes, after the top's)
+passed with the record check against slice_signoff_4's figures.
+
 The base top's release run (top_release_1, 71 minutes alone) failed on the
 working tree's state, not on the layout: the base slice's GDS there had been
 merged again from the same DEF after the slice's last run in that tree, and
 the two files differ from byte 20, in the library's date, so no slice run had
-judged that file. The top takes the
-slices' power from their own runs, so its power read 10.9 mW against the
-recorded 1,196.3 mW, and its drop figures of that run (0.90%) are too low and
-stand for nothing. Every other check passed, with the slack, clock and mutant
-figures of top_signoff_3. A run of the base slice in the same tree, then of
-the top, would clear both; the top's was not repeated for lack of time. The
-final top's release run was not made either: whole sign-offs run one at a
+judged that file. The top takes the slices' power from their own runs, so
+its power read 10.9 mW against the recorded 1,196.3 mW, and its drop figures
+of that run (0.90%) are too low and stand for nothing. Every other check
+passed, with the slack, clock and mutant figures of top_signoff_3. The base
+slice's release run has since judged that GDS, so a second run of the top
+would clear both; it was not made for lack of time. The final top's release
+run was not made either: whole sign-offs run one at a
 time, and a top's takes over an hour.

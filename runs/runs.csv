@@ -37,3 +37,4 @@ final_slice_signoff_1,pme_slice_final,sign-off,0.0091,0.000,0.0031,0,0,9017,rele
 final_top_signoff_1,pme_top_final,sign-off,0.0416,0.000,0.0099,0,0,7401,release_1_0.rst
 final_slice_release_1,pme_slice_final,release sign-off,0.0091,0.000,0.0031,0,0,9017,release_1_0.rst
 top_release_1,pme_top,release sign-off,0.0245,0.000,0.0105,0,0,,release_1_0.rst
+slice_release_1,pme_slice,release sign-off,0.0020,0.000,0.0053,0,0,8667,release_1_0.rst
