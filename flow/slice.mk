@@ -115,8 +115,9 @@ route-slice: $(SLICE_DIR)/final.def
 # The cells' layouts are merged into the final DEF; the SRAM has no layout and stays a black box.
 SLICE_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds-slice: $(SLICE_DIR)/final.gds
-$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def $(call content,flow/slice/gds.py)
-	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(SLICE_LEFS)' -rd definition=$< \
+# It is merged again only when the DEF's content changes, and the same DEF gives the same bytes.
+$(SLICE_DIR)/final.gds: $(call content,$(SLICE_DIR)/final.def flow/slice/gds.py)
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(SLICE_LEFS)' -rd definition=$(SLICE_DIR)/final.def \
 		-rd cells='$(SLICE_GDS)' -rd design=pme_slice -rd empty='fakeram_256x128' -rd out=$@ \
 		-r flow/slice/gds.py 2>&1 | tee $(SLICE_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -126,8 +126,8 @@ clock-top: $(TOP_DIR)/final.def $(call content,flow/top/clock.tcl)
 # The cells' layouts and the slice's GDS, which holds the SRAM's, are merged into the final DEF.
 TOP_CELL_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 gds-top: $(TOP_DIR)/final.gds
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_SLICE_GDS) $(call content,flow/top/gds.py)
-	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TOP_LEFS)' -rd definition=$< \
+$(TOP_DIR)/final.gds: $(call content,$(TOP_DIR)/final.def $(TOP_SLICE_GDS) flow/top/gds.py)
+	klayout -zz -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs='$(TOP_LEFS)' -rd definition=$(TOP_DIR)/final.def \
 		-rd cells='$(TOP_SLICE_GDS) $(TOP_CELL_GDS)' -rd design=pme_top -rd empty=fakeram_256x128 -rd out=$@ \
 		-r flow/top/gds.py 2>&1 | tee $(TOP_DIR)/logs/gds.log; test $${PIPESTATUS[0]} -eq 0
 

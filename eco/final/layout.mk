@@ -21,14 +21,15 @@ final_make = $(MAKE) SLICE_DIR=$(FINAL_SLICE_DIR) TOP_DIR=$(FINAL_TOP_DIR) SLICE
 	EQUIV_ROUTED_DIR=$(FINAL_DIR)/equiv_routed
 
 # The base's floorplan of each level, from its routed DEF
-$(FINAL_SLICE_DIR)/base/floorplan.def $(FINAL_SLICE_DIR)/base/taps.tcl &: $(BASE_SLICE_DIR)/final.def \
-		$(call content,flow/base_floorplan.py)
+# They are taken out again only when the base's DEF changes in content.
+$(FINAL_SLICE_DIR)/base/floorplan.def $(FINAL_SLICE_DIR)/base/taps.tcl &: \
+		$(call content,$(BASE_SLICE_DIR)/final.def flow/base_floorplan.py)
 	mkdir -p $(@D)
-	python3 flow/base_floorplan.py $< fakeram_256x128 $(FINAL_SLICE_DIR)/base/floorplan.def $(FINAL_SLICE_DIR)/base/taps.tcl
-$(FINAL_TOP_DIR)/base/floorplan.def $(FINAL_TOP_DIR)/base/taps.tcl &: $(BASE_TOP_DIR)/final.def \
-		$(call content,flow/base_floorplan.py)
+	python3 flow/base_floorplan.py $(BASE_SLICE_DIR)/final.def fakeram_256x128 $(FINAL_SLICE_DIR)/base/floorplan.def $(FINAL_SLICE_DIR)/base/taps.tcl
+$(FINAL_TOP_DIR)/base/floorplan.def $(FINAL_TOP_DIR)/base/taps.tcl &: \
+		$(call content,$(BASE_TOP_DIR)/final.def flow/base_floorplan.py)
 	mkdir -p $(@D)
-	python3 flow/base_floorplan.py $< pme_slice $(FINAL_TOP_DIR)/base/floorplan.def $(FINAL_TOP_DIR)/base/taps.tcl
+	python3 flow/base_floorplan.py $(BASE_TOP_DIR)/final.def pme_slice $(FINAL_TOP_DIR)/base/floorplan.def $(FINAL_TOP_DIR)/base/taps.tcl
 
 # The first stage of each level in the final revision's folders
 ifeq ($(SLICE_DIR),$(FINAL_SLICE_DIR))

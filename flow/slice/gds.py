@@ -44,5 +44,9 @@ for index in merged.layer_indexes():
     if info.datatype == PIN:
         merged_top.shapes(merged.layer(info.layer, DRAWN)).insert(merged_top.shapes(index))
 
-merged.write(out)
+# The library and cell dates are written as zero, so that the same DEF and inputs give the same bytes.
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+merged.write(out, save)
 print(f"gds: {out}, {len(missing)} black boxes ({', '.join(sorted(set(missing)))})")
