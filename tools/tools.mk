@@ -22,6 +22,11 @@ lint_run = $(LINT) $(addprefix --top ,$(1)) $(addprefix --ours ,$(2)) $(3)
 PNR = laypnr
 pnr_run = THREADS=$(THREADS) $(PNR) -exit
 
+# Hooks of the router's own steps, which the layout scripts source from these variables
+ROUTED_HOOK     = tools/hooks/routed.tcl
+CLOCK_TREE_HOOK = tools/hooks/clock_tree.tcl
+export ROUTED_HOOK CLOCK_TREE_HOOK
+
 # SIMULATION
 SIM = poppy
 
