@@ -99,15 +99,15 @@ slice_corner_stage = mkdir -p $(SLICE_DIR)/logs && $(SLICE_CORNERS) $(slice_run)
 	| tee $(SLICE_DIR)/logs/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 cts-slice: $(SLICE_DIR)/cts.odb
-$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/placed.odb $(call content,flow/slice/cts.tcl $(SLICE_STAGE))
+$(SLICE_DIR)/cts.odb: $(SLICE_DIR)/placed.odb $(call content,flow/slice/cts.tcl $(CLOCK_TREE_HOOK) $(SLICE_STAGE))
 	$(call slice_corner_stage,cts)
 $(SLICE_DIR)/repaired.odb: $(SLICE_DIR)/cts.odb $(call content,flow/slice/repaired.tcl $(SLICE_STAGE))
 	$(call slice_corner_stage,repaired)
 $(SLICE_DIR)/grouted.odb: $(SLICE_DIR)/repaired.odb $(call content,flow/slice/grouted.tcl flow/slice/crossing.tcl $(SLICE_STAGE))
 	$(call slice_corner_stage,grouted)
-$(SLICE_DIR)/routed.odb: $(SLICE_DIR)/grouted.odb $(call content,flow/slice/routed.tcl $(SLICE_STAGE))
+$(SLICE_DIR)/routed.odb: $(SLICE_DIR)/grouted.odb $(call content,flow/slice/routed.tcl $(ROUTED_HOOK) $(SLICE_STAGE))
 	$(call slice_corner_stage,routed)
-$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/routed.odb $(call content,flow/slice/eco.tcl $(SLICE_STAGE))
+$(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/routed.odb $(call content,flow/slice/eco.tcl $(ROUTED_HOOK) $(SLICE_STAGE))
 	$(call slice_corner_stage,eco)
 route-slice: $(SLICE_DIR)/final.def
 

@@ -106,20 +106,20 @@ $(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_repaired.odb $(TOP_DIR)/9_grouted.odb $(TOP_DI
 
 .PHONY: cts-top route-top clock-top gds-top image-top signoff-top
 cts-top: $(TOP_DIR)/8_repaired.odb
-$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail.odb $(call content,flow/top/cts.tcl $(top_stage))
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail.odb $(call content,flow/top/cts.tcl $(CLOCK_TREE_HOOK) $(top_stage))
 	$(call top_corner_run,7_cts,cts)
 $(TOP_DIR)/8_repaired.odb: $(TOP_DIR)/7_cts.odb $(call content,flow/top/repaired.tcl $(top_stage))
 	$(call top_corner_run,8_repaired,repaired)
 $(TOP_DIR)/9_grouted.odb: $(TOP_DIR)/8_repaired.odb $(call content,flow/top/grouted.tcl $(top_stage))
 	$(call top_corner_run,9_grouted,grouted)
-$(TOP_DIR)/10_routed.odb: $(TOP_DIR)/9_grouted.odb $(call content,flow/top/routed.tcl $(top_stage))
+$(TOP_DIR)/10_routed.odb: $(TOP_DIR)/9_grouted.odb $(call content,flow/top/routed.tcl $(ROUTED_HOOK) $(top_stage))
 	$(call top_corner_run,10_routed,routed)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(call content,flow/top/eco.tcl $(top_stage))
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(call content,flow/top/eco.tcl $(ROUTED_HOOK) $(top_stage))
 	$(call top_corner_run,11_eco,eco)
 route-top: $(TOP_DIR)/final.def
 
 # Insertion and skew over both levels on the routed top
-clock-top: $(TOP_DIR)/final.def $(call content,flow/top/clock.tcl)
+clock-top: $(TOP_DIR)/final.def $(call content,flow/top/clock.tcl $(ROUTED_HOOK))
 	$(call top_corner_run,clock,clock)
 
 # GDS

@@ -41,7 +41,7 @@ $(SLICE_DIR)/floorplan.odb: $(SLICE_SYNTH) $(FINAL_SLICE_DIR)/base/floorplan.def
 
 # The last stage is the base's ECO followed by a clock-gate ECO of the final revision's own.
 $(SLICE_DIR)/final.odb $(SLICE_DIR)/final.def $(SLICE_DIR)/final.v &: $(SLICE_DIR)/routed.odb \
-		$(call content,flow/slice/eco.tcl flow/slice/final_eco.tcl $(SLICE_STAGE))
+		$(call content,flow/slice/eco.tcl flow/slice/final_eco.tcl $(ROUTED_HOOK) $(SLICE_STAGE))
 	$(call slice_corner_stage,eco)
 	$(call slice_corner_stage,final_eco)
 endif
@@ -58,7 +58,7 @@ $(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb
 # holds the output ports this much more (ps).
 FINAL_PORT_HOLD ?= 48
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb \
-		$(call content,flow/top/eco.tcl flow/top/final_eco.tcl $(top_stage))
+		$(call content,flow/top/eco.tcl flow/top/final_eco.tcl $(ROUTED_HOOK) $(top_stage))
 	$(call top_corner_run,11_eco,eco)
 	export PORT_HOLD_EXTRA=$(FINAL_PORT_HOLD); $(call top_corner_run,12_final_eco,final_eco)
 endif

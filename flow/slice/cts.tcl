@@ -1,4 +1,5 @@
 source flow/slice/load.tcl
+source $::env(CLOCK_TREE_HOOK)
 open_stage placed
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -62,8 +63,8 @@ foreach inst [$block getInsts] {
 # Clock wires are estimated on M5, where the trunk runs, and the tree is built of LVT buffers.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -max_skew 40 -max_slew 60
+bounded_clock_tree {-root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}} \
+    {skew 40 slew 60}
 estimate_parasitics -placement
 
 # SRAM BRANCH

@@ -1,4 +1,5 @@
 source flow/slice/load.tcl
+source $::env(ROUTED_HOOK)
 open_stage routed
 set reports $build/reports
 set rules $platform/rcx_patterns.rules
@@ -13,7 +14,7 @@ proc worst {kind} {
 }
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage eco_start
 
 # ECO
@@ -21,12 +22,12 @@ report_stage eco_start
 # the repair routes and extracts again, and the rows are filled once more.
 if {[worst max] < 0 || [worst min] < 0} {
     remove_fillers
-    repair_routed_timing -setup_margin 2 -hold_margin 2 -extract_args [list -ext_model_file $rules]
+    repair_on_routes 2 2 $rules
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement
 }
-detailed_route -check_only -output_drc $reports/final_drc.rpt
+check_routes $reports/final_drc.rpt
 
 # FINAL DATABASE, DEF AND NETLIST
 # They are written before the last extraction, which drops the router's patches.
@@ -38,6 +39,6 @@ write_verilog $build/final.v
 # ASAP7 has one set of extraction rules, so each corner's SPEF holds the same extraction.
 extract_parasitics -ext_model_file $rules
 foreach corner {slow typical fast} { write_spef $build/final_$corner.spef }
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage final
 report_design_area

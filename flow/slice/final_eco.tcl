@@ -1,6 +1,7 @@
 # FINAL REVISION: CLOCK-GATE ECO ON THE ROUTED SLICE
 # Runs after the base's ECO stage and rewrites its outputs.
 source flow/slice/load.tcl
+source $::env(ROUTED_HOOK)
 open_stage final
 set reports $build/reports
 set rules $platform/rcx_patterns.rules
@@ -8,7 +9,7 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 proc worst {kind} {
     with_output_to_variable text [list report_worst_slack -$kind]
@@ -33,17 +34,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "final_eco: [llength $swapped] clock gates to SLVT: [join $swapped {, }]"
 if {[llength $swapped] > 0} { estimate_parasitics -placement }
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 
 # REPAIR
 if {[worst max] < 0 || [worst min] < 0} {
     remove_fillers
-    repair_routed_timing -setup_margin 2 -hold_margin 2 -extract_args [list -ext_model_file $rules]
+    repair_on_routes 2 2 $rules
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement
 }
-detailed_route -check_only -output_drc $reports/final_drc.rpt
+check_routes $reports/final_drc.rpt
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
 write_db $build/final.odb
@@ -51,6 +52,6 @@ write_def $build/final.def
 write_verilog $build/final.v
 extract_parasitics -ext_model_file $rules
 foreach corner {slow typical fast} { write_spef $build/final_$corner.spef }
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage final
 report_design_area

@@ -1,4 +1,5 @@
 source flow/slice/load.tcl
+source $::env(ROUTED_HOOK)
 open_stage grouted
 set reports $build/reports
 set_wire_rc -clock -layer M5
@@ -14,10 +15,10 @@ detailed_route -output_drc $reports/routed_drc.rpt -verbose 1
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
-detailed_route -check_only -output_drc $reports/routed_drc_filled.rpt
+check_routes $reports/routed_drc_filled.rpt
 
 # The database is written before extraction, which drops the router's patches.
 write_db $build/routed.odb
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_stage routed

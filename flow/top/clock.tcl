@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] load.tcl]
+source $::env(ROUTED_HOOK)
 open_stage final
 read_built_constraints
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 # Early and late arrival of a rising clk at a pin, at one corner
 proc arrival {pin corner} {

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source $::env(CLOCK_TREE_HOOK)
 open_stage 6_detail
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -44,9 +45,8 @@ set clock_net [[$block findBTerm clk] getNet]
 # clusters; clusters of 16 registers within 35 um, built to 45 ps, leave room for the routed wires.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -clone_clock_gates -sink_clustering_size 16 -sink_clustering_max_diameter 35 -max_slew 45 -max_sink_slew 45
+bounded_clock_tree {-root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    -sink_clustering_size 16 -sink_clustering_max_diameter 35} {clone_gates 1 slew 45 sink_slew 45}
 set register_roots [lmap term [$clock_net getITerms] { if {[$term isInputSignal]} { set term } else continue }]
 
 # TRUNK AND SLICE TREE

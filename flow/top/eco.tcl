@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source $::env(ROUTED_HOOK)
 open_stage 10_routed
 set reports $build/reports
 set rules $platform/rcx_patterns.rules
@@ -10,7 +11,7 @@ proc worst {kind} {
 }
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage eco_start
 
 # ECO
@@ -22,13 +23,12 @@ set setup_margin 20
 set hold_margin 4
 if {[worst max] < $setup_margin || [worst min] < $hold_margin} {
     remove_fillers
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+    repair_on_routes $setup_margin $hold_margin $rules
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement
 }
-detailed_route -check_only -output_drc $reports/final_drc.rpt
+check_routes $reports/final_drc.rpt
 
 # FINAL DATABASE, DEF AND NETLIST
 # They are written before the last extraction, which drops the router's patches.
@@ -40,6 +40,6 @@ write_verilog $build/final.v
 # ASAP7 has one set of extraction rules, so each corner's SPEF holds the same extraction.
 extract_parasitics -ext_model_file $rules
 write_spef $build/final.spef
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage final
 report_design_area

@@ -1,6 +1,7 @@
 # FINAL REVISION: PORT HOLD ECO ON THE ROUTED TOP
 # Runs after the base's ECO stage and rewrites its outputs.
 source [file join [file dirname [info script]] load.tcl]
+source $::env(ROUTED_HOOK)
 open_stage final
 set reports $build/reports
 set rules $platform/rcx_patterns.rules
@@ -19,20 +20,19 @@ proc worst {kind} {
 set port_hold_ps $::env(PORT_HOLD_EXTRA)
 set outputs [get_ports {gin_ready pout_data* pout_valid}]
 set_output_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_ps}] $outputs
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage final_eco_start
 
 set setup_margin 20
 set hold_margin 4
 if {[worst max] < $setup_margin || [worst min] < $hold_margin} {
     remove_fillers
-    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+    repair_on_routes $setup_margin $hold_margin $rules
     filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
     global_connect
     check_placement
 }
-detailed_route -check_only -output_drc $reports/final_drc.rpt
+check_routes $reports/final_drc.rpt
 
 # FINAL DATABASE, DEF, NETLIST AND PARASITICS
 # The reports that follow are against the top's own constraints again.
@@ -42,6 +42,6 @@ write_verilog $build/final.v
 extract_parasitics -ext_model_file $rules
 write_spef $build/final.spef
 read_built_constraints
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 report_stage final
 report_design_area
