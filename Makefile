@@ -115,18 +115,24 @@ ci:
 	if wait $$mutants; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
 	exit $$status
 
-# Every level of both revisions from a clean checkout to GDS and its whole sign-off, then the
-# project's own checks. The final revision starts from the base's routed layouts. Whole sign-offs
-# run one at a time: a top's beside a slice's, with other runs beside them, ran the 47 GB machine
-# out of memory. The base top's and the final slice's layouts run beside the base slice's
-# sign-off, the final slice's on cores 8 to 14 at the same thread count.
+# Every level of both revisions from a clean checkout to GDS and its whole sign-off with the
+# release bars, then the project's own checks. The final revision starts from the base's routed
+# layouts. Whole sign-offs run one at a time: a top's beside a slice's, with other runs beside
+# them, ran the 47 GB machine out of memory. The other levels' layouts and the base's own checks
+# run beside the base slice's sign-off, on cores 8 to 14 at the same thread counts, and the final
+# revision's own checks beside the final slice's.
+SIGNOFF_BARS ?= --release --record
 signoff:
 	$(MAKE) route-slice views-slice gds-slice
 	status=0; \
 	$(MAKE) signoff-slice & slice=$$!; \
-	$(MAKE) route-top gds-top && $(MAKE) route-slice-final SLICE_CPUS=8-14 || status=1; \
+	{ $(MAKE) route-top gds-top SLICE_CPUS=8-14 TOP_CPUS=8-11 && \
+	  $(MAKE) gds-final SLICE_CPUS=8-14 TOP_CPUS=8-11 && \
+	  $(MAKE) own-checks CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11; } || status=1; \
 	wait $$slice || status=1; \
-	for target in signoff-top signoff-slice-final signoff-top-final own-checks own-checks-final; do \
-	  $(MAKE) $$target || status=1; \
-	done; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-slice-final & slice=$$!; \
+	$(MAKE) own-checks-final CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11 || status=1; \
+	wait $$slice || status=1; \
+	$(MAKE) signoff-top-final || status=1; \
 	exit $$status

@@ -163,7 +163,7 @@ early-slice: $(SLICE_DIR)/placed.def
 
 # The whole sign-off of the routed slice
 signoff-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds
-	signoff run $(SLICE_SIGNOFF) --record --out build/signoff/pme_slice
+	signoff run $(SLICE_SIGNOFF) $(SIGNOFF_BARS) --out build/signoff/pme_slice
 
 # Congestion at the near row's inner edge, from a global route of the placed slice
 groute-slice: $(SLICE_DIR)/placed.odb $(call content,flow/slice/groute.tcl flow/slice/crossing.tcl)

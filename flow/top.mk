@@ -148,4 +148,4 @@ early-top: $(TOP_DIR)/placed.def
 
 # The whole sign-off of the routed top; the slice's own whole run must come first.
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds views-slice
-	signoff run $(TOP_SIGNOFF) --record --out build/signoff/pme_top
+	signoff run $(TOP_SIGNOFF) $(SIGNOFF_BARS) --out build/signoff/pme_top

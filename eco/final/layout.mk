@@ -80,10 +80,10 @@ flow-final: rtl-final
 # The whole sign-off of each level of the final revision, in folders of their own
 signoff-slice-final: rtl-final tb-final
 	$(final_make) $(FINAL_SLICE_DIR)/final.def $(FINAL_SLICE_DIR)/final.gds
-	signoff run signoff/pme_slice_final.toml --record --out build/signoff/pme_slice_final
+	signoff run signoff/pme_slice_final.toml $(SIGNOFF_BARS) --out build/signoff/pme_slice_final
 signoff-top-final: rtl-final tb-final
 	$(final_make) $(FINAL_TOP_DIR)/final.def $(FINAL_TOP_DIR)/final.gds views-slice
-	signoff run signoff/pme_top_final.toml --record --out build/signoff/pme_top_final
+	signoff run signoff/pme_top_final.toml $(SIGNOFF_BARS) --out build/signoff/pme_top_final
 
 # Pictures of the routed final revision, as for the base
 .PHONY: image-final
