@@ -72,6 +72,19 @@ slice-ports-final: rtl-final tb-final
 	taskset -c $(SLICE_PORTS_CPUS) python3 eco/final/slice_ports.py $(SLICE_PORTS_DESIGN) eco/final/pme_slice_ports.sv \
 	  build/final/slice_ports $(SLICE_PORTS_THREADS)
 
+# Every clock gate's enable against the gating rules, in sign-off's bench runs on the RTL with a watcher
+# bound into the design, because sign-off's bench may not reach inside it
+GATE_ENABLES_CPUS    ?= 8-11
+GATE_ENABLES_THREADS ?= 4
+
+.PHONY: gate-enables gate-enables-final
+gate-enables:
+	taskset -c $(GATE_ENABLES_CPUS) python3 checks/gates/gate_enables.py design.json checks/gates/pme_gate_watch.sv \
+	  build/checks/gate_enables $(GATE_ENABLES_THREADS)
+gate-enables-final: rtl-final tb-final
+	taskset -c $(GATE_ENABLES_CPUS) python3 checks/gates/gate_enables.py designs/pme_top_final.json checks/gates/pme_gate_watch.sv \
+	  build/checks_final/gate_enables $(GATE_ENABLES_THREADS)
+
 # MUTANTS
 # The top's draw and the slice's side by side, each on cores of its own with a thread for each core.
 # The check limits its proofs in CPU seconds, and with both levels on three shared cores a slice mutant
@@ -111,7 +124,8 @@ ci:
 	mkdir -p build
 	status=0; \
 	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
-	taskset -c 0-7 $(MAKE) lint model bench bench-final flow-ci flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 || status=1; \
+	taskset -c 0-7 $(MAKE) lint model bench bench-final gate-enables gate-enables-final flow-ci flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 \
+	  GATE_ENABLES_CPUS=0-7 GATE_ENABLES_THREADS=8 || status=1; \
 	if wait $$mutants; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
 	exit $$status
 
