@@ -300,6 +300,86 @@ netlists, which take about 8 minutes. Both figures are at the typical corner,
 where leakage is about a seventh of that at SS. The activity comes through
 the SRAMs' typical-only model, so the figures are estimates.
 
+Clock gate enables
+------------------
+
+Every clock gate sits behind ``pme_clock_gate``: the entry gate of each slice,
+one gate per lane and one for the spectral unit in each slice, and the top's
+crossbar and output-chain gates, 34 in all at ``LANES = 2``. A gate that stays
+open changes no port, so the bench cannot see it, and sign-off's design check
+refuses a bench that reaches inside the design. ``make gate-enables`` therefore
+builds the bench with ``checks/gates/pme_gate_watch.sv`` in Verilator and
+repeats sign-off's eleven runs (``make gate-enables-final``: the final
+revision's twelve). The watcher binds a probe into every ``pme_clock_gate``,
+which reports its enable, and one into every slice, which reports the slice's
+``rst_n``, ``seq_cmd`` and ``seq_done`` ports. A judge bound into the bench
+reads them at each rising ``clk`` edge together with the bench's own view of
+the engine, and holds each enable to these rules:
+
+=======================================================  ===============  =======
+state                                                    gates            enable
+=======================================================  ===============  =======
+core reset, from its 43rd cycle (the minimum length)     every gate       high
+no job, no G load and no reset for more than 64 cycles   every gate       low
+load, G load or unload at the slice                      lanes, spectral  low
+load, G load, spectral sub-passes or unload              crossbar         low
+every command but unload                                 output chain     low
+=======================================================  ===============  =======
+
+A unit's gate is judged from ``L + 2`` cycles (16) after the ``seq_done`` of
+the last command that used the unit, which is the specification's last edge at
+``D + L + 1``, and from 4 cycles after the slice's reset. The top's gates
+follow slice 0's commands, since the slices run in lockstep. A run fails when a
+gate has no rule, when the gate count is not two per slice plus the lanes and
+the top's two, and when no slice probe is attached.
+
+Three windows are left out, because the RTL keeps the gate open there and the
+specification does not allow it as written. They cost power under load only,
+since every gate is closed when the engine is idle. The figures are from
+``+test=workload`` (32x32x16):
+
+- The lanes stay clocked through a transpose that follows an FFT stage, about
+  1,040 cycles in each of the two transpose pairs. The transpose's own writes
+  hold the scheduler's ``pipe_busy`` high, so ``lane_clk_en`` is released only
+  in the gap before transpose B. The flag timing of the final revision
+  (*kirkby-pme specification*, Flag timing) has the lane gate pass its last edge
+  at ``D + L + 1`` before a transpose.
+- The spectral unit stays clocked from spectral 1 until inverse transpose B,
+  through the inverse z pass and transpose A, about 5,200 cycles more than its
+  sub-passes, because FFT stages that follow each other keep ``pipe_busy``
+  high.
+- The crossbar stays clocked through the first FFT stage after the
+  transposes, about 520 cycles twice a job. The sequencer stops it only when
+  the command after transpose B is done.
+
+Seen to fail. We applied each mutant by hand to a scratch copy of the RTL,
+the ones of one slice only in that slice (by ``slice_id``), and ran the check
+on it. The first line of the first failing run:
+
+=========  ==================  ===============================================================================================
+mutant     runs failed         first failure
+=========  ==================  ===============================================================================================
+top 21     11 of 11            ``u_pout.u_gate`` enable 1 with the engine idle for 65 cycles at cycle 129
+top 102    10 of 11            ``u_slice_0.u_spectral_gate`` enable 1 for the spectral unit during unload in slice 0 at cycle 43298,
+                               both lane gates at cycle 43311 (``idle`` passes, since it runs no lane command)
+top 104    11 of 11            ``u_slice_4.u_spectral_gate`` enable 1 for the spectral unit during G load in slice 4 at cycle 651
+slice 30   11 of 11            ``u_slice_0.u_spectral_gate`` enable 1 for the spectral unit during G load in slice 0 at cycle 654
+slice 101  11 of 11            ``u_slice_0.u_spectral_gate`` enable 1 for the spectral unit during G load in slice 0 at cycle 651
+top 16     3 of 11             ``u_xbar.u_gate`` enable 0 after 43 cycles of core reset at cycle 1774 (``reset_core``)
+top 91     3 of 11             ``u_slice_3.g_lane[0].u_lane_gate`` enable 0 after 43 cycles of core reset at cycle 1774
+=========  ==================  ===============================================================================================
+
+The cycles are those of ``+test=workload``, and of ``+test=reset_core`` for
+the two reset mutants, which also fail ``reset_both`` and ``reset_sweep``. A
+copy of the watcher without the slice probes failed every run with
+``gate-enables: FAIL, nothing judged (34 gates, 0 slice probes, ...)``, and a
+missing watcher file fails the build.
+
+On the RTL both revisions pass every run. The base's eleven runs judged 5.1
+million gate samples (79,050 in reset, 1.30 million with the engine idle and
+3.71 million with a unit idle) and took 27 to 29 s of CPU in Verilator, the
+final revision's twelve 32.9 s. CI runs both targets after the benches.
+
 Mutants
 -------
 
@@ -390,11 +470,15 @@ Survivors
 Fifteen mutants survive the last runs, ten of the top and five of the slice,
 and slice mutant 24 where its proof runs out.
 None of them changes a port under any stimulus that the specification allows,
-so none has a test. Five of them only keep a clock gate open: the
-potential-out gate (top 21), the spectral gate (top 104, slice 30 and 101) and
-the lane and spectral gates together (top 102). The others change state that
-every use reloads first, a bit or a read that nothing uses, or a command that
-the sequencer never sends.
+so the bench has no test for them. Five of them only keep a clock gate open:
+the potential-out gate (top 21), the spectral gate (top 104, slice 30 and 101)
+and the lane and spectral gates together (top 102). Two keep a gate from
+opening in a core reset (top 16 and 91). ``make gate-enables`` catches these
+seven (Clock gate enables). They stay survivors in sign-off's counts, because
+the check's mutated design is flattened and its bench may not reach inside the
+design, so no bench that it runs can see a gate's enable. The others change
+state that every use reloads first, a bit or a read that nothing uses, or a
+command that the sequencer never sends.
 
 We traced each one in the RTL, and then compared each with the unmutated
 design in a scratch copy of the bench, built from the check's own mutated
@@ -413,25 +497,25 @@ mutant     change                                              why no port shows
 =========  ==================================================  ==================================================================================
 top 4      ``output_done`` of the sequencer resets to 1        it is read only in the flush phase, which only a job reaches, and the start of every job clears it
 top 16     the crossbar's reset stuck low, so it is neither    words left in it by a core reset leave in the first three gated cycles of the next forward transpose A, whose clear also
-           reset nor clocked during a core reset               restarts the count; a slice writes a received word only in its own slot, 9 cycles after its own read, which the real word fills
-top 21     the potential-out gate always on                    power only: no slice sends outside an unload, and the gate closes after the job's last beat, when every register of the path holds its idle value; from a random start ``pout_data`` differs during the power-up reset, with ``pout_valid`` low
+           reset nor clocked during a core reset               restarts the count; a slice writes a received word only in its own slot, 9 cycles after its own read, which the real word fills; caught by ``gate-enables`` in reset
+top 21     the potential-out gate always on                    power only: no slice sends outside an unload, and the gate closes after the job's last beat, when every register of the path holds its idle value; from a random start ``pout_data`` differs during the power-up reset, with ``pout_valid`` low; caught by ``gate-enables`` while idle
 top 22     the drain after a transpose ignores its write in    a transpose writes in one unbroken run, 9 cycles behind its reads and as long as they are (at least 256); the first stages
            stage 0 and the first stages of its delay line      alone hold a write only in the run's first cycles, while the transpose is still reading, and the drain is read only when the next command is taken
-top 91     lane 0 of slice 3 not clocked during a core reset   a lane that runs at the reset is clocked once more, because its enable register clears on that edge, and takes the reset; a lane that is off has drained, or after power-up holds a start state that leaves its pipeline ahead of the first real word; writes are timed by the scheduler alone
+top 91     lane 0 of slice 3 not clocked during a core reset   a lane that runs at the reset is clocked once more, because its enable register clears on that edge, and takes the reset; a lane that is off has drained, or after power-up holds a start state that leaves its pipeline ahead of the first real word; writes are timed by the scheduler alone; caught by ``gate-enables`` in reset
 top 93     channel 5 of slice 1 reads its grid-B bank on       a write in the same cycle keeps its address and write enable, so no word changes, and ``rdata1_q`` loads one cycle after a grid-B read, before a later read can change the macro's output
            every read
 top 96     channel 8 of slice 4 loads ``rdata0_q`` on every    the bus takes ``rdata0_q`` only while ``side_4`` is 0, and ``side_4`` loads with it on every read, so the bus word is the same in every cycle
            read
 top 100    ``c_n`` of slice 1 loaded in every cycle            it follows the size field of the slice's command register, which changes only when a command arrives; the scheduler takes each command in the next cycle, since commands arrive only while it is idle, and both designs then load the same value
-top 102    slice 0's lane and spectral clock enables stay on   power only: the lanes and the spectral unit are pipelines whose registers load under their own valids, and a write slot takes only the word of its own read
-top 104    slice 4's spectral clock always on                  power only: the lanes read the spectral unit's outputs only in the spectral sub-passes, and its G register loads only under a G read
+top 102    slice 0's lane and spectral clock enables stay on   power only: the lanes and the spectral unit are pipelines whose registers load under their own valids, and a write slot takes only the word of its own read; caught by ``gate-enables`` in unload
+top 104    slice 4's spectral clock always on                  power only: the lanes read the spectral unit's outputs only in the spectral sub-passes, and its G register loads only under a G read; caught by ``gate-enables`` in a G load
 slice 19   bit 95 of G channel 9's write data inverted         bit 31 of a G value, one of the bits 31:23 that are ignored; the lane takes bits 22:0 alone
 slice 24   address bit 0 of an FFT read not set when ``e`` is  a survivor only in runs where its proof runs out (above); bank and row come from other bits, and the x twiddles of the two
            0                                                   stages with ``e = 0`` do not depend on bit 0
-slice 30   the spectral clock on in every command              power only, as top 104
+slice 30   the spectral clock on in every command              power only, as top 104; caught by ``gate-enables`` in a G load
 slice 33   ``prev_fft`` loaded in every running cycle but the  a command runs at least 64 cycles and does not change while it runs, so the value at the finish is the same
            last
-slice 101  the spectral clock enable's first term stuck high   power only, as top 104
+slice 101  the spectral clock enable's first term stuck high   power only, as top 104; caught by ``gate-enables`` in a G load
 slice 102  a command with operation 0 accepted                 the sequencer starts every job and influence load at operation 1 or 2 and steps only through 1 to 8; a slice that took operation 0 would never finish
 =========  ==================================================  ==================================================================================
 
@@ -447,6 +531,13 @@ top    control  14 of 20  91, 93, 96, 100, 102, 104
 slice  all      27 of 30  19, 30, 33
 slice  control  18 of 20  101, 102
 =====  =======  ========  =========================
+
+We ran both draws again once ``gate-enables`` was in place, with the bench
+unchanged, the top's on five cores (1,536 s) and then the slice's (446 s).
+The top gave the same 26 of 30 and 14 of 20 with the same survivors. The
+slice gave 26 of 30 and 18 of 20, because the proof that sets mutant 24 aside
+ran out again while other jobs shared the machine, as in mutants_ci_1. Both
+draws are still on their bars, and the gate check adds no catch to them.
 
 The eleven bench runs took 30.7 s of CPU together in the last bench check, on
 a loaded machine, against the limit of 40 s. No run was added for the
