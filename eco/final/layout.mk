@@ -14,6 +14,9 @@ BASE_TOP_DIR    = build/pme_top
 FINAL_SLICE_DENSITY   ?= 0.76
 FINAL_UTIL_FLOORPLAN  ?= 0.66
 FINAL_UTIL_PLACED     ?= 0.76
+
+# The final top's register branch line (um), against the base's TOP_CLOCK_LINE_REACH
+FINAL_CLOCK_LINE_REACH ?= 150
 final_make = $(MAKE) SLICE_DIR=$(FINAL_SLICE_DIR) TOP_DIR=$(FINAL_TOP_DIR) SLICE_FILES='$(FINAL_RTL)' \
 	SLICE_DENSITY=$(FINAL_SLICE_DENSITY) SLICE_UTIL_FLOORPLAN=$(FINAL_UTIL_FLOORPLAN) \
 	SLICE_UTIL_PLACED=$(FINAL_UTIL_PLACED) SLICE_SIGNOFF=signoff/pme_slice_final.toml \
@@ -54,13 +57,24 @@ $(TOP_DIR)/1_floorplan.odb: $(TOP_SYNTH) $(TOP_SLICE_LEF) $(FINAL_TOP_DIR)/base/
 $(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb
 	cp $< $@
 
-# The last stage is the base's ECO followed by a port hold ECO of the final revision's own, which
-# holds the output ports this much more (ps).
-FINAL_PORT_HOLD ?= 48
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb \
-		$(call content,flow/top/eco.tcl flow/top/final_eco.tcl $(ROUTED_HOOK) $(top_stage))
+# The final slices' registers sit about 20 ps later than the base's behind the slice pins, at SS and
+# FF alike, so the top's register branch takes a longer wire line (um) than the base's 140 um. Set
+# from routed runs (run record Final top clock line). The tree is built again when it changes.
+TOP_CLOCK_LINE_REACH = $(FINAL_CLOCK_LINE_REACH)
+$(TOP_DIR)/7_cts.odb: $(call content,eco/final/layout.mk)
+
+# The last stage is the base's ECO, then flat timing of both routed levels at FF reads the hold at
+# the core clock's outputs, and a port hold ECO of the final revision's own holds each output by
+# what flat timing reads it short of the top's own figure.
+FINAL_FLAT_PORTS = $(TOP_DIR)/reports/flat_ports_fast.txt
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(SLICE_DIR)/final.v \
+		$(call content,flow/top/eco.tcl flow/top/flat_ports.tcl flow/top/final_eco.tcl $(ROUTED_HOOK) $(top_stage))
 	$(call top_corner_run,11_eco,eco)
-	export PORT_HOLD_EXTRA=$(FINAL_PORT_HOLD); $(call top_corner_run,12_final_eco,final_eco)
+	taskset -c $(TOP_CPUS) env LIB_FILES='$(call asap7_libs,FF,$(TOP_VTS))' SLICE_NETLIST=$(SLICE_DIR)/final.v \
+		SLICE_SPEF=$(SLICE_DIR)/final_fast.spef TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+		TOP_SDC=$(TOP_SDC) FLAT_PORTS_OUT=$(FINAL_FLAT_PORTS) $(pnr_run) flow/top/flat_ports.tcl 2>&1 \
+		| tee $(TOP_DIR)/logs/11_flat_ports.log; test $${PIPESTATUS[0]} -eq 0
+	export FLAT_PORTS=$(FINAL_FLAT_PORTS); $(call top_corner_run,12_final_eco,final_eco)
 endif
 
 # STEPS

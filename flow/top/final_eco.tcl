@@ -14,13 +14,30 @@ proc worst {kind} {
 
 # OUTPUT PORT HOLD
 # The output ports' budget counts from the mean register arrival. Here that mean is over the top's
-# own registers, but over both levels it is the slices', which sit later at FF with the final slice:
-# flat timing read 37 to 43 ps less hold at these ports than this stage did. They hold that much
-# more here, with margin; they have over 80 ps of setup to give at SS.
-set port_hold_ps $::env(PORT_HOLD_EXTRA)
+# own registers, but over both levels the slices' registers set it. Each core-clock output therefore
+# holds here by what flat timing of both routed levels read it short of this stage's own figure, so
+# that the repair's margin stands over both levels too.
+set flat_slack {}
+set channel [open $::env(FLAT_PORTS)]
+foreach line [split [string trim [read $channel]] \n] { dict set flat_slack {*}$line }
+close $channel
 set outputs [get_ports {gin_ready pout_data* pout_valid}]
-set_output_delay {*}[at_mean_arrival clk] -min [expr {-$port_hold_ps}] $outputs
+if {[dict size $flat_slack] != [llength $outputs]} {
+    error "final eco: flat hold for [dict size $flat_slack] of [llength $outputs] outputs"
+}
 extract_for_timing $rules
+set widest 0.0
+set held 0
+foreach end [find_timing_paths -path_delay min -to $outputs -group_path_count 1000 -endpoint_path_count 1] {
+    set port [get_full_name [get_property $end endpoint]]
+    set gap [expr {[get_property $end slack] - [dict get $flat_slack $port]}]
+    if {$gap > 0} {
+        set_output_delay {*}[at_mean_arrival clk] -min [expr {-$gap}] [get_property $end endpoint]
+        set widest [expr {max($widest, $gap)}]
+        incr held
+    }
+}
+puts [format "final eco: %d outputs held by what flat timing reads them short, at most %.1f ps" $held $widest]
 report_stage final_eco_start
 
 set setup_margin 20
