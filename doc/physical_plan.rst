@@ -458,13 +458,17 @@ cells are placed anew, since the patch touches all 16 lanes.
   paths were the input register's clock-gate enables from ``gin_valid``, not
   the lanes. The slice's ECO stage gives those five gates the SLVT flavour of
   the same footprint.
-- With the final slices the top's registers no longer match the slices' at
-  FF (the clock line was tuned on the base), and flat timing read the top's
-  core-clock outputs 37 to 43 ps short of hold. The top's ECO stage holds
-  those outputs 48 ps more than its own constraints ask; they give up about
-  66 ps of their setup at SS and keep 37.9 ps.
+- The final slices clock their registers about 20 ps later behind their
+  pins than the base's, at SS and FF alike, so the top's register branch
+  takes a 150 um wire line against the base's 140 um. The top's registers
+  then sit 1.3 ps (SS) and 6.2 ps (FF) ahead of the slices' in flat timing.
+- The few picoseconds left at the core-clock outputs are mended by the top's
+  last ECO stage, which holds each output by what flat timing of both routed
+  levels at FF reads it short of the top's own figure (at most 33.4 ps), and
+  repairs to the usual margin.
 
-Figures and runs are in the run record *Final revision layout ECO*.
+Figures and runs are in the run records *Final revision layout ECO* and
+*Final top clock line*.
 
 Crossbar
 ~~~~~~~~

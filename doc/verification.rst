@@ -749,7 +749,9 @@ places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of t
 
 The first routed final layouts missed flat hold by 7.6 ps at ``pout_data`` at
 FF: the port's reference comes from the slices' registers, which the final
-slice clocks later at FF than the top's own registers follow. The top's port
-hold ECO stage now holds its core-clock outputs 48 ps more than the top's own
-constraints ask, and flat timing passes with +7.0 ps. Register paths across
-the levels pass within the same run; their worst was not read separately.
+slice clocks later than the top's own registers follow. The final top's clock
+line was retuned (150 um), and its last ECO stage holds each core-clock output
+by what flat timing of both routed levels reads it short; flat timing then
+passes with +3.0 ps setup and +4.3 ps hold (run record *Final top clock
+line*). Register paths across the levels pass within the same run; their
+worst was not read separately.
