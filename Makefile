@@ -142,11 +142,11 @@ signoff:
 	$(MAKE) signoff-slice & slice=$$!; \
 	{ $(MAKE) route-top gds-top SLICE_CPUS=8-14 TOP_CPUS=8-11 && \
 	  $(MAKE) gds-final SLICE_CPUS=8-14 TOP_CPUS=8-11 && \
-	  $(MAKE) own-checks CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11; } || status=1; \
+	  $(MAKE) own-checks gate-enables CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11; } || status=1; \
 	wait $$slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-slice-final & slice=$$!; \
-	$(MAKE) own-checks-final CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11 || status=1; \
+	$(MAKE) own-checks-final gate-enables-final CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11 || status=1; \
 	wait $$slice || status=1; \
 	$(MAKE) signoff-top-final || status=1; \
 	exit $$status
