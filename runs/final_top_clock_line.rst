@@ -75,6 +75,16 @@ hold on its own constraints::
     flat-timing: PASS, worst setup slack 3.0 ps (func slow, TNS 0.0), worst hold slack 4.3 ps (func fast, TNS 0.0), 6 sessions
     clock-tree: PASS, insertion at most 609.9 ps (func slow, limit 650), skew at most 59.9 ps (func slow, limit 120)
 
+The final ECO stops when the flat figures do not cover every core-clock
+output. Fed a copy of the flat report with its last line cut, it failed::
+
+    Error: final_eco.tcl, 27 final eco: flat hold for 257 of 258 outputs
+
+Sign-off's timing groups on final_top_4 (``--only slack,electrical,frozen``)
+passed: setup +29.6 ps at SS (``pout_ready`` to ``u_pout.skid_select[3]``),
+hold +10.1 ps at FF, output hold +60.5 ps at FF and output setup +129.7 ps
+at SS, with the pins, pin order and outline frozen.
+
 Skew
 ----
 

@@ -38,3 +38,8 @@ final_top_signoff_1,pme_top_final,sign-off,0.0416,0.000,0.0099,0,0,7401,release_
 final_slice_release_1,pme_slice_final,release sign-off,0.0091,0.000,0.0031,0,0,9017,release_1_0.rst
 top_release_1,pme_top,release sign-off,0.0245,0.000,0.0105,0,0,,release_1_0.rst
 slice_release_1,pme_slice,release sign-off,0.0020,0.000,0.0053,0,0,8667,release_1_0.rst
+line_140,pme_top_final,final after ECO (no port ECO),0.0379,0.000,0.0118,,0,,final_top_clock_line.rst
+line_140_b,pme_top_final,final after ECO (no port ECO),0.0206,0.000,0.0112,,0,,final_top_clock_line.rst
+line_160,pme_top_final,final after ECO (no port ECO),0.0215,0.000,0.0105,,0,,final_top_clock_line.rst
+line_150,pme_top_final,final after ECO (no port ECO),0.0236,0.000,0.0109,,0,,final_top_clock_line.rst
+final_top_4,pme_top_final,final after flat port hold ECO,0.0236,0.000,0.0109,,0,,final_top_clock_line.rst
