@@ -130,12 +130,13 @@ ci:
 	exit $$status
 
 # Every level of both revisions from a clean checkout to GDS and its whole sign-off with the
-# release bars, then the project's own checks. The final revision starts from the base's routed
+# release bars, then the project's own checks. The sign-off command refuses to record in a release
+# run, which compares the figures with runs/signoff.csv: a run with SIGNOFF_BARS=--record writes them. The final revision starts from the base's routed
 # layouts. Whole sign-offs run one at a time: a top's beside a slice's, with other runs beside
 # them, ran the 47 GB machine out of memory. The other levels' layouts and the base's own checks
 # run beside the base slice's sign-off, on cores 8 to 14 at the same thread counts, and the final
 # revision's own checks beside the final slice's.
-SIGNOFF_BARS ?= --release --record
+SIGNOFF_BARS ?= --release
 signoff:
 	$(MAKE) route-slice views-slice gds-slice
 	status=0; \
