@@ -48,3 +48,9 @@ pme_top_final      ``b5c5270ea07bd7669d9838dfb928eb48``  before the hooks only, 
 A fresh clone at 664941e (before the hooks) rebuilt all four levels to the
 same four DEFs. The final top was not rebuilt with the hooks on its old clock
 line, because its clock line changed next (run record *Final top clock line*).
+
+The release run's clean clone at c1e1c3b, with the hooks and the final top's
+new line, gave the same DEFs for the base slice, the base top and the final
+slice as above, and for the final top the working tree's
+``4b2add435badb473df32ec05e97073bb`` (final_top_4). Its base slice GDS equals
+the working tree's merge of the same DEF (SHA-256 ``1faab04d...a830e``).
