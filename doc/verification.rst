@@ -265,9 +265,11 @@ Seen to fail:
 Last run
 --------
 
-Run in the release run of the base revision (runs/release_base.rst), on the
-routed slice and the routed top (``final.odb`` of each, extracted), after the
-top's register branch was given its wire line (runs/top_clock_line.rst).
+Run in the release run of 1.0 (run record *Release 1.0, one clean run*), on
+the routed slice and the routed top (``final.odb`` of each, extracted), after
+the top's register branch was given its wire line (run record *Top register
+branch against the slices across corners*). The figures equal those of the
+base's own release run (run record *Release run of the base revision*).
 
 =============  =======  ==============================================================
 check          verdict  figures
@@ -279,6 +281,7 @@ clock-tree     PASS     insertion 598.0 ps (func, slow), skew 38.0 ps (func, fas
 utilization    PASS     58.5% at the floorplan, 66.1% at the end, channels 10.10 um
 slvt-share     PASS     slice 10.0%, top 20.3%, both levels 11.0%
 idle-power     PASS     4.85 mW idle against 282.34 mW at full load, 1.7%, estimate
+gate-enables   PASS     11 of 11 bench runs
 =============  =======  ==============================================================
 
 Before the wire line, flat timing missed hold by 17.6 ps at 255 of the top's
@@ -725,10 +728,11 @@ In both the bench itself stopped at its read of EXP_A after power-up.
 Last run of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run (run record *Release run 1.0, both revisions*) ran ``make
-own-checks`` and ``make own-checks-final`` in a clean clone after both
-revisions were laid out, the final one with its two ECO stages (run record
-*Final revision layout ECO*):
+The release run (run record *Release 1.0, one clean run*) ran ``make
+own-checks-final`` and ``make gate-enables-final`` in a clean clone at commit
+c1e1c3b after both revisions were laid out, the final one with its two ECO
+stages and the retuned clock line (run records *Final revision layout ECO*,
+*Final top clock line*):
 
 =============  =======  ========================================================================
 check          verdict  figures
@@ -736,15 +740,16 @@ check          verdict  figures
 scan-shift     PASS     slice 2 chains (6030, 6030); top 19 chains, all 106,666 flops
 xcheck         PASS     2,430 core and 173 APB cycles after reset, none unknown, scale flags and
                         exponents included (``xcheck-scaling``)
-flat-timing    PASS     setup +3.0 ps (func, slow); hold +7.0 ps (func, fast)
-clock-tree     PASS     insertion 610.6 ps (func, slow), skew 60.1 ps (func, slow)
+flat-timing    PASS     setup +3.0 ps (func, slow); hold +4.3 ps (func, fast)
+clock-tree     PASS     insertion 609.9 ps (func, slow), skew 59.9 ps (func, slow)
 utilization    PASS     61.7% at the floorplan (64% +/- 3), 68.7% at the end, channels 10.10 um
-slvt-share     PASS     slice 8.7%, top 21.2%, both levels 9.8%
-idle-power     PASS     4.95 mW idle against 293.12 mW at full load, 1.7%, 218 of 218 root gates
+slvt-share     PASS     slice 8.7%, top 20.0%, both levels 9.8%
+idle-power     PASS     4.92 mW idle against 293.05 mW at full load, 1.7%, 218 of 218 root gates
                         clocked, estimate
 places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of the slice, and 8
                         slices, 643 pins, 196,346 supply wires and the die of the top, as in the
                         base
+gate-enables   PASS     12 of 12 bench runs
 =============  =======  ========================================================================
 
 The first routed final layouts missed flat hold by 7.6 ps at ``pout_data`` at
