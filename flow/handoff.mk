@@ -45,14 +45,17 @@ handoff_session = mkdir -p $(@D) $(HANDOFF_LOGS) && $(1) PLATFORM_DIR=$(PLATFORM
 	taskset -c $(HANDOFF_CPUS) env $(pnr_run) flow/handoff/$(2).tcl 2>&1 | tee $(HANDOFF_LOGS)/$(notdir $@).log; \
 	test $${PIPESTATUS[0]} -eq 0 && test -s $@.next && mv $@.next $@
 
-# A GDS older than its DEF was merged from an earlier layout and is refused.
-handoff_gds = test $< -nt $(word 2,$^) || { echo "handoff: $< is older than $(word 2,$^)"; exit 1; }; $(handoff_copy)
+# A GDS older than the last change of its DEF's content was merged from an earlier layout and is
+# refused. The DEF's content stamp is the one that the merge itself follows.
+handoff_def_stamp = $(call content,$(patsubst $(CURDIR)/%,%,$(1))/final.def)
+handoff_gds = test $< -nt $(word 2,$^) || { echo "handoff: $< is older than the content of its DEF"; exit 1; }; \
+	$(handoff_copy)
 
 # SLICE
 # The slice flow writes the abstract and the timing views, each corner in a session of its own and
 # from constraints without the input drivers. Those sessions also write the netlist that they read,
 # which must equal the routed one, so that views of an earlier layout are refused.
-$(handoff_slice).gds: $(HANDOFF_SLICE)/final.gds $(HANDOFF_SLICE)/final.def
+$(handoff_slice).gds: $(HANDOFF_SLICE)/final.gds $(call handoff_def_stamp,$(HANDOFF_SLICE))
 	$(handoff_gds)
 handoff_slice_view = cmp $(HANDOFF_SLICE)/views/pme_slice.v $(HANDOFF_SLICE)/final.v && $(handoff_copy)
 $(handoff_slice).lef: $(HANDOFF_SLICE)/views/pme_slice.lef $(HANDOFF_SLICE)/views/pme_slice.v $(HANDOFF_SLICE)/final.v
@@ -75,7 +78,7 @@ $(call handoff_each,$(handoff_slice),$(HANDOFF_MODES),.sdc): $(handoff_slice)_%.
 # TOP
 # The top writes one extraction, because ASAP7 has one set of extraction rules, and each corner's
 # SPEF holds it.
-$(handoff_top).gds: $(HANDOFF_TOP)/final.gds $(HANDOFF_TOP)/final.def
+$(handoff_top).gds: $(HANDOFF_TOP)/final.gds $(call handoff_def_stamp,$(HANDOFF_TOP))
 	$(handoff_gds)
 # The abstract's supply pins include the top straps, where the bumps land.
 HANDOFF_TOP_STRAPS ?= M9

@@ -54,3 +54,21 @@ new line, gave the same DEFs for the base slice, the base top and the final
 slice as above, and for the final top the working tree's
 ``4b2add435badb473df32ec05e97073bb`` (final_top_4). Its base slice GDS equals
 the working tree's merge of the same DEF (SHA-256 ``1faab04d...a830e``).
+
+Hand-off guard
+--------------
+
+``make handoff`` refused a GDS older than its DEF by date. With the GDS now
+merged only on a change of content, a DEF written again with the same
+content left the GDS older, and the working tree's hand-off stopped::
+
+    handoff: /work/main/build/pme_slice/final.gds is older than /work/main/build/pme_slice/final.def
+
+The guard now compares the GDS with the DEF's content stamp, which the merge
+itself follows. The same GDS then passed, and with the stamp dated as after
+a change of content it was refused again::
+
+    handoff: /work/main/build/pme_slice/final.gds is older than the content of its DEF
+
+The release run's hand-off ran in a clean clone before this change, where
+every GDS was merged after its DEF, so it is not affected.
