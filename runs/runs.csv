@@ -43,3 +43,7 @@ line_140_b,pme_top_final,final after ECO (no port ECO),0.0206,0.000,0.0112,,0,,f
 line_160,pme_top_final,final after ECO (no port ECO),0.0215,0.000,0.0105,,0,,final_top_clock_line.rst
 line_150,pme_top_final,final after ECO (no port ECO),0.0236,0.000,0.0109,,0,,final_top_clock_line.rst
 final_top_4,pme_top_final,final after flat port hold ECO,0.0236,0.000,0.0109,,0,,final_top_clock_line.rst
+slice_release_2,pme_slice,release sign-off,0.0020,0.000,0.0053,0,0,8667,release_1_0_clean.rst
+top_release_2,pme_top,release sign-off,0.0245,0.000,0.0105,0,0,7187,release_1_0_clean.rst
+final_slice_release_2,pme_slice_final,release sign-off,0.0091,0.000,0.0031,0,0,9017,release_1_0_clean.rst
+final_top_release_2,pme_top_final,release sign-off,0.0296,0.000,0.0101,0,0,7390,release_1_0_clean.rst
