@@ -1,0 +1,29 @@
+kind = "block"
+kit = "asap7"
+cells = 68000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.666
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.021]
+
+[[goal]]
+figure = "die_area_um2"
+max = 42092.1
