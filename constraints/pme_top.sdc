@@ -5,10 +5,14 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CLOCKS
+# The base's core period is 709 ps; the 1.5 GHz speed grade gives 666 ps through PME_PERIOD_PS, in the
+# flow's environment and in its sign-off configuration's mode variables.
+set core_period 709
+if {[info exists ::env(PME_PERIOD_PS)]} { set core_period $::env(PME_PERIOD_PS) }
 if {$mode eq "shift"} {
     create_clock -name clk -period 10000 [get_ports clk]
 } else {
-    create_clock -name clk -period 709 [get_ports clk]
+    create_clock -name clk -period $core_period [get_ports clk]
 }
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 21 [all_clocks]
@@ -96,7 +100,7 @@ if {$mode eq "shift"} {
 # bounded instead of timed to a clock edge. rst_n gets two core periods, because it crosses about
 # 640 um from the north pin to the east and west stream pins; presetn gets half the APB period, which
 # leaves apb_pready 1 ns inside its 4.0 ns output budget.
-set_max_delay 1418 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
@@ -109,7 +113,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 if {$mode eq "shift"} {
     set crossing_bound 10000
 } else {
-    set crossing_bound 709
+    set crossing_bound $core_period
 }
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
