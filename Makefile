@@ -21,6 +21,7 @@ include tools/equiv.mk
 include eco/final/rtl.mk
 include eco/final/layout.mk
 include eco/final/checks.mk
+include flow/speed.mk
 include flow/handoff.mk
 
 .PHONY: lint model bench mutants ci signoff
@@ -106,8 +107,8 @@ mutants:
 # A level's gate fails on router violations or negative slack that signoff/pending doesn't list, and
 # its routed netlist is then proved equal to the RTL.
 flow-ci:
-	$(MAKE) route-slice views-slice check-slice early-slice gate-slice equiv-slice equiv-slice-routed
-	$(MAKE) route-top check-top early-top gate-top equiv-top-routed
+	$(MAKE) route-slice views-slice check-slice early-slice gate-slice equiv-slice equiv-slice-routed prune-slice
+	$(MAKE) route-top check-top early-top gate-top equiv-top-routed prune-top
 
 .PHONY: gate-slice gate-top
 SLICE_LEVEL ?= pme_slice
@@ -117,16 +118,39 @@ gate-slice: $(SLICE_DIR)/final.def flow/gate.py signoff/pending
 gate-top: $(TOP_DIR)/final.def flow/gate.py signoff/pending
 	python3 flow/gate.py $(TOP_LEVEL) $(TOP_DIR)/reports signoff/pending
 
-# The mutants start first and keep cores 8 to 14. Everything else stays on 0 to 7: the base's slice
-# and top, then the final revision's, which starts from them. The top's layout moves there from 8-11
-# and the routed netlists' proofs from 12-14, each onto cores that the jobs before it have left.
+# STAGE DATABASES
+# Once a level's routed netlist is proved, CI deletes its stage databases; the final database, DEF,
+# netlist, parasitics and views stay. They are secondary files, so their absence rebuilds nothing.
+SLICE_STAGE_DBS = floorplan grid scan global stitch placed cts repaired grouted routed
+TOP_STAGE_DBS   = 1_floorplan 2_pins 3_pdn 3_scan 4_global 4_stitch 4_place 5_repair 6_detail 7_cts 8_repaired 9_grouted 10_routed
+.SECONDARY: $(foreach dir,build/pme_slice $(FINAL_DIR)/pme_slice $(S1500_SLICE_DIR),$(foreach db,$(SLICE_STAGE_DBS),$(dir)/$(db).odb)) \
+	$(foreach dir,build/pme_top $(FINAL_DIR)/pme_top $(S1500_TOP_DIR),$(foreach db,$(TOP_STAGE_DBS),$(dir)/$(db).odb))
+.PHONY: prune-slice prune-top
+prune-slice:
+	rm -f $(foreach db,$(SLICE_STAGE_DBS),$(SLICE_DIR)/$(db).odb)
+prune-top:
+	rm -f $(foreach db,$(TOP_STAGE_DBS),$(TOP_DIR)/$(db).odb)
+
+# The base's levels come first on cores 0 to 7, then the lint, model, benches and the final revision,
+# which starts from the base's routed levels. The mutants start at once on cores 8 to 14; the speed
+# grade follows them there, once the base's routed levels that it starts from are proved
+# (build/base_routed.done). The speed grade shares the base's bench, coverage and mutants, since its
+# RTL and bench are the same files. Each level's stage databases go once its netlist is proved.
 ci:
 	mkdir -p build
+	rm -f build/base_routed.done
 	status=0; \
-	$(MAKE) mutants > build/mutants.log 2>&1 & mutants=$$!; \
-	taskset -c 0-7 $(MAKE) lint model bench bench-final gate-enables gate-enables-final flow-ci flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 \
+	{ $(MAKE) mutants > build/mutants.log 2>&1; echo $$? > build/mutants.rc; \
+	  waited=0; while [ ! -e build/base_routed.done ] && [ $$waited -lt 3600 ]; do sleep 10; waited=$$((waited + 10)); done; \
+	  test -e build/base_routed.done && grep -qx ok build/base_routed.done && \
+	  $(MAKE) flow-1500-ci SLICE_CPUS=8-14 TOP_CPUS=8-11 EQUIV_ROUTED_CPUS=12-14 > build/flow-1500.log 2>&1; } & side=$$!; \
+	{ taskset -c 0-7 $(MAKE) flow-ci TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 && echo ok > build/base_routed.done || echo failed > build/base_routed.done; } ; \
+	grep -qx ok build/base_routed.done || status=1; \
+	taskset -c 0-7 $(MAKE) lint model bench bench-final gate-enables gate-enables-final flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 \
 	  GATE_ENABLES_CPUS=0-7 GATE_ENABLES_THREADS=8 || status=1; \
-	if wait $$mutants; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
+	wait $$side || { status=1; echo "speed grade failed or did not start:"; tail -30 build/flow-1500.log; }; \
+	if [ "$$(cat build/mutants.rc)" = 0 ]; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
+	grep -E "^(gate|equiv|flow)|PASS|FAIL" build/flow-1500.log | tail -20; \
 	exit $$status
 
 # Every level of both revisions from a clean checkout to GDS and its whole sign-off with the
