@@ -9,13 +9,18 @@ HANDOFF_THREADS ?= 2
 handoff_make = $(MAKE) --no-print-directory handoff-views handoff-check HANDOFF_REVISION=$(1) \
 	HANDOFF_SLICE=$(CURDIR)/$(2)/pme_slice HANDOFF_TOP=$(CURDIR)/$(2)/pme_top
 
-.PHONY: handoff handoff-base handoff-final handoff-views handoff-check
+.PHONY: handoff handoff-base handoff-final handoff-1500 handoff-views handoff-check
 handoff:
-	status=0; $(MAKE) handoff-base || status=1; $(MAKE) handoff-final || status=1; exit $$status
+	status=0; $(MAKE) handoff-base || status=1; $(MAKE) handoff-final || status=1; $(MAKE) handoff-1500 || status=1; \
+	exit $$status
 handoff-base:
 	$(call handoff_make,base,build)
 handoff-final:
 	$(call handoff_make,final,$(FINAL_DIR))
+# The speed grade's views come from its constraints at its period and port shares.
+handoff-1500:
+	$(call handoff_make,1500,$(S1500_DIR)) PME_PERIOD_PS=$(S1500_PERIOD_PS) PME_PORT_SHARE=$(S1500_PORT_SHARE) \
+		PME_RESET_SHARE=$(S1500_RESET_SHARE) PME_PORT_SHARES='$(S1500_PORT_SHARES)' HANDOFF_PERIOD_PS=$(S1500_PERIOD_PS)
 
 ifdef HANDOFF_REVISION
 HANDOFF_OUT   = $(HANDOFF_DIR)/$(HANDOFF_REVISION)

@@ -6,7 +6,8 @@ import klayout.db as gds
 
 LEVELS = ("pme_slice", "pme_top")
 CORNERS = {"slow": (0.63, 100.0), "typical": (0.70, 25.0), "fast": (0.77, 0.0)}
-PERIODS = {"func": 709.0, "shift": 10000.0}
+# The core clock's period in function: the base's, or the speed grade's from the hand-off's make
+PERIODS = {"func": float(os.environ.get("HANDOFF_PERIOD_PS", "709")), "shift": 10000.0}
 SLICES_IN_TOP = 8
 BLACK_BOXES = {"fakeram_256x128"}
 
