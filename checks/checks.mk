@@ -153,11 +153,11 @@ CHECK_POWER = $(CHECK_FLAT)/power
 $(CHECK_POWER)/%.tsv: $(CHECK_SLICE).v $(CHECK_SLICE).spef $(CHECK_TOP).v $(CHECK_TOP).spef $(CHECK_CELLS) $(CHECK_SRAM) \
 		$(CHECK_BENCH) $(CHECK_TB) checks/power/window.tcl checks/power/saif_pins.tcl checks/power/power.tcl
 	mkdir -p $(@D)
-	$(check_run) $(call check_sim,$(CHECK_BENCH),,pme_tb,+test=$*) > $(CHECK_POWER)/$*.rtl.log 2>&1 \
+	$(check_run) $(call check_sim,$(CHECK_BENCH),,pme_tb,+test=$* $(CHECK_PLUSARGS)) > $(CHECK_POWER)/$*.rtl.log 2>&1 \
 		|| { tail -5 $(CHECK_POWER)/$*.rtl.log; exit 1; }
 	window=$$(tclsh checks/power/window.tcl $* $(CHECK_POWER)/$*.rtl.log) || exit 1; \
 	set -- $$window; \
-	$(check_run) $(call check_sim_gates,,$(CHECK_CELLS) $(CHECK_SRAM) $(CHECK_SLICE).v $(CHECK_TOP).v $(CHECK_TB),pme_tb,+test=$* \
+	$(check_run) $(call check_sim_gates,,$(CHECK_CELLS) $(CHECK_SRAM) $(CHECK_SLICE).v $(CHECK_TOP).v $(CHECK_TB),pme_tb,+test=$* $(CHECK_PLUSARGS) \
 		$(call check_activity,pme_tb.dut,$(CHECK_POWER)/$*.saif,$$1,$$(($$2 + 1000)))) > $(CHECK_POWER)/$*.gates.log 2>&1; \
 	if grep -q "BENCH FAIL" $(CHECK_POWER)/$*.gates.log; then grep "BENCH FAIL" $(CHECK_POWER)/$*.gates.log; exit 1; fi
 	window=$$(tclsh checks/power/window.tcl $* $(CHECK_POWER)/$*.rtl.log $(CHECK_POWER)/$*.gates.log) || exit 1; \
@@ -170,6 +170,9 @@ $(CHECK_POWER)/%.tsv: $(CHECK_SLICE).v $(CHECK_SLICE).spef $(CHECK_TOP).v $(CHEC
 	CHECK_CLOCK=clk CHECK_CLOCK_FIGURES=$(CHECK_POWER)/$*.clock \
 	$(check_pnr) checks/power/power.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
 	rm -f $(CHECK_POWER)/$*.saif $(CHECK_POWER)/$*.pins.saif
+
+# Plusargs of the power runs' bench: the speed grade clocks it at its own period.
+CHECK_PLUSARGS ?=
 
 CHECK_FULL_TEST ?= workload
 CHECK_IDLE_TEST ?= idle
