@@ -12,27 +12,28 @@ S1500_CHECK_DIR = $(S1500_DIR)/checks
 
 # The period (ps), and the shares of it that the slice's constraints give the top's side of each
 # slice port group and of the reset. Each comes from flat timing of both routed levels at this period
-# (make port-shares-1500): the group's share is the middle of the span from the top's slowest side to
-# what the slice's slowest side leaves, so each level keeps half the group's flat slack; where the
-# top's slowest pin and the slice's slowest pin are different bits and the span is empty, the share
-# leaves the slice's slowest pin 10 ps and flat timing covers the rest (run record Speed grade port
-# shares). PME_PORT_SHARE is every other port's, chiefly the scan ports', which function leaves
+# (make port-shares-1500, flow/port_shares.py): the group's share is the middle of the span from the
+# top's slowest side to what the slice's slowest side leaves, so each level keeps half the group's
+# flat slack; where the top's slowest pin and the slice's slowest pin are different bits and the span
+# is empty, the share leaves the slice's slowest pin 10 ps and flat timing covers the rest (run record
+# Speed grade port shares). PME_PORT_SHARE is every other port's, chiefly the scan ports', which function leaves
 # unused; a later pattern overrides an earlier one (seq_cmd_valid after seq_cmd*).
 S1500_PERIOD_PS   = 666
 S1500_PORT_SHARE  ?= 0.5
 S1500_RESET_SHARE ?= 0.30
-S1500_PORT_SHARES ?= gin_data* 0.62 gin_valid 0.51 xb_in_data* 0.57 xb_in_valid 0.56 xb_out_data* 0.55 \
+S1500_PORT_SHARES ?= gin_data* 0.63 gin_valid 0.51 xb_in_data* 0.57 xb_in_valid 0.56 xb_out_data* 0.55 \
 	xb_out_valid 0.61 pout_data* 0.56 pout_valid 0.70 pout_ready 0.61 seq_cmd* 0.64 seq_cmd_valid 0.56 seq_done 0.63 \
 	seq_clk_en 0.55
 
 # Each of pout_ready's clock gates takes its clock this much later at SS (ps), see below.
 S1500_GATE_SKEW ?= 50
 
-# The top's register branch line (um), against the base's TOP_CLOCK_LINE_REACH of 140 um. With 140 um
-# the routed speed grade's top flops sat 12.0 ps (SS) and 6.1 ps (FF) before the slices' flops in flat
-# timing (make clock-offset-1500); the final revision's runs moved the offset by about 1.6 ps (SS)
-# and 1.3 ps (FF) for each um (run record Speed grade closure).
-S1500_CLOCK_LINE_REACH ?= 145
+# The top's register branch line (um), the base's. With it the routed speed grade's top flops sit
+# 12.0 ps (SS) and 6.1 ps (FF) before the slices' flops in flat timing (make clock-offset-1500). A
+# 145 um line took that to 6.1 and 1.3 ps, but the port hold ECO then put about 67 ps of hold buffers
+# on pout_data outputs, which flat timing read 29.6 ps short of setup at SS, so the line stays at
+# 140 um (run record Speed grade closure).
+S1500_CLOCK_LINE_REACH ?= 140
 
 s1500_make = $(MAKE) SLICE_DIR=$(S1500_SLICE_DIR) TOP_DIR=$(S1500_TOP_DIR) PME_PERIOD_PS=$(S1500_PERIOD_PS) \
 	PME_PORT_SHARE=$(S1500_PORT_SHARE) PME_RESET_SHARE=$(S1500_RESET_SHARE) PME_PORT_SHARES='$(S1500_PORT_SHARES)' \
@@ -46,21 +47,22 @@ export PME_PERIOD_PS PME_PORT_SHARE PME_RESET_SHARE PME_PORT_SHARES
 endif
 
 # The settings that reach the constraints, written to a file that changes only with them: synthesis
-# and the first stage of each level depend on its content, so other edits here rebuild nothing.
+# and the first stage of each level depend on its content, so other edits here rebuild nothing. Each
+# make writes its own temporary file, since makes that run side by side write the same settings.
 S1500_SETTINGS = $(S1500_DIR)/settings.txt
 .PHONY: s1500-settings
 $(S1500_SETTINGS): s1500-settings
 	@mkdir -p $(@D)
-	@printf '%s\n' 'PME_PERIOD_PS=$(S1500_PERIOD_PS)' 'PME_PORT_SHARE=$(S1500_PORT_SHARE)' \
-		'PME_RESET_SHARE=$(S1500_RESET_SHARE)' 'PME_PORT_SHARES=$(S1500_PORT_SHARES)' > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; printf '%s\n' 'PME_PERIOD_PS=$(S1500_PERIOD_PS)' 'PME_PORT_SHARE=$(S1500_PORT_SHARE)' \
+		'PME_RESET_SHARE=$(S1500_RESET_SHARE)' 'PME_PORT_SHARES=$(S1500_PORT_SHARES)' > $$next; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 
 # The same for the settings of the top's layout stages alone
 S1500_LAYOUT_SETTINGS = $(S1500_DIR)/layout_settings.txt
 $(S1500_LAYOUT_SETTINGS): s1500-settings
 	@mkdir -p $(@D)
-	@printf '%s\n' 'GATE_SKEW_PS=$(S1500_GATE_SKEW)' 'CLOCK_LINE_REACH=$(S1500_CLOCK_LINE_REACH)' > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; printf '%s\n' 'GATE_SKEW_PS=$(S1500_GATE_SKEW)' 'CLOCK_LINE_REACH=$(S1500_CLOCK_LINE_REACH)' > $$next; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 
 # The base's floorplan of each level, from its routed DEF, taken out again only when that DEF's
 # content changes
@@ -166,8 +168,8 @@ image-1500:
 
 # SLICE PORT SHARES
 # The top's side of every slice pin in flat timing of both routed levels at the slow corner and the
-# speed grade's period, and the worst of each port group as a share of the period. The shares that
-# the slice's constraints take above come from this report (run record Speed grade port shares).
+# speed grade's period, and each port group's share by the rule in flow/port_shares.py. The shares
+# that the slice's constraints take above come from this report (run record Speed grade port shares).
 S1500_SHARES_DIR = $(S1500_DIR)/shares
 .PHONY: port-shares-1500
 port-shares-1500:
@@ -177,17 +179,13 @@ port-shares-1500:
 		TOP_NETLIST=$(S1500_TOP_DIR)/final.v TOP_SPEF=$(S1500_TOP_DIR)/final.spef TOP_SDC=$(TOP_SDC) \
 		PORT_SHARES_OUT=$(S1500_SHARES_DIR)/pins.txt $(pnr_run) flow/top/port_shares.tcl > $(S1500_SHARES_DIR)/port_shares.log 2>&1 \
 		|| { tail -20 $(S1500_SHARES_DIR)/port_shares.log; exit 1; }
-	awk '{ group = $$2; sub(/\[.*/, "", group); key = $$1 " " group; if (!(key in worst) || $$3 > worst[key]) { worst[key] = $$3; pin[key] = $$2 } \
-		if (!(key in least) || $$6 < least[key]) least[key] = $$6 } \
-		END { for (key in worst) printf "%-24s top side %7.1f ps  %.3f  %-18s flat slack at least %7.1f ps\n", key, worst[key], \
-		worst[key] / $(S1500_PERIOD_PS), pin[key], least[key] }' \
-		$(S1500_SHARES_DIR)/pins.txt | sort -k3 -g -r | tee $(S1500_SHARES_DIR)/groups.txt
+	python3 flow/port_shares.py $(S1500_SHARES_DIR)/pins.txt $(S1500_PERIOD_PS) | tee $(S1500_SHARES_DIR)/groups.txt
 
 # OWN CHECKS
 # The project's own checks run on the speed grade by their base rules, with its layouts and period,
-# in a folder of its own. The places check then holds its floorplans to the base's routed ones: the
+# in a folder of its own; the power runs clock the bench at 666 ps. The places check then holds its floorplans to the base's routed ones: the
 # slice's pins, supply wires and die, and the top's slice places, pins, supply wires and die.
-s1500_checks = $(s1500_make) CHECK_DIR=$(S1500_CHECK_DIR)
+s1500_checks = $(s1500_make) CHECK_DIR=$(S1500_CHECK_DIR) CHECK_PLUSARGS=+period_ns=0.666
 
 .PHONY: own-checks-1500 places-1500
 ifeq ($(SLICE_DIR) $(CHECK_DIR),$(S1500_SLICE_DIR) $(S1500_CHECK_DIR))
@@ -205,8 +203,9 @@ own-checks-1500 places-1500:
 endif
 
 # PATH CLASSES
-# Worst setup slack and failing endpoints of each path class at the slow corner, placed and routed, for
-# each level of the make's folders; the speed grade's record gives them before and after each fix.
+# Worst setup slack and failing endpoints of each path class at the slow corner, placed, routed before
+# the ECO stages and final, for each level of the make's folders; the speed grade's record gives them
+# before and after each fix.
 CLASS_DIR   = $(dir $(SLICE_DIR))path_classes
 CLASS_BELOW = 30
 .PHONY: path-classes path-classes-1500
@@ -216,12 +215,18 @@ path-classes:
 		$(slice_run) flow/endpoint_slack.tcl > $(CLASS_DIR)/slice_placed.log 2>&1 || { tail $(CLASS_DIR)/slice_placed.log; exit 1; }
 	LEVEL=slice STAGE=final ENDPOINT_BELOW=$(CLASS_BELOW) ENDPOINT_OUT=$(CLASS_DIR)/slice_final.txt \
 		$(SLICE_CORNERS) $(slice_run) flow/endpoint_slack.tcl > $(CLASS_DIR)/slice_final.log 2>&1 || { tail $(CLASS_DIR)/slice_final.log; exit 1; }
+	LEVEL=slice STAGE=routed ENDPOINT_BELOW=$(CLASS_BELOW) ENDPOINT_OUT=$(CLASS_DIR)/slice_routed.txt \
+		$(SLICE_CORNERS) $(slice_run) flow/endpoint_slack.tcl > $(CLASS_DIR)/slice_routed.log 2>&1 || { tail $(CLASS_DIR)/slice_routed.log; exit 1; }
 	LEVEL=top STAGE=6_detail ENDPOINT_BELOW=$(CLASS_BELOW) ENDPOINT_OUT=$(CLASS_DIR)/top_placed.txt \
-		$(top_layout) flow/endpoint_slack.tcl > $(CLASS_DIR)/top_placed.log 2>&1 || { tail $(CLASS_DIR)/top_placed.log; exit 1; }
+		$(top_env) taskset -c $(TOP_CPUS) env $(pnr_run) flow/endpoint_slack.tcl > $(CLASS_DIR)/top_placed.log 2>&1 || { tail $(CLASS_DIR)/top_placed.log; exit 1; }
+	LEVEL=top STAGE=10_routed ENDPOINT_BELOW=$(CLASS_BELOW) ENDPOINT_OUT=$(CLASS_DIR)/top_routed.txt \
+		$(TOP_CORNERS) $(top_env) taskset -c $(TOP_CPUS) env $(pnr_run) flow/endpoint_slack.tcl > $(CLASS_DIR)/top_routed.log 2>&1 || { tail $(CLASS_DIR)/top_routed.log; exit 1; }
 	LEVEL=top STAGE=final ENDPOINT_BELOW=$(CLASS_BELOW) ENDPOINT_OUT=$(CLASS_DIR)/top_final.txt \
-		$(TOP_CORNERS) $(top_layout) flow/endpoint_slack.tcl > $(CLASS_DIR)/top_final.log 2>&1 || { tail $(CLASS_DIR)/top_final.log; exit 1; }
-	python3 flow/path_classes.py slice $(CLASS_DIR)/slice_placed.txt $(CLASS_DIR)/slice_final.txt | tee $(CLASS_DIR)/slice.txt
-	python3 flow/path_classes.py top $(CLASS_DIR)/top_placed.txt $(CLASS_DIR)/top_final.txt | tee $(CLASS_DIR)/top.txt
+		$(TOP_CORNERS) $(top_env) taskset -c $(TOP_CPUS) env $(pnr_run) flow/endpoint_slack.tcl > $(CLASS_DIR)/top_final.log 2>&1 || { tail $(CLASS_DIR)/top_final.log; exit 1; }
+	python3 flow/path_classes.py slice $(CLASS_DIR)/slice_placed.txt $(CLASS_DIR)/slice_routed.txt $(CLASS_DIR)/slice_final.txt \
+		| tee $(CLASS_DIR)/slice.txt
+	python3 flow/path_classes.py top $(CLASS_DIR)/top_placed.txt $(CLASS_DIR)/top_routed.txt $(CLASS_DIR)/top_final.txt \
+		| tee $(CLASS_DIR)/top.txt
 path-classes-1500:
 	$(s1500_make) path-classes
 
@@ -237,3 +242,10 @@ clock-offset:
 	$(call clock_offset_run,FF)
 clock-offset-1500:
 	$(s1500_make) clock-offset
+
+# SRAM clock lead and SRAM input hold at SS and FF on the routed slice of the make's folder
+.PHONY: sram-lead sram-lead-1500
+sram-lead: $(SLICE_DIR)/final.odb $(call content,flow/slice/sram_lead.tcl)
+	$(call slice_corner_stage,sram_lead)
+sram-lead-1500:
+	$(s1500_make) sram-lead

@@ -42,12 +42,12 @@ reason = "the slice has no test multiplexer: its flops are scan flops and its cl
 [[mode]]
 name = "func"
 sdc = ["constraints/pme_slice.sdc"]
-vars = { PME_PERIOD_PS = "666", PME_PORT_SHARE = "0.5", PME_RESET_SHARE = "0.30", PME_PORT_SHARES = "gin_data* 0.62 gin_valid 0.51 xb_in_data* 0.57 xb_in_valid 0.56 xb_out_data* 0.55 xb_out_valid 0.61 pout_data* 0.56 pout_valid 0.70 pout_ready 0.61 seq_cmd* 0.64 seq_cmd_valid 0.56 seq_done 0.63 seq_clk_en 0.55" }
+vars = { PME_PERIOD_PS = "666", PME_PORT_SHARE = "0.5", PME_RESET_SHARE = "0.30", PME_PORT_SHARES = "gin_data* 0.63 gin_valid 0.51 xb_in_data* 0.57 xb_in_valid 0.56 xb_out_data* 0.55 xb_out_valid 0.61 pout_data* 0.56 pout_valid 0.70 pout_ready 0.61 seq_cmd* 0.64 seq_cmd_valid 0.56 seq_done 0.63 seq_clk_en 0.55" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pme_slice.sdc"]
-vars = { PME_PERIOD_PS = "666", PME_PORT_SHARE = "0.5", PME_RESET_SHARE = "0.30", PME_PORT_SHARES = "gin_data* 0.62 gin_valid 0.51 xb_in_data* 0.57 xb_in_valid 0.56 xb_out_data* 0.55 xb_out_valid 0.61 pout_data* 0.56 pout_valid 0.70 pout_ready 0.61 seq_cmd* 0.64 seq_cmd_valid 0.56 seq_done 0.63 seq_clk_en 0.55" }
+vars = { PME_PERIOD_PS = "666", PME_PORT_SHARE = "0.5", PME_RESET_SHARE = "0.30", PME_PORT_SHARES = "gin_data* 0.63 gin_valid 0.51 xb_in_data* 0.57 xb_in_valid 0.56 xb_out_data* 0.55 xb_out_valid 0.61 pout_data* 0.56 pout_valid 0.70 pout_ready 0.61 seq_cmd* 0.64 seq_cmd_valid 0.56 seq_done 0.63 seq_clk_en 0.55" }
 
 # At 1.5 GHz each slice port group has the top's share of the period that flat timing of both routed
 # levels gives it, and the reset's tree inside takes 70% of the period as in the base. Every other
@@ -64,7 +64,7 @@ input_pct = [0, 56]
 
 [[timing.port]]
 name = "gin_data*"
-input_pct = [0, 62]
+input_pct = [0, 63]
 
 [[timing.port]]
 name = "gin_valid"

@@ -2,12 +2,12 @@
 # Runs after the repair stage and rewrites its database. A clock gate sits above its registers in the
 # tree, so its enable must settle before theirs do. pout_ready enables the output FIFO's gates through
 # a gate level and its fan-out, and at 666 ps it misses there, while the FIFO registers below those
-# gates reach the pout_data pins with room to spare. Each gate whose enable keeps less than the margin
-# therefore gets buffers ahead of its clock pin until its clock comes GATE_SKEW_PS later at the slow
-# corner; its registers take the clock that much later too. The amount is a setting, from routed runs
-# and flat timing of both levels, because the placement wires of this stage overstate the enable
-# paths by tens of ps (run record Speed grade closure). Hold into those registers is mended by the ECO
-# stage, as every hold miss is.
+# gates reach the pout_data pins with room to spare. Each leaf gate (32 registers at most) whose enable
+# comes from a top input port and keeps less than the margin therefore gets buffers ahead of its clock
+# pin until its clock comes GATE_SKEW_PS later at the slow corner; its registers take the clock that
+# much later too. The amount is a setting, from routed runs and flat timing of both levels, because
+# the placement wires of this stage overstate the enable paths by tens of ps (run record Speed grade
+# closure). Hold into those registers is mended by the ECO stage, as every hold miss is.
 source [file join [file dirname [info script]] load.tcl]
 open_stage 8_repaired
 set_dont_use $::env(DONT_USE)
@@ -15,6 +15,7 @@ read_built_constraints
 estimate_parasitics -placement
 
 set margin_ps 20
+set leaf_most 32
 set skew_ps $::env(GATE_SKEW_PS)
 set delay_cell BUFx2_ASAP7_75t_L
 set block [ord::get_db_block]
@@ -55,6 +56,11 @@ foreach inst [$block getInsts] {
     set gate [$inst getName]
     set slack [slow_slack $gate/ENA]
     if {$slack >= $margin_ps} continue
+    # Only a leaf gate whose enable comes from a top input port moves: a gate above a subtree would
+    # take all of its registers later, and other gates' enables are repaired as usual.
+    set ends [find_timing_paths -to [get_pins $gate/ENA] -path_delay max -group_path_count 1]
+    set source [get_full_name [get_property [lindex $ends 0] startpoint]]
+    if {[llength [get_ports -quiet $source]] == 0 || [llength [gated_registers $gate]] > $leaf_most} continue
     set start [slow_arrival $gate/CLK]
     set count 0
     lassign [$inst getLocation] x y
@@ -65,7 +71,7 @@ foreach inst [$block getInsts] {
         incr count
         estimate_parasitics -placement
     }
-    lappend changed [format "%s: enable %.1f ps, %d buffers, clock %.1f ps later, %d registers" $gate $slack $count \
+    lappend changed [format "%s: enable %.1f ps from $source, %d buffers, clock %.1f ps later, %d registers" $gate $slack $count \
         [expr {[slow_arrival $gate/CLK] - $start}] [llength [gated_registers $gate]]]
 }
 foreach line $changed { puts "gate_skew: $line" }
