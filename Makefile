@@ -153,13 +153,14 @@ ci:
 	grep -E "^(gate|equiv|flow)|PASS|FAIL" build/flow-1500.log | tail -20; \
 	exit $$status
 
-# Every level of both revisions from a clean checkout to GDS and its whole sign-off with the
-# release bars, then the project's own checks. The sign-off command refuses to record in a release
+# Every level of both revisions and of the speed grade from a clean checkout to GDS and its whole
+# sign-off with the release bars, then the project's own checks. The sign-off command refuses to record in a release
 # run, which compares the figures with runs/signoff.csv: a run with SIGNOFF_BARS=--record writes them. The final revision starts from the base's routed
 # layouts. Whole sign-offs run one at a time: a top's beside a slice's, with other runs beside
 # them, ran the 47 GB machine out of memory. The other levels' layouts and the base's own checks
 # run beside the base slice's sign-off, on cores 8 to 14 at the same thread counts, and the final
-# revision's own checks beside the final slice's.
+# revision's own checks beside the final slice's, and the speed grade's top and own checks beside
+# its slice's. The speed grade starts from the base's routed levels.
 SIGNOFF_BARS ?= --release
 signoff:
 	$(MAKE) route-slice views-slice gds-slice
@@ -174,4 +175,9 @@ signoff:
 	$(MAKE) own-checks-final gate-enables-final CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11 || status=1; \
 	wait $$slice || status=1; \
 	$(MAKE) signoff-top-final || status=1; \
+	$(MAKE) route-slice-1500 && $(s1500_make) gds-slice || status=1; \
+	$(MAKE) signoff-slice-1500 & slice=$$!; \
+	$(MAKE) route-top-1500 gds-1500 own-checks-1500 CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11 || status=1; \
+	wait $$slice || status=1; \
+	$(MAKE) signoff-top-1500 || status=1; \
 	exit $$status

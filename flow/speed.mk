@@ -25,8 +25,10 @@ S1500_PORT_SHARES ?= gin_data* 0.63 gin_valid 0.51 xb_in_data* 0.57 xb_in_valid 
 	xb_out_valid 0.61 pout_data* 0.56 pout_valid 0.70 pout_ready 0.61 seq_cmd* 0.64 seq_cmd_valid 0.56 seq_done 0.63 \
 	seq_clk_en 0.55
 
-# Each of pout_ready's clock gates takes its clock this much later at SS (ps), see below.
-S1500_GATE_SKEW ?= 50
+# Each of pout_ready's clock gates takes its clock this much later at SS (ps), see below. The FIFO
+# registers below them drive pout_data, and sign-off holds port registers within 33.3 ps of the mean
+# clock arrival: 50 ps put them 37.9 ps late (run record Speed grade closure).
+S1500_GATE_SKEW ?= 30
 
 # The top's register branch line (um), the base's. With it the routed speed grade's top flops sit
 # 12.0 ps (SS) and 6.1 ps (FF) before the slices' flops in flat timing (make clock-offset-1500). A
@@ -111,9 +113,8 @@ $(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb
 $(TOP_DIR)/7_cts.odb: $(call content,$(S1500_LAYOUT_SETTINGS))
 
 # The repair stage is followed by useful skew at the clock gates whose enables miss (pout_ready's
-# gates of the output FIFO), which rewrites its database: each such gate's clock comes this much
-# later at SS (ps), which balances the enables against the FIFO's paths to pout_data in flat timing
-# of both routed levels (run record Speed grade closure).
+# gates of the output FIFO), which rewrites its database: each such gate's clock comes
+# S1500_GATE_SKEW later at SS (run record Speed grade closure).
 $(TOP_DIR)/8_repaired.odb: $(TOP_DIR)/7_cts.odb $(call content,flow/top/repaired.tcl flow/top/gate_skew.tcl $(S1500_LAYOUT_SETTINGS) $(top_stage))
 	$(call top_corner_run,8_repaired,repaired)
 	$(call top_run,8_gate_skew,gate_skew,$(TOP_CORNERS) GATE_SKEW_PS=$(S1500_GATE_SKEW))
