@@ -47,3 +47,9 @@ slice_release_2,pme_slice,release sign-off,0.0020,0.000,0.0053,0,0,8667,release_
 top_release_2,pme_top,release sign-off,0.0245,0.000,0.0105,0,0,7187,release_1_0_clean.rst
 final_slice_release_2,pme_slice_final,release sign-off,0.0091,0.000,0.0031,0,0,9017,release_1_0_clean.rst
 final_top_release_2,pme_top_final,release sign-off,0.0296,0.000,0.0101,0,0,7390,release_1_0_clean.rst
+slice_1500_first,pme_slice_1500,final (60% port shares),-0.0207,,0.0025,,0,,speed_grade_closure.rst
+top_1500_first,pme_top_1500,final before the gate ECOs,-0.0170,-0.511,0.0099,,0,,speed_grade_closure.rst
+slice_1500_signoff_1,pme_slice_1500,sign-off (gin_data share 0.62),0.0154,0.000,0.0043,0,0,8729,speed_grade_closure.rst
+slice_1500_signoff_2,pme_slice_1500,sign-off,0.0001,0.000,0.0041,0,0,8584,speed_grade_closure.rst
+top_1500_signoff_1,pme_top_1500,sign-off stopped (clocks port skew failed),,,,,,,speed_grade_closure.rst
+top_1500_signoff_2,pme_top_1500,sign-off,0.0155,0.000,0.0009,0,0,7117,speed_grade_closure.rst

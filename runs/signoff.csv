@@ -16,6 +16,23 @@ pme_slice,setup_slack_ns,0.001997
 pme_slice,synth_cells,42294
 pme_slice,timed_endpoints,54244
 pme_slice,wire_length_um,670973
+pme_slice_1500,bench_idle_from_ns,954.045
+pme_slice_1500,bench_idle_to_ns,3618.05
+pme_slice_1500,bench_pair_cycles,44522
+pme_slice_1500,bench_workload_from_ns,1984.01
+pme_slice_1500,bench_workload_to_ns,31635
+pme_slice_1500,cell_area_um2,8583.65
+pme_slice_1500,core_area_um2,41208
+pme_slice_1500,die_area_um2,42092.1
+pme_slice_1500,excepted_endpoints,0
+pme_slice_1500,exceptions,1
+pme_slice_1500,hold_slack_ns,0.004111
+pme_slice_1500,period_ns,0.666
+pme_slice_1500,power_mw,154.429
+pme_slice_1500,setup_slack_ns,0.000141
+pme_slice_1500,synth_cells,43243
+pme_slice_1500,timed_endpoints,54244
+pme_slice_1500,wire_length_um,690231
 pme_slice_final,bench_idle_from_ns,1014.23
 pme_slice_final,bench_idle_to_ns,3850.22
 pme_slice_final,bench_pair_cycles,44522
@@ -51,6 +68,24 @@ pme_top,setup_slack_ns,0.024528
 pme_top,synth_cells,23858
 pme_top,timed_endpoints,59760
 pme_top,wire_length_um,1.3756e+06
+pme_top_1500,bench_idle_from_ns,954.045
+pme_top_1500,bench_idle_to_ns,3618.05
+pme_top_1500,bench_pair_cycles,44522
+pme_top_1500,bench_workload_from_ns,1984.01
+pme_top_1500,bench_workload_to_ns,31635
+pme_top_1500,cell_area_um2,7117.31
+pme_top_1500,core_area_um2,58037.2
+pme_top_1500,die_area_um2,419687
+pme_top_1500,excepted_endpoints,22138
+pme_top_1500,exceptions,12
+pme_top_1500,hold_slack_ns,0.000897
+pme_top_1500,max_delays_ns,16.998
+pme_top_1500,period_ns,0.666
+pme_top_1500,power_mw,1246.97
+pme_top_1500,setup_slack_ns,0.015483
+pme_top_1500,synth_cells,23901
+pme_top_1500,timed_endpoints,59910
+pme_top_1500,wire_length_um,1.38199e+06
 pme_top_final,bench_idle_from_ns,1014.23
 pme_top_final,bench_idle_to_ns,3850.22
 pme_top_final,bench_pair_cycles,44522
