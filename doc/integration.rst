@@ -210,6 +210,48 @@ Resets and modes
   mode sets both to 1 with both clocks at 10 ns (*kirkby-pme specification*,
   Clocks, resets and modes).
 
+Speed grade at 1.5 GHz
+----------------------
+
+``pme_top_1500`` is the base revision at 666 ps (1.5 GHz at SS, 0.63 V,
+100 C). A chip drops it into the base's place: the same for both are the
+function and every port's cycle behaviour, the outline, pins and pin order,
+the supply straps and bumps, the slice places, the port budgets at their
+absolute values (grid-in 285 ps, potential-out 355 ps, APB 4.0 ns), the
+uncertainty (21 ps setup, 8 ps hold), the resets and the modes. ``make
+handoff-1500`` builds and checks its views into ``build/handoff/1500``, with
+the same files as the base.
+
+What differs:
+
+- Timing views: the Liberty views and SDC files are at 666 ps, and the
+  ``rst_n`` bound is two core periods, 1,332 ps. The views must be read with
+  the speed grade's netlists and SPEF, not the base's: every cell of the
+  standard-cell area is placed and routed anew.
+- Threshold mix: the signed-off slice is 10.4% SLVT by cell count and the
+  top 23.5% (base 10.0% and 20.3%), against the specification's 32%. The
+  output FIFO's clock gates whose enables come from ``pout_ready`` are SLVT,
+  and their clocks come about 30 ps later at SS behind a buffer (useful
+  skew).
+- Clock: insertion over both levels from the own clock-tree check:
+
+=========  ==============  ============  ======
+corner     earliest (ps)   latest (ps)   skew
+=========  ==============  ============  ======
+SS         559.8           616.4         56.6
+TT         428.6           469.7         41.1
+FF         353.7           390.4         36.7
+=========  ==============  ============  ======
+
+- Power: dynamic power rises with the clock by about 6%; the figures are in
+  the README and rest on the SRAMs' typical-only view (estimates).
+- Open at hand-off: flat timing of both levels reads the ``pout_data``
+  outputs up to 16.8 ps short of the 355 ps budget at SS, where sign-off,
+  which times the top with the slices' views, meets them (*kirkby-pme
+  physical plan*, Speed grade closure). A chip that times the block flat
+  should budget ``pout_data`` at 338 ps. The SRAM clock lead inside the slice is below the
+  plan's 45 ps at FF; SRAM input hold is met.
+
 Runs and open points
 --------------------
 

@@ -586,3 +586,116 @@ routed levels (runs/top_route, Own checks). The idle figure was taken again
 in run idle_power_3, with the clock seen reaching all 200 root gates (run
 record *Idle power and sign-off's power*). The power figure rests on the
 SRAMs' typical-only view and is an estimate.
+
+Speed grade at 1.5 GHz
+----------------------
+
+The speed grade (``pme_slice_1500``, ``pme_top_1500``) is the base revision at
+666 ps at SS, 0.63 V, 100 C, with the base's RTL, bench, slice outline, pins,
+die, slice places, channels, bumps and supply grid. It is laid out by the
+base's own stages and scripts in folders of its own (``build/s1500``), with
+the settings in ``flow/speed.mk``; the 1.0 levels and their scripts are
+unchanged and rebuild bit for bit.
+
+- Floorplans: each level starts from the base's routed DEF (die, rows,
+  tracks, pins, SRAM or slice places, taps), as the final revision does. The
+  SRAMs stay where the base put them: no path report of the speed grade
+  showed a gain from moving one.
+- Constraints: the committed SDC files take the period and the slice's port
+  shares from the environment (``PME_PERIOD_PS``, ``PME_PORT_SHARE``,
+  ``PME_PORT_SHARES``, ``PME_RESET_SHARE``), which the flow and the sign-off
+  configurations set; without them they are the base's. The top's port
+  budgets stay at their absolute values (grid-in 285 ps, potential-out
+  355 ps, APB 4.0 ns), and ``rst_n`` keeps its bound of two core periods
+  (1,332 ps).
+- Budget: a slice stage keeps about 483 ps of logic and wire with LVT flops,
+  and a path across the top's tree branches about 459 ps; pin to register
+  room at the top falls to 381 ps (grid-in) and 311 ps (potential-out).
+
+Slice port shares
+~~~~~~~~~~~~~~~~~
+
+At 709 ps every slice port gave the top's side 60% of the period. At 666 ps
+the shares were derived again from flat timing of both routed levels
+(``make port-shares-1500``): for each slice pin, the top's side is the time
+from the mean clock arrival at the slice's registers to the pin (an input) or
+from the pin to the next edge less the uncertainty (an output), and the flat
+slack gives what the slice's own side leaves. For each port group the share
+is the middle of the span from the top's slowest side to the room that the
+slice's slowest pin leaves, so each level keeps half the group's flat slack.
+Where the top's slowest pin and the slice's slowest pin are different bits
+and the span is empty (``pout_data``, ``xb_in_data``, ``xb_out_data``), the
+share leaves the slice's slowest pin 10 ps and flat timing covers the rest.
+Every other port, chiefly the scan ports that function leaves unused, gives
+the top half the period, and ``rst_n`` keeps 30%.
+
+==================  =========  ========  ==========  =====
+group               direction  top side  slice room  share
+==================  =========  ========  ==========  =====
+``gin_data``        input      405.3 ps  427.7 ps    0.63
+``gin_valid``       input      297.9 ps  386.8 ps    0.51
+``xb_in_data``      input      408.4 ps  391.0 ps    0.57
+``xb_in_valid``     input      324.0 ps  419.9 ps    0.56
+``xb_out_data``     output     392.2 ps  379.9 ps    0.55
+``xb_out_valid``    output     350.2 ps  460.9 ps    0.61
+``pout_data``       output     473.4 ps  385.9 ps    0.56
+``pout_valid``      output     452.9 ps  476.5 ps    0.70
+``pout_ready``      input      357.4 ps  452.9 ps    0.61
+``seq_cmd``         input      390.0 ps  461.3 ps    0.64
+``seq_cmd_valid``   input      321.3 ps  424.6 ps    0.56
+``seq_done``        output     373.1 ps  468.8 ps    0.63
+``seq_clk_en``      input      239.6 ps  493.5 ps    0.55
+``rst_n``           input      173.6 ps  227.6 ps    0.30
+==================  =========  ========  ==========  =====
+
+The figures come from the first routed pair of speed-grade levels, with the
+slice at the base's 60% (run record *Speed grade port shares*). The signed-off
+slice was then built to these shares.
+
+Speed grade closure
+~~~~~~~~~~~~~~~~~~~
+
+Each path class was read at placement and at route before the ECO stages,
+and fixed at its cause (run record *Speed grade closure*, which gives each
+class before and after):
+
+- Slice port paths and the input register's clock gates: the base's 60%
+  budgets were far from what the top uses at 666 ps; the derived shares
+  closed them. The final revision's clock-gate ECO (SLVT for a gate whose
+  enable keeps less than 10 ps) runs as the slice's last stage.
+- Lane multiplier: synthesis at 666 ps and the base's repair stages closed
+  it, with the slice at about 10% SLVT in its netlist. No useful skew and no
+  change of the lanes' placement was needed, and the SRAMs stay at the base's
+  places.
+- Top, pout_ready into the output FIFO's leaf clock gates: SLVT for those
+  gates gave about 6 ps; a useful-skew stage after the repair
+  (``flow/top/gate_skew.tcl``) delays each such gate's clock by one BUFx2,
+  about 30 ps at SS, since the FIFO registers below it reach ``pout_data``
+  with room in the top's own timing. The FIFO's output registers are port
+  registers, which sign-off holds within 5% of the period (33.3 ps) of the
+  mean clock arrival: 50 ps of skew put them 37.9 ps late and failed that
+  check, so the skew stays at 30 ps.
+- Top outputs' hold over both levels: the final revision's port hold ECO runs
+  as the top's last stage.
+- The top's register branch keeps the base's 140 um line; its flops sit
+  12.0 ps (SS) and 6.1 ps (FF) before the slices' in flat timing.
+
+The RTL is unchanged: no stage stayed short after layout, so no retiming
+patch was made.
+
+Two figures miss the plan in the signed-off layout, and both are open:
+
+- Flat timing of both levels reads the ``pout_data`` outputs up to 16.8 ps
+  short of setup at SS, while the top alone and sign-off meet them. In flat
+  timing the outputs' budget counts from a slice register, whose clock path
+  parts from the FIFO's at the pin, so the 5% derate on about 600 ps of clock
+  path on each side gets no common-path credit; the top alone counts from a
+  top register that shares the FIFO's branch. The same holds for the
+  outputs' hold at FF, which the port hold ECO mends with hold buffers that
+  cost setup at SS. The gate skew trades between the two: with 80 ps no hold
+  buffer was needed and setup read 18.9 ps short, with 50 ps 8.7 ps short,
+  with the signed-off 30 ps 16.8 ps short.
+- The SRAM clock lead at FF is 23.8 to 38.5 ps in the routed slice against
+  the plan's 45 ps (the base's is 46.2 to 65.2 ps). The register tree below
+  the SRAM tap came out about 20 ps shorter at FF than the base's; it is LVT
+  throughout. SRAM input hold at FF is met with 19.9 ps or more.

@@ -760,3 +760,46 @@ by what flat timing of both routed levels reads it short; flat timing then
 passes with +3.0 ps setup and +4.3 ps hold (run record *Final top clock
 line*). Register paths across the levels pass within the same run; their
 worst was not read separately.
+
+Speed grade checks
+------------------
+
+``make own-checks-1500`` runs the seven checks above on the 1.5 GHz speed
+grade by the same rules, with its layouts in ``build/s1500/``, the
+constraints at 666 ps, and the power runs' bench clocked at 666 ps
+(``+period_ns=0.666``), and writes to ``build/s1500/checks/``. It then runs
+``make places-1500``, which holds the speed grade's SRAM places, pins, die and
+supply wires of the slice, and its slice places, pins, die and supply wires
+of the top, to the base's routed DEFs. The RTL and bench are the base's files,
+so the clock-gate enable check (``make gate-enables``), which runs on the
+RTL, is the base's and was not run apart; the speed grade's sign-off runs
+repeat the bench, coverage and mutants.
+
+The first idle-power run failed as it should: the bench ran at its default
+709 ps while the constraints give 666 ps ("204 of 204 root gates clocked at
+0.709 ns (constraints 0.666 ns)"). The power runs now take the bench's
+``+period_ns`` plusarg from ``CHECK_PLUSARGS``.
+
+On the signed-off layouts (run record *Speed grade closure*):
+
+=============  =======  ========================================================================
+check          verdict  figures
+=============  =======  ========================================================================
+scan-shift     PASS     slice 2 chains (5,935, 5,934); top 19 chains, all 105,062 flops
+xcheck         PASS     2,261 core and 161 APB cycles after reset, none unknown
+flat-timing    FAIL     setup -16.8 ps (func, slow, ``pout_data`` outputs, 20 endpoints shown);
+                        hold +3.8 ps (func, fast); shift mode met
+clock-tree     PASS     insertion 616.4 ps (func, slow), skew 56.6 ps (func, slow)
+utilization    PASS     59.1% at the floorplan (59% +/- 1), 65.4% at the end, channels 10.10 um
+slvt-share     PASS     slice 10.4%, top 22.7%, both levels 11.6%
+idle-power     PASS     5.01 mW idle against 296.21 mW at full load, 1.7%, 204 of 204 root gates
+                        clocked at 0.666 ns, estimate
+places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of the slice, and 8
+                        slices, 643 pins, 196,346 supply wires and the die of the top, as in the
+                        base
+=============  =======  ========================================================================
+
+The flat timing miss is open; its cause and the builds that were tried are
+in *kirkby-pme physical plan*, Speed grade closure. ``make sram-lead-1500``
+measures the SRAM clock lead on the routed slice: 23.8 ps at FF against the
+plan's 45 ps, also open, with SRAM input hold met by 19.9 ps or more.
