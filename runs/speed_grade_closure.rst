@@ -222,4 +222,9 @@ out with the release DEF MD5s (``2be6780937973140a70225559d9225e5``,
 ``db8f906456fd4e2737bb2a703e66963b``), and the final revision's DEFs stayed
 ``9e9b6e045c0ea8ce38c280a662aacc01`` and ``4b2add435badb473df32ec05e97073bb``.
 The base's GDS files kept their SHA-256 (slice ``1faab04d...``).
-CI_DEFS
+A run of ``.ci/run`` alone from a fresh clone at commit e6369a7 with an empty
+HOME (1,668 s, exit 0) laid out all six levels from synthesis with the
+committed constraints, and its DEFs had the MD5s above for the 1.0 levels and
+those of the signed-off speed grade (slice
+``d5ff96ca7c20e728c09c3b33c269999e``, top
+``bcc85ab3555b4d9e6c6c7d1cb2a5109c``).
