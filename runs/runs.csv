@@ -53,3 +53,4 @@ slice_1500_signoff_1,pme_slice_1500,sign-off (gin_data share 0.62),0.0154,0.000,
 slice_1500_signoff_2,pme_slice_1500,sign-off,0.0001,0.000,0.0041,0,0,8584,speed_grade_closure.rst
 top_1500_signoff_1,pme_top_1500,sign-off stopped (clocks port skew failed),,,,,,,speed_grade_closure.rst
 top_1500_signoff_2,pme_top_1500,sign-off,0.0155,0.000,0.0009,0,0,7117,speed_grade_closure.rst
+slice_1500_release_1,pme_slice_1500,release sign-off,0.0001,0.000,0.0041,0,0,8584,speed_grade_closure.rst

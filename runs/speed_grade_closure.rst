@@ -183,6 +183,7 @@ slice_1500_signoff_2    pme_slice_1500   PASS         +0.1 / +4.1 ps, 0.57%, 46.
 top_1500_signoff_1      pme_top_1500     FAIL         clocks: port_skew/func/SS 37.9 ps (at most
                                                       33.3), stopped after about an hour
 top_1500_signoff_2      pme_top_1500     PASS         +15.5 / +0.9 ps, 1.47%, 26.3 ps
+slice_1500_release_1    pme_slice_1500   PASS         as slice_1500_signoff_2, release bars
 ======================  ===============  ===========  ===========================================
 
 slice_1500_signoff_2::
@@ -209,8 +210,10 @@ top_1500_signoff_2::
     SIGNOFF PASS pme_top_1500: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 The top's hold at FF is +0.9 ps, on ``pout_ready`` into the FIFO's skid
-select register, which the top's ECO stages read at +5.2 ps. The release bars
-(``--release``) were not run on the speed grade.
+select register, which the top's ECO stages read at +5.2 ps. Under the release
+bars, slice_1500_release_1 (``signoff run signoff/pme_slice_1500.toml
+--release``) gave SIGNOFF PASS with the same figures, its record check 19 of
+19 against ``runs/signoff.csv``. The top was not run under the release bars.
 
 Base layouts
 ------------
