@@ -2,7 +2,7 @@ Release 1.0, one clean run
 ==========================
 
 A fresh clone of main at commit c1e1c3b, with an empty build folder (a link
-to a new folder under ``/var/cache``) and an empty HOME, ran ``make signoff``
+to a new, empty folder outside the checkout) and an empty HOME, ran ``make signoff``
 in its committed order, with every whole sign-off under the release bars
 (``--release``), then ``make handoff`` and the layout pictures. It started at
 13:16 and ended at 16:43 with exit status 0, after 3 hours 26 minutes (12,396 s).

@@ -62,13 +62,13 @@ Hand-off guard
 merged only on a change of content, a DEF written again with the same
 content left the GDS older, and the working tree's hand-off stopped::
 
-    handoff: /work/main/build/pme_slice/final.gds is older than /work/main/build/pme_slice/final.def
+    handoff: build/pme_slice/final.gds is older than build/pme_slice/final.def
 
 The guard now compares the GDS with the DEF's content stamp, which the merge
 itself follows. The same GDS then passed, and with the stamp dated as after
 a change of content it was refused again::
 
-    handoff: /work/main/build/pme_slice/final.gds is older than the content of its DEF
+    handoff: build/pme_slice/final.gds is older than the content of its DEF
 
 The release run's hand-off ran in a clean clone before this change, where
 every GDS was merged after its DEF, so it is not affected.
