@@ -123,9 +123,17 @@ $(TOP_DIR)/8_repaired.odb: $(TOP_DIR)/7_cts.odb $(call content,flow/top/repaired
 # keeps less than the ECO's 20 ps setup margin takes the SLVT cell of its footprint. Then, as in the
 # final revision, flat timing of both routed levels at FF reads the hold at the core clock's outputs,
 # and the port hold ECO holds each output by what flat timing reads it short of the top's own figure.
+# Last, flat timing at SS and at FF reads setup and hold at every core-clock port, and the port ECO
+# meets both levels' figures at each port, setup and hold alike: the hold buffers that the top alone
+# had put on pout_data outputs cost them up to 16.8 ps of flat setup (run record Speed grade closure).
 S1500_FLAT_PORTS = $(TOP_DIR)/reports/flat_ports_fast.txt
+s1500_flat_port_slack = taskset -c $(TOP_CPUS) env LIB_FILES='$(call asap7_libs,$(1),$(TOP_VTS))' \
+	SLICE_NETLIST=$(SLICE_DIR)/final.v SLICE_SPEF=$(SLICE_DIR)/final_$(2).spef TOP_NETLIST=$(TOP_DIR)/final.v \
+	TOP_SPEF=$(TOP_DIR)/final.spef TOP_SDC=$(TOP_SDC) FLAT_PORT_SLACK_OUT=$(TOP_DIR)/reports/flat_port_slack_$(2).txt \
+	$(pnr_run) flow/top/flat_port_slack.tcl 2>&1 | tee $(TOP_DIR)/logs/14_flat_port_slack_$(2).log; test $${PIPESTATUS[0]} -eq 0
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(SLICE_DIR)/final.v \
-		$(call content,flow/top/eco.tcl flow/top/gate_eco.tcl flow/top/flat_ports.tcl flow/top/final_eco.tcl $(ROUTED_HOOK) $(top_stage))
+		$(call content,flow/top/eco.tcl flow/top/gate_eco.tcl flow/top/flat_ports.tcl flow/top/final_eco.tcl \
+		flow/top/flat_port_slack.tcl flow/top/port_eco.tcl $(ROUTED_HOOK) $(top_stage))
 	$(call top_corner_run,11_eco,eco)
 	$(call top_corner_run,12_gate_eco,gate_eco)
 	taskset -c $(TOP_CPUS) env LIB_FILES='$(call asap7_libs,FF,$(TOP_VTS))' SLICE_NETLIST=$(SLICE_DIR)/final.v \
@@ -133,6 +141,10 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_ro
 		TOP_SDC=$(TOP_SDC) FLAT_PORTS_OUT=$(S1500_FLAT_PORTS) $(pnr_run) flow/top/flat_ports.tcl 2>&1 \
 		| tee $(TOP_DIR)/logs/12_flat_ports.log; test $${PIPESTATUS[0]} -eq 0
 	export FLAT_PORTS=$(S1500_FLAT_PORTS); $(call top_corner_run,13_final_eco,final_eco)
+	$(call s1500_flat_port_slack,SS,slow)
+	$(call s1500_flat_port_slack,FF,fast)
+	export FLAT_PORT_SLACK_SLOW=$(TOP_DIR)/reports/flat_port_slack_slow.txt \
+		FLAT_PORT_SLACK_FAST=$(TOP_DIR)/reports/flat_port_slack_fast.txt; $(call top_corner_run,14_port_eco,port_eco)
 endif
 
 # STEPS
@@ -158,6 +170,38 @@ signoff-slice-1500:
 signoff-top-1500:
 	$(s1500_make) $(S1500_TOP_DIR)/final.def $(S1500_TOP_DIR)/final.gds views-slice
 	signoff run signoff/pme_top_1500.toml $(SIGNOFF_BARS) --out build/signoff/pme_top_1500
+
+# RELEASE 1.1
+# From a clean checkout: release 1.0's four levels are laid out and merged again and their DEF and GDS
+# checked against release 1.0's (runs/release_1_0.md5); a level that moved is signed off again in
+# the same run. Then the speed grade's levels to GDS, the slice's whole sign-off beside the top's
+# layout, the speed grade's own checks and the clock-gate enables (the RTL and bench are the base's),
+# and last the top's whole sign-off alone, since a top's sign-off beside another ran the machine out
+# of memory. SIGNOFF_BARS gives the bars (--release).
+RELEASE_1_0_HASHES = runs/release_1_0.md5
+.PHONY: release-1.1 release-1.0-layouts release-1.0-hashes
+release-1.0-layouts:
+	$(MAKE) route-slice views-slice gds-slice
+	$(MAKE) route-top gds-top gds-final SLICE_CPUS=0-7 TOP_CPUS=8-11
+release-1.0-hashes: release-1.0-layouts
+	grep -v '^#' $(RELEASE_1_0_HASHES) | md5sum --check --strict -
+release-1.1:
+	status=0; \
+	$(MAKE) release-1.0-layouts || status=1; \
+	moved=$$(grep -v '^#' $(RELEASE_1_0_HASHES) | md5sum --check --strict - 2>&1 | tee build/release_1_0_hashes.txt \
+		| sed -n 's/: FAILED.*//p'); \
+	test $$(grep -cE ': (OK|FAILED)$$' build/release_1_0_hashes.txt) -eq 8 || status=1; \
+	for level in $$(echo "$$moved" | sed -n 's|^build/final/pme_\(slice\|top\)/.*|\1-final|p; s|^build/pme_\(slice\|top\)/.*|\1|p' | sort -u); do \
+		echo "release 1.0's $$level moved: signed off again"; \
+		$(MAKE) signoff-$$level || status=1; \
+	done; \
+	{ $(MAKE) route-slice-1500 && $(s1500_make) gds-slice; } || status=1; \
+	$(MAKE) signoff-slice-1500 & slice=$$!; \
+	$(MAKE) route-top-1500 gds-1500 own-checks-1500 gate-enables CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11 \
+		|| status=1; \
+	wait $$slice || status=1; \
+	$(MAKE) signoff-top-1500 || status=1; \
+	exit $$status
 
 # Pictures of the routed speed grade
 image-1500:
