@@ -191,7 +191,7 @@ release-1.1:
 	moved=$$(grep -v '^#' $(RELEASE_1_0_HASHES) | md5sum --check --strict - 2>&1 | tee build/release_1_0_hashes.txt \
 		| sed -n 's/: FAILED.*//p'); \
 	test $$(grep -cE ': (OK|FAILED)$$' build/release_1_0_hashes.txt) -eq 8 || status=1; \
-	for level in $$(echo "$$moved" | sed -n 's|^build/final/pme_\(slice\|top\)/.*|\1-final|p; s|^build/pme_\(slice\|top\)/.*|\1|p' | sort -u); do \
+	for level in $$(echo "$$moved" | sed -n 's#^build/final/pme_\(slice\|top\)/.*#\1-final#p; s#^build/pme_\(slice\|top\)/.*#\1#p' | sort -u); do \
 		echo "release 1.0's $$level moved: signed off again"; \
 		$(MAKE) signoff-$$level || status=1; \
 	done; \
