@@ -123,9 +123,10 @@ $(TOP_DIR)/8_repaired.odb: $(TOP_DIR)/7_cts.odb $(call content,flow/top/repaired
 # keeps less than the ECO's 20 ps setup margin takes the SLVT cell of its footprint. Then, as in the
 # final revision, flat timing of both routed levels at FF reads the hold at the core clock's outputs,
 # and the port hold ECO holds each output by what flat timing reads it short of the top's own figure.
-# Last, flat timing at SS and at FF reads setup and hold at every core-clock port, and the port ECO
-# meets both levels' figures at each port, setup and hold alike: the hold buffers that the top alone
-# had put on pout_data outputs cost them up to 16.8 ps of flat setup (run record Speed grade closure).
+# Last, flat timing at SS and at FF (two sessions side by side) reads setup and hold at every
+# core-clock port, and the port ECO meets both levels' figures at each port, setup and hold alike:
+# the hold buffers that the top alone had put on pout_data outputs cost them up to 16.8 ps of flat
+# setup (run record Speed grade closure).
 S1500_FLAT_PORTS = $(TOP_DIR)/reports/flat_ports_fast.txt
 s1500_flat_port_slack = taskset -c $(TOP_CPUS) env LIB_FILES='$(call asap7_libs,$(1),$(TOP_VTS))' \
 	SLICE_NETLIST=$(SLICE_DIR)/final.v SLICE_SPEF=$(SLICE_DIR)/final_$(2).spef TOP_NETLIST=$(TOP_DIR)/final.v \
@@ -141,8 +142,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_ro
 		TOP_SDC=$(TOP_SDC) FLAT_PORTS_OUT=$(S1500_FLAT_PORTS) $(pnr_run) flow/top/flat_ports.tcl 2>&1 \
 		| tee $(TOP_DIR)/logs/12_flat_ports.log; test $${PIPESTATUS[0]} -eq 0
 	export FLAT_PORTS=$(S1500_FLAT_PORTS); $(call top_corner_run,13_final_eco,final_eco)
-	$(call s1500_flat_port_slack,SS,slow)
-	$(call s1500_flat_port_slack,FF,fast)
+	{ $(call s1500_flat_port_slack,SS,slow); } & slow=$$!; { $(call s1500_flat_port_slack,FF,fast); } && wait $$slow
 	export FLAT_PORT_SLACK_SLOW=$(TOP_DIR)/reports/flat_port_slack_slow.txt \
 		FLAT_PORT_SLACK_FAST=$(TOP_DIR)/reports/flat_port_slack_fast.txt; $(call top_corner_run,14_port_eco,port_eco)
 endif
