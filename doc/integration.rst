@@ -229,7 +229,7 @@ What differs:
   the speed grade's netlists and SPEF, not the base's: every cell of the
   standard-cell area is placed and routed anew.
 - Threshold mix: the signed-off slice is 10.4% SLVT by cell count and the
-  top 23.5% (base 10.0% and 20.3%), against the specification's 32%. The
+  top 22.8% (base 10.0% and 20.3%), against the specification's 32%. The
   output FIFO's clock gates whose enables come from ``pout_ready`` are SLVT,
   and their clocks come about 30 ps later at SS behind a buffer (useful
   skew).
@@ -245,12 +245,14 @@ FF         353.7           390.4         36.7
 
 - Power: dynamic power rises with the clock by about 6%; the figures are in
   the README and rest on the SRAMs' typical-only view (estimates).
-- Open at hand-off: flat timing of both levels reads the ``pout_data``
-  outputs up to 16.8 ps short of the 355 ps budget at SS, where sign-off,
-  which times the top with the slices' views, meets them (*kirkby-pme
-  physical plan*, Speed grade closure). A chip that times the block flat
-  should budget ``pout_data`` at 338 ps. The SRAM clock lead inside the slice is below the
-  plan's 45 ps at FF; SRAM input hold is met.
+- Ports over both levels: the top's last layout stage meets each core-clock
+  port's budget as flat timing of both routed levels reads it, as well as
+  the top's own timing, which counts from a top register with common-path
+  credit (*kirkby-pme physical plan*, Speed grade closure). Flat timing of
+  both levels meets every port at every corner; the ``gin_data`` inputs keep
+  the least, +0.2 ps at SS.
+- Open at hand-off: the SRAM clock lead inside the slice is below the plan's
+  45 ps at FF; SRAM input hold is met.
 
 Runs and open points
 --------------------

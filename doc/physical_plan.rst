@@ -676,26 +676,32 @@ class before and after):
   mean clock arrival: 50 ps of skew put them 37.9 ps late and failed that
   check, so the skew stays at 30 ps.
 - Top outputs' hold over both levels: the final revision's port hold ECO runs
-  as the top's last stage.
+  as the top's second-last stage.
+- Top ports over both levels: the top alone counts its port budgets from a top
+  register that shares the FIFO's and the grid-in registers' branch, so
+  common-path credit gives back most of the 5% derate on about 600 ps of
+  clock path; over both levels the reference is a slice register, whose
+  branch parts from the top's at the pin, and the same port paths read up to
+  39 ps worse. Hold repair against the top's own reference had also sized
+  delay cells into ``pout_data`` output paths that neither level's hold
+  needs, and flat timing read those outputs 16.8 ps short at SS in the first
+  signed-off layout. The top's last stage is now a port ECO
+  (``flow/top/port_eco.tcl``): flat timing of both routed levels at SS and FF
+  gives each core-clock port's slack, the top's own session takes it where
+  flat timing is worse, and the repair meets both levels (run record *Speed
+  grade closure*, Port ECO).
 - The top's register branch keeps the base's 140 um line; its flops sit
   12.0 ps (SS) and 6.1 ps (FF) before the slices' in flat timing.
 
 The RTL is unchanged: no stage stayed short after layout, so no retiming
 patch was made.
 
-Two figures miss the plan in the signed-off layout, and both are open:
+One figure misses the plan in the signed-off layout, and is open:
 
-- Flat timing of both levels reads the ``pout_data`` outputs up to 16.8 ps
-  short of setup at SS, while the top alone and sign-off meet them. In flat
-  timing the outputs' budget counts from a slice register, whose clock path
-  parts from the FIFO's at the pin, so the 5% derate on about 600 ps of clock
-  path on each side gets no common-path credit; the top alone counts from a
-  top register that shares the FIFO's branch. The same holds for the
-  outputs' hold at FF, which the port hold ECO mends with hold buffers that
-  cost setup at SS. The gate skew trades between the two: with 80 ps no hold
-  buffer was needed and setup read 18.9 ps short, with 50 ps 8.7 ps short,
-  with the signed-off 30 ps 16.8 ps short.
 - The SRAM clock lead at FF is 23.8 to 38.5 ps in the routed slice against
   the plan's 45 ps (the base's is 46.2 to 65.2 ps). The register tree below
   the SRAM tap came out about 20 ps shorter at FF than the base's; it is LVT
-  throughout. SRAM input hold at FF is met with 19.9 ps or more.
+  throughout. The SRAMs' clock also arrives about 15 ps later on extracted
+  wires than on placement estimates, against 2 ps in the base, on a longer
+  entry-gate net that the register tree's root shares. SRAM input hold at FF
+  is met with 19.9 ps or more.

@@ -41,16 +41,20 @@ lane, other           +26.1 ps        +7.0 ps             +7.0 ps             - 
 
 Top (the "before" top was built against the before slice's views):
 
-==============================  ==================  ==================  ==================  ==================
-class                           before, routed      before, final       after, routed       after, final
-==============================  ==================  ==================  ==================  ==================
-clock-gate enables, pout_ready  -19.2 ps (25)       +12.1 ps            -12.1 ps (22)       +14.7 ps
-pout_ready, other               -43.9 ps (2)        +10.7 ps            -25.2 ps (7)        +17.6 ps
-merge chain (slice to u_pout)   -15.1 ps (4)        +22.6 ps            -26.4 ps (10)       +21.4 ps
-into the slices                 -                   -                   +29.3 ps            +29.3 ps
-input ports                     +2.0 ps             +15.5 ps            -17.2 ps (10)       +9.3 ps
-output ports                    -                   +21.7 ps            -                   +22.3 ps
-==============================  ==================  ==================  ==================  ==================
+==============================  ==================  ==================  ==================  ==================  ==================
+class                           before, routed      before, final       after, routed       after, final        port ECO, final
+==============================  ==================  ==================  ==================  ==================  ==================
+clock-gate enables, pout_ready  -19.2 ps (25)       +12.1 ps            -12.1 ps (22)       +14.7 ps            +14.6 ps
+pout_ready, other               -43.9 ps (2)        +10.7 ps            -25.2 ps (7)        +17.6 ps            +17.5 ps
+merge chain (slice to u_pout)   -15.1 ps (4)        +22.6 ps            -26.4 ps (10)       +21.4 ps            +21.4 ps
+into the slices                 -                   -                   +29.3 ps            +29.3 ps            +29.3 ps
+input ports                     +2.0 ps             +15.5 ps            -17.2 ps (10)       +9.3 ps             +11.3 ps
+output ports                    -                   +21.7 ps            -                   +22.3 ps            -
+==============================  ==================  ==================  ==================  ==================  ==================
+
+"Port ECO, final" is the same "after" build with the port ECO as its last
+stage (below, Flat timing of the outputs): the top's own timing, so the
+output ports leave the table (none under 30 ps) and the inputs gain 2 ps.
 
 Both tops above ran with the stage choices of the "after" build except the
 gate skew: the "before" top took 50 ps at every gate under the margin, the
@@ -123,8 +127,22 @@ Clock
   hold at FF is met. The register branch below the SRAM tap is LVT in every
   build (the tree is built of LVT buffers, and the clock-gate ECO swaps only
   gates, none in the signed-off slice); the register tree came out about
-  20 ps shorter at FF than the base's. The lead is a miss against the plan,
-  and open.
+  20 ps shorter at FF than the base's. A read of each SRAM on placement
+  estimates and on extracted wires in one session (``final`` stage, FF;
+  one-off script beside ``flow/slice/sram_lead.tcl``) gave the rest: the
+  SRAMs' clock arrives 14 to 16 ps later on extracted wires than the estimate
+  (base: 1 to 3 ps), while the launch registers move by 2 ps or less. The
+  entry gate's output net, which feeds both the SRAM branch's row buffers and
+  the register tree's root, is 179.9 um long in the speed grade's slice (40.0
+  um of it on M6) against 143.8 um in the base's, since the tree builder put
+  the root buffer of the register tree on it elsewhere. On placement
+  estimates the lead stays 39.0 to 39.2 ps from the tree stage through global
+  routing. No fix was tried: moving the lead by about 21 ps at FF means either
+  a register tree some 35 ps later at SS, which takes insertion past the
+  650 ps limit over both levels (616.4 ps now), or a new SRAM branch and
+  entry-gate net, which relays the slice and the top and both sign-offs. The
+  lead is a miss against the plan, and open; SRAM input hold at FF is met
+  (+19.9 ps at worst).
 - Top's register branch line. With the base's 140 um line the routed speed
   grade's top flops sat 12.0 ps (SS) and 6.1 ps (FF) before the slices' flops
   (``make clock-offset-1500``, flat timing without derates). A 145 um line
@@ -160,13 +178,61 @@ leaf gates only, signed off  30 ps            -16.8 ps           +3.8 ps        
 The first build passed flat timing, but its gate skew stage delayed some
 FIFO gates by up to 97 ps, more than the 50 ps that failed sign-off's port
 skew below, and also gates that a port does not enable; it was not signed
-off. "Port ECO" is the largest hold gap
-that the port hold ECO took from flat timing. Flat hold's worst, +3.8 ps, is
-inside the slices in every build. The miss stays open: closing it needs
-either faster output paths from ``u_pout.out_data`` or hold repair that
-costs less at SS than a hold buffer (which costs about 2.7 times at SS what
-it gives at FF), or a reading of the output budget with common-path credit;
-none was tried.
+off. "Port ECO" is the largest hold gap that the port hold ECO took from flat
+timing. Flat hold's worst, +3.8 ps, is inside the slices in every build.
+
+Port ECO
+~~~~~~~~
+
+A read of the signed-off pair (top_1500_signoff_2's layout) port by port
+(flat timing of both levels at SS and FF, and the top alone with the slices'
+views) showed where the outputs' setup went. ``pout_data[75]``, the worst at
+-16.8 ps flat, met setup by +17.0 ps alone, where 38.8 ps of common-path
+credit came from the FIFO's branch shared with the top's reference register;
+its hold was +38.0 ps flat and +72.0 ps alone at FF. Its path ran
+``u_pout.out_data[75]`` (69.6 ps clock to output at SS), an inverter
+(13.8 ps), ``rebuffer13232`` (89.0 ps) and the output buffer (46.0 ps).
+``rebuffer13232`` was a BUFx2 up to the routed stage and an HB1xp67 delay
+cell after the ECO stages, whose repair had sized it for hold against the
+top's own output reference. Every output that failed flat setup kept at least
+30.5 ps of flat hold at FF, so the delay cells were not needed for either
+level's hold.
+
+The top's last stage therefore ends with a port ECO (``flow/top/port_eco.tcl``,
+after the port hold ECO, speed grade only). Two flat sessions of both routed
+levels (``flow/top/flat_port_slack.tcl``, at SS and at FF, with the
+specification's uncertainty and derates) write each core-clock port's worst
+slack, setup and hold. The top's own session then sets each port's input or
+output delay, for setup and hold apart, so that it reads the port's slack as
+flat timing does wherever flat timing reads it worse (a few rounds bring each
+port within 0.5 ps, since the reference's mean arrival is taken again on the
+extracted wires), and repairs on the routed database with the ECO stages'
+margins (20 ps setup, 4 ps hold). The delays stand only in that session; the
+final reports and the written constraints are the top's own.
+
+In the build that followed, flat timing read all 516 ports worse for setup
+(up to 39.1 ps) and 258 for hold (up to 36.2 ps). The repair resized 284
+cells (135 by flavour, the output paths' delay cells among them), added 184
+buffers and one hold buffer, and ended at +0.6 ps setup and +5.3 ps hold
+against flat timing's port figures; it could not reach the 20 ps margin on
+the ``gin_data`` inputs. The top alone read +11.3 ps setup and +5.3 ps hold on
+the final database.
+
+===============================  ===========================  ===========================
+flat timing of both levels       top_1500_signoff_2's layout  with the port ECO
+===============================  ===========================  ===========================
+``pout_data`` setup, SS          -16.8 ps (143 ports < 0)     +7.0 ps
+core-clock inputs' setup, SS     -1.6 ps (``gin_data[223]``)  +0.2 ps (``gin_data[134]``)
+``pout_data`` hold, FF           +23.9 ps                     +18.1 ps
+inputs' hold, FF                 +9.5 ps                      +9.5 ps
+whole check (make flat-timing)   FAIL, -16.8 / +3.8 ps        PASS, +0.2 / +3.8 ps
+===============================  ===========================  ===========================
+
+The port figures come from one-off flat sessions at SS and FF (the flat
+timing check's design, constraints and derates, without the SRAM's derate,
+which these paths do not meet; the script is not in the repository), except
+the last row and the inputs' +0.2 ps, which are ``make own-checks-1500``'s. The inputs' setup
+over both levels keeps +0.2 ps: thin, and met.
 
 Sign-off runs
 -------------
@@ -182,8 +248,10 @@ slice_1500_signoff_1    pme_slice_1500   PASS         +15.4 / +4.3 ps, 0.57%, 48
 slice_1500_signoff_2    pme_slice_1500   PASS         +0.1 / +4.1 ps, 0.57%, 46.7 ps
 top_1500_signoff_1      pme_top_1500     FAIL         clocks: port_skew/func/SS 37.9 ps (at most
                                                       33.3), stopped after about an hour
-top_1500_signoff_2      pme_top_1500     PASS         +15.5 / +0.9 ps, 1.47%, 26.3 ps
+top_1500_signoff_2      pme_top_1500     PASS         +15.5 / +0.9 ps, 1.47%, 26.3 ps (flat timing
+                                                      of the outputs failed, see above)
 slice_1500_release_1    pme_slice_1500   PASS         as slice_1500_signoff_2, release bars
+top_1500_signoff_3      pme_top_1500     PASS         +18.0 / +0.6 ps, 1.47%, 26.3 ps (port ECO)
 ======================  ===============  ===========  ===========================================
 
 slice_1500_signoff_2::
@@ -209,7 +277,25 @@ top_1500_signoff_2::
     PASS  levels       pme_slice: build/signoff/pme_slice_1500/report.json says PASS
     SIGNOFF PASS pme_top_1500: 30 passed; not applicable: antenna, rebuilt, faults, record
 
-The top's hold at FF is +0.9 ps, on ``pout_ready`` into the FIFO's skid
+top_1500_signoff_3 (the layout with the port ECO, ``runs/signoff.csv`` holds
+its figures)::
+
+    PASS  slack        36 of 36 items passed
+      setup/func/SS: 0.018012 ns, gin_data[134] to u_gin.chain_data[0][134]$_DFFE_PP_/D
+      output_setup/func/SS: 0.074433 ns, u_pout.out_data[136]$_DFFE_PP_/QN to pout_data[136]
+      hold/func/FF: 0.000551 ns, pout_ready to u_pout.skid_select[0]$_DFF_P_/D
+      output_hold/func/FF: 0.074648 ns, u_pout.out_data[62]$_DFFE_PP_/QN to pout_data[62]
+    PASS  clocks       port_skew/func/SS/clk 21.4 ps (at most 33.3), slew/func/TT 26.3 ps
+    PASS  ir           drop/VDD 1.0756 %, drop/VSS 1.4706 % (at most 2.2)
+    PASS  mutants      all: 86.667 % (26 of 30), control: 70 % (14 of 20)
+    SIGNOFF PASS pme_top_1500: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its hold at FF, +0.6 ps on ``pout_ready`` into the skid select register, is
+the thinnest figure of the speed grade; the top's own ECO stages read that
+path at +5.3 ps. The run took 60 minutes, its memory peaked at 29.6 GB
+(during the gate-level simulation).
+
+In top_1500_signoff_2 the top's hold at FF was +0.9 ps, on ``pout_ready`` into the FIFO's skid
 select register, which the top's ECO stages read at +5.2 ps. Under the release
 bars, slice_1500_release_1 (``signoff run signoff/pme_slice_1500.toml
 --release``) gave SIGNOFF PASS with the same figures, its record check 19 of
