@@ -772,34 +772,47 @@ constraints at 666 ps, and the power runs' bench clocked at 666 ps
 supply wires of the slice, and its slice places, pins, die and supply wires
 of the top, to the base's routed DEFs. The RTL and bench are the base's files,
 so the clock-gate enable check (``make gate-enables``), which runs on the
-RTL, is the base's and was not run apart; the speed grade's sign-off runs
-repeat the bench, coverage and mutants.
+RTL, is the base's; ``make release-1.1`` runs it beside the speed grade's own
+checks. The speed grade's sign-off runs repeat the bench, coverage and
+mutants.
 
 The first idle-power run failed as it should: the bench ran at its default
 709 ps while the constraints give 666 ps ("204 of 204 root gates clocked at
 0.709 ns (constraints 0.666 ns)"). The power runs now take the bench's
 ``+period_ns`` plusarg from ``CHECK_PLUSARGS``.
 
-On the signed-off layouts (run record *Speed grade closure*):
+On the layouts of top_1500_signoff_3 in the working tree (run record *Speed
+grade closure*; the release run's figures are in the run record *Release 1.1,
+one clean run*):
 
 =============  =======  ========================================================================
 check          verdict  figures
 =============  =======  ========================================================================
 scan-shift     PASS     slice 2 chains (5,935, 5,934); top 19 chains, all 105,062 flops
 xcheck         PASS     2,261 core and 161 APB cycles after reset, none unknown
-flat-timing    FAIL     setup -16.8 ps (func, slow, ``pout_data`` outputs, 20 endpoints shown);
-                        hold +3.8 ps (func, fast); shift mode met
+flat-timing    PASS     setup +0.2 ps (func, slow, ``gin_data[134]`` into the top);
+                        hold +3.8 ps (func, fast, inside the slices); shift mode met
 clock-tree     PASS     insertion 616.4 ps (func, slow), skew 56.6 ps (func, slow)
 utilization    PASS     59.1% at the floorplan (59% +/- 1), 65.4% at the end, channels 10.10 um
-slvt-share     PASS     slice 10.4%, top 22.7%, both levels 11.6%
-idle-power     PASS     5.01 mW idle against 296.21 mW at full load, 1.7%, 204 of 204 root gates
+slvt-share     PASS     slice 10.4%, top 22.8%, both levels 11.6%
+idle-power     PASS     5.01 mW idle against 296.22 mW at full load, 1.7%, 204 of 204 root gates
                         clocked at 0.666 ns, estimate
 places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of the slice, and 8
                         slices, 643 pins, 196,346 supply wires and the die of the top, as in the
                         base
 =============  =======  ========================================================================
 
-The flat timing miss is open; its cause and the builds that were tried are
-in *kirkby-pme physical plan*, Speed grade closure. ``make sram-lead-1500``
-measures the SRAM clock lead on the routed slice: 23.8 ps at FF against the
-plan's 45 ps, also open, with SRAM input hold met by 19.9 ps or more.
+On the first signed-off layout (top_1500_signoff_2) flat timing failed:
+setup -16.8 ps at SS on ``pout_data`` outputs, which the top alone met with
+the FIFO's common-path credit and which hold repair against the top's own
+reference had slowed with delay cells. The top's last stage now meets each
+core-clock port as flat timing of both levels reads it (*kirkby-pme physical
+plan*, Speed grade closure). The port ECO's own consistency check, that each
+port's new delay gives flat timing's slack within 0.5 ps, stopped its first
+run as it should when the reference's mean arrival had moved by 3.3 ps on the
+extracted wires ("max slack at gin_data[255] reads 21.375061, not flat
+timing's 18.083679"); the delays are now refined in rounds.
+
+``make sram-lead-1500`` measures the SRAM clock lead on the routed slice:
+23.8 ps at FF against the plan's 45 ps, open, with SRAM input hold met by
+19.9 ps or more.

@@ -291,9 +291,10 @@ its figures)::
     SIGNOFF PASS pme_top_1500: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Its hold at FF, +0.6 ps on ``pout_ready`` into the skid select register, is
-the thinnest figure of the speed grade; the top's own ECO stages read that
-path at +5.3 ps. The run took 60 minutes, its memory peaked at 29.6 GB
-(during the gate-level simulation).
+with the slice's setup (+0.1 ps) the thinnest figure of the speed grade; the top's own ECO stages read that
+path at +5.3 ps. The run took 60 minutes; the machine's used memory,
+sampled every 30 s, was highest at 29.6 GB, during the gate-level
+simulation.
 
 In top_1500_signoff_2 the top's hold at FF was +0.9 ps, on ``pout_ready`` into the FIFO's skid
 select register, which the top's ECO stages read at +5.2 ps. Under the release
