@@ -275,6 +275,9 @@ tables of both levels are the same in both revisions. Those final views came
 from an earlier final layout. In the release run's clone, ``make handoff``
 then built and checked every view of both revisions from the released
 layouts in 2 minutes 34 seconds, passing 46 of 46 items for each revision.
+In release 1.1's clean run (commit a798c71), ``make handoff`` built and
+checked every view of the base, the final revision and the speed grade in
+131 s, passing 46 of 46 items for each.
 
 - The top's GDS holds the slice's GDS: the check finds the ``pme_slice`` cell
   placed eight times, with the same instances and outline as the slice's own

@@ -56,3 +56,5 @@ top_1500_signoff_2,pme_top_1500,sign-off,0.0155,0.000,0.0009,0,0,7117,speed_grad
 slice_1500_release_1,pme_slice_1500,release sign-off,0.0001,0.000,0.0041,0,0,8584,speed_grade_closure.rst
 top_1500_port_eco,pme_top_1500,final with port ECO (top's own timing),0.0113,0.000,0.0053,0,0,7119,speed_grade_closure.rst
 top_1500_signoff_3,pme_top_1500,sign-off (port ECO),0.0180,0.000,0.0006,0,0,7119,speed_grade_closure.rst
+slice_1500_release_2,pme_slice_1500,release sign-off (release 1.1 clean run),0.0001,0.000,0.0041,0,0,8584,release_1_1_clean.rst
+top_1500_release_1,pme_top_1500,release sign-off (release 1.1 clean run),0.0180,0.000,0.0006,0,0,7119,release_1_1_clean.rst
