@@ -318,3 +318,11 @@ committed constraints, and its DEFs had the MD5s above for the 1.0 levels and
 those of the signed-off speed grade (slice
 ``d5ff96ca7c20e728c09c3b33c269999e``, top
 ``bcc85ab3555b4d9e6c6c7d1cb2a5109c``).
+
+With the port ECO, ``.ci/run`` alone from a fresh clone at commit 403c4bc
+with an empty HOME (1,866 s, exit 0) gave the same 1.0 DEFs, the same slice
+and the port-ECO top (``de4d8cdeab7f95c6c82192099fe7b26e``, as signed off in
+top_1500_signoff_3 and top_1500_release_1). The speed grade's branch took
+about 12 minutes after the mutants, against about 10 before; its gate read
+the top at +11.3 ps setup (SS) and +5.3 ps hold (FF) with no router
+violations.
