@@ -112,6 +112,52 @@ revisions in 131 s::
 slice's equals the committed one byte for byte, and the top's, redrawn from
 the layout with the port ECO, replaced it.
 
+The final top's record
+----------------------
+
+The release run above writes no figures, so the ``pme_top_final`` rows of
+``runs/signoff.csv`` were refreshed afterwards in the working tree at commit
+4fe23fd (documents, records and a picture only since a798c71), on layouts
+whose eight DEF and GDS files had release 1.0's MD5s
+(``runs/release_1_0.md5``).
+
+- final_top_record_1 (``make signoff-top-final SIGNOFF_BARS=--record``, 60
+  minutes) gave SIGNOFF FAIL at ``pme_top_final``: 29 passed and ``levels``
+  failed, "pme_slice: no run of its own has judged this GDS". The tree's
+  final slice sign-off had judged an earlier merge of the slice GDS; the GDS
+  had since been merged again (to release 1.0's MD5), and the top's power
+  then left the slices out (11.257 mW in place of about 1,207). Its rows
+  were not kept (``runs/signoff.csv`` was restored).
+- From an empty build folder, the flow's make targets laid out and merged
+  the four levels again (all eight MD5s equal to release 1.0's), then
+  ``make signoff-slice-final`` (final_slice_release_3, 36 minutes) and, after
+  it, ``make signoff-top-final SIGNOFF_BARS=--record`` (final_top_signoff_2,
+  2 hours 5 minutes, 21.7 GB peak)::
+
+    SIGNOFF PASS pme_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    slack setup/func/SS 0.009096 ns (at least 0), g_lane[0].u_lane.u_cmul.imag_one[3]$_DFF_P_/QN to g_lane[0].u_lane.u_cmul.re_im_sum[23]$_DFF_P_/D
+    slack hold/func/FF 0.003064 ns (at least 0), xb_in_data[14] to xb_in_data_q[14]$_DFFE_PP_/D
+
+    SIGNOFF PASS pme_top_final: 30 passed; not applicable: antenna, rebuilt, faults, record
+    slack setup/func/SS 0.029615 ns (at least 0), pout_ready to u_pout.skid_select[3]$_DFF_P_/D
+    slack hold/func/FF 0.010137 ns (at least 0), u_pout.out_data[193]$_DFFE_PP_/QN to u_pout.skid_data[193]$_DFFE_PP_/SI
+    ir drop/VSS 1.2253 % (at most 2.2), 8.58 mV at clock_root (400.788, 261.9)
+    clocks port_skew/func/SS/clk 0.012824 ns (at most 0.03545); slew/func/TT 32.397 ps (at most 60)
+    levels pme_slice build/signoff/pme_slice_final/report.json says PASS
+    power total 1207 mW on the run test=workload, mode func, corner TT
+    record 18 figures were written to runs/signoff.csv, not compared
+
+  The rows changed in setup slack (0.04162 to 0.029615 ns), hold slack
+  (0.009886 to 0.010137 ns), cell area (7,401.23 to 7,389.99 um2), wire
+  length (1.38447e6 to 1.38896e6 um) and power (1,207.01 to 1,206.88 mW,
+  an estimate on the SRAMs' typical-only view); the rest stayed. Setup,
+  hold, cell area and wire length equal final_top_release_2's (run record
+  *Release 1.0, one clean run*), whose layout this is.
+
+A top's ``levels`` check needs a sign-off of its slice in the same build
+folder on the GDS file that the top merges: a merge written after that
+sign-off is not taken.
+
 What is open
 ------------
 
@@ -120,8 +166,5 @@ What is open
   Clock).
 - Thin but met: the slice's setup (+0.1 ps), the top's hold at FF (+0.6 ps)
   and flat timing's ``gin_data`` setup (+0.2 ps).
-- ``runs/signoff.csv`` holds the speed grade's ``--record`` runs
-  (slice_1500_signoff_2, top_1500_signoff_3); its ``pme_top_final`` rows were
-  not refreshed in this pass and hold an earlier final layout's figures.
 - Power figures rest on the SRAMs' typical-only view and are estimates; the
   SRAM has no layout in the kit and stays an empty cell in the GDS files.

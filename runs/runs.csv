@@ -58,3 +58,6 @@ top_1500_port_eco,pme_top_1500,final with port ECO (top's own timing),0.0113,0.0
 top_1500_signoff_3,pme_top_1500,sign-off (port ECO),0.0180,0.000,0.0006,0,0,7119,speed_grade_closure.rst
 slice_1500_release_2,pme_slice_1500,release sign-off (release 1.1 clean run),0.0001,0.000,0.0041,0,0,8584,release_1_1_clean.rst
 top_1500_release_1,pme_top_1500,release sign-off (release 1.1 clean run),0.0180,0.000,0.0006,0,0,7119,release_1_1_clean.rst
+final_top_record_1,pme_top_final,sign-off --record (levels failed: the tree's final slice sign-off judged an earlier GDS merge),0.0296,0.000,0.0101,0,0,7390,release_1_1_clean.rst
+final_slice_release_3,pme_slice_final,release sign-off (for the top's record run),0.0091,0.000,0.0031,0,0,9017,release_1_1_clean.rst
+final_top_signoff_2,pme_top_final,sign-off --record,0.0296,0.000,0.0101,0,0,7390,release_1_1_clean.rst
