@@ -72,3 +72,22 @@ CI should then take about 21 minutes, within the specification's aim of 30.
 Not run: ``make ci`` itself, and the top's draw on five cores, since layout
 runs held cores 8 to 11. The first CI run gives both, with each level's
 check time in its output.
+
+The top's control draw on its bar
+---------------------------------
+
+A fresh clone of commit ce9c3f7 ran ``.ci/run`` under ``env -i`` with only
+``PATH`` kept and an empty HOME. Layout stopped at once, since synthesis
+read the kit from an unset ``FLOW_HOME`` (``cannot read
+/platforms/asap7/lib/...``), so the mutants ran on otherwise idle cores. The
+slice's draw passed; the top's failed::
+
+    fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+Mutant 105 (``new_op <= OP_UNLOAD`` stuck at 1 in a slice's command accept)
+stayed a survivor there, where a second clone of the same commit, run with
+the machine's environment and an empty HOME, proved it equivalent and drew
+mutant 110 in its place (caught), passing at 70 % (14 of 20). Why the proof
+did not close without the environment was not looked into. The top's
+control draw thus stands on its bar by one mutant and one proof; the bench is
+locked for the speed grade's job, so no test was added for it.
