@@ -86,6 +86,23 @@ gate-enables-final: rtl-final tb-final
 	taskset -c $(GATE_ENABLES_CPUS) python3 checks/gates/gate_enables.py designs/pme_top_final.json checks/gates/pme_gate_watch.sv \
 	  build/checks_final/gate_enables $(GATE_ENABLES_THREADS)
 
+# The sequencer's commands against the slices' command accept: a proof that every command issued
+# carries an operation from 1 to the slice's OP_UNLOAD, which is why the top's control mutant 105 (the
+# accept's range term stuck at 1) changes no output. It stands in where sign-off's own proof of that
+# mutant is cut off by its CPU limit (signoff/pending). Each run also gives the proof a sequencer that
+# issues operation 9, which it must refuse.
+SEQ_OPS_DIR ?= build/checks/seq_ops
+
+.PHONY: seq-ops
+seq-ops:
+	python3 checks/formal/seq_ops.py rtl/pme_seq.v rtl/pme_bank_sched.v $(SEQ_OPS_DIR)/rtl
+	mkdir -p $(SEQ_OPS_DIR)/bad
+	sed "s/OP_UNLOAD    = 4'd8;/OP_UNLOAD    = 4'd9;/" rtl/pme_seq.v > $(SEQ_OPS_DIR)/bad/pme_seq.v
+	grep -q "OP_UNLOAD    = 4'd9;" $(SEQ_OPS_DIR)/bad/pme_seq.v || { echo "seq-ops: FAIL, the bad sequencer was not written"; exit 1; }
+	if python3 checks/formal/seq_ops.py $(SEQ_OPS_DIR)/bad/pme_seq.v rtl/pme_bank_sched.v $(SEQ_OPS_DIR)/bad/out; then \
+	  echo "seq-ops: FAIL, the proof passed a sequencer that issues operation 9"; exit 1; \
+	else echo "seq-ops: the sequencer that issues operation 9 was refused, as it must be"; fi
+
 # MUTANTS
 # The top's draw and the slice's side by side, each on cores of its own with a thread for each core.
 # The check limits its proofs in CPU seconds, and with both levels on three shared cores a slice mutant
@@ -146,7 +163,7 @@ ci:
 	  $(MAKE) flow-1500-ci SLICE_CPUS=8-14 TOP_CPUS=8-11 EQUIV_ROUTED_CPUS=12-14 > build/flow-1500.log 2>&1; } & side=$$!; \
 	{ taskset -c 0-7 $(MAKE) flow-ci TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 && echo ok > build/base_routed.done || echo failed > build/base_routed.done; } ; \
 	grep -qx ok build/base_routed.done || status=1; \
-	taskset -c 0-7 $(MAKE) lint model bench bench-final gate-enables gate-enables-final flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 \
+	taskset -c 0-7 $(MAKE) lint model bench bench-final seq-ops gate-enables gate-enables-final flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 \
 	  GATE_ENABLES_CPUS=0-7 GATE_ENABLES_THREADS=8 || status=1; \
 	wait $$side || { status=1; echo "speed grade failed or did not start:"; tail -30 build/flow-1500.log; }; \
 	if [ "$$(cat build/mutants.rc)" = 0 ]; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
@@ -168,7 +185,7 @@ signoff:
 	$(MAKE) signoff-slice & slice=$$!; \
 	{ $(MAKE) route-top gds-top SLICE_CPUS=8-14 TOP_CPUS=8-11 && \
 	  $(MAKE) gds-final SLICE_CPUS=8-14 TOP_CPUS=8-11 && \
-	  $(MAKE) own-checks gate-enables CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11; } || status=1; \
+	  $(MAKE) own-checks gate-enables seq-ops CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11; } || status=1; \
 	wait $$slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-slice-final & slice=$$!; \
