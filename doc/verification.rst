@@ -411,10 +411,12 @@ on the same three cores, the proof that sets slice mutant 24 aside by the
 check's own rule ran out of its 19 seconds, and the slice's draw fell from 27
 to 26 of 30, on the bar. On cores of its own the same proof takes 16.2 to 17.4
 seconds (mutants_ci_3 and mutants_ci_4). Top mutant 105 is replaced only after
-a proof that takes 35 to 42 of its 116 seconds. The top's control draw (14 of
-20 in every run) has no catch to spare, and the slice's draw over all modules
-has one, which mutant 24 takes when its proof runs out. One more survivor in
-either, from a slower machine for instance, fails CI, and the check names it.
+a proof that took 35 to 42 of its 116 seconds when these runs were made. The
+top's control draw (14 of 20 in every run) has no catch to spare, and the
+slice's draw over all modules has one, which mutant 24 takes when its proof
+runs out. One more survivor in either, from a slower machine for instance,
+fails CI, and the check names it. That has since happened to the top's control
+draw (below).
 
 The check's times, each run while other jobs used cores 0 to 11 (run record
 *Mutants in CI*):
@@ -436,6 +438,36 @@ Both draws then end before the rest of CI, which took 13 to 21 minutes before
 the mutants joined, so CI still takes about 21 minutes. That figure is an
 estimate until a CI run gives it, because the top's draw on five cores could
 not be timed here while layout runs held cores 8 to 11.
+
+The top's control draw and the proof's CPU limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Later the same proof of top mutant 105 took 90 to 137 s of CPU on this machine
+against the check's fixed 116 s, so the top's control draw passed at 14 of 20
+or failed at 13 of 20 with the host's speed alone, the bench unchanged (run
+record *Mutants in CI*, The proof's CPU limit). The check's limits were the
+same with ``patience`` at 3 and at 6. ``signoff/pending`` therefore lists
+``pme_top:mutants:control`` as a ``tool:`` row: where the proof closes, the
+check passes with a note on the row, and where it does not, the draw shows as
+failed and the run as open. The other 19 mutants of the draw and their
+verdicts do not move.
+
+``make seq-ops`` stands in for the proof. Mutant 105 holds the range term of a
+slice's command accept (``new_op <= OP_UNLOAD``) at 1. A slice registers
+``seq_cmd`` under ``seq_cmd_valid`` and accepts on that copy, and in
+``pme_top`` both come from the sequencer alone, so the term changes nothing if
+every command that the sequencer issues carries an operation from 1 to
+``OP_UNLOAD``. ``checks/formal/seq_ops.py`` proves exactly that of
+``pme_seq`` by PDR in SymbiYosys, with the bound read from
+``pme_bank_sched.v``, from a first cycle in reset and every other input free
+(harness ``checks/formal/pme_seq_ops.sv``). It passes in about a second. In
+each run it is also given a copy of the sequencer whose ``OP_UNLOAD`` is 9, and
+must fail: the proof finds a counterexample at frame 219, the first unload.
+The same property backs the reason given for slice mutant 102 below (a
+command with operation 0). The wiring from the sequencer to the slices' command
+registers was read in the RTL and is not part of the proof. The stand-in covers
+mutant 105 alone, and the final revision's sequencer, which the final RTL patch
+changes, is not proved by it.
 
 Better tests
 ~~~~~~~~~~~~

@@ -91,3 +91,62 @@ mutant 110 in its place (caught), passing at 70 % (14 of 20). Why the proof
 did not close without the environment was not looked into. The top's
 control draw thus stands on its bar by one mutant and one proof; the bench is
 locked for the speed grade's job, so no test was added for it.
+
+The proof's CPU limit
+---------------------
+
+CI then failed on commit 0eef9b6 (3,825 s) in the same way: the top's control
+draw at 13 of 20, mutant 105 a survivor, every other verdict as before. The
+runs below took the cause apart on this machine. Each ran from a fresh clone
+of 0eef9b6 with an empty HOME.
+
+=====================  ===========================================  ==========================================================
+run                    what ran                                     result
+=====================  ===========================================  ==========================================================
+top_mutants_p3         ``--only mutants`` on pme_top, cores 0 to    FAIL, control 13 of 20: the proof of 105 stopped, its log
+                       4, ``-j 5``, ``patience = 3``, beside        empty
+                       top_mutants_p6
+top_mutants_p6         the same on cores 5 to 9 with ``patience =   PASS, control 14 of 20: 105 proved equivalent (PDR 63.6 s),
+                       6`` in a scratch copy of the configuration   110 drawn in its place and caught
+=====================  ===========================================  ==========================================================
+
+Both runs gave the proof the same limits, ``prlimit --cpu=20`` for the first
+attempt and ``--cpu=116`` for the sequential one, so ``patience`` does not
+reach them, and the two verdicts differ by the host alone. The sequential
+proof's own command, run by hand on the model that top_mutants_p3 wrote for
+mutant 105, proved it every time, in these user CPU times:
+
+=============================================  ===============================
+conditions                                     CPU time (s)
+=============================================  ===============================
+one core, other runs beside it                 97.1
+one core, the machine otherwise idle           125.8, 90.1, 93.0
+three at once (see below)                      111.5, 110.4, 115.1
+fifteen at once, one on each core              132.5 to 137.0
+=============================================  ===============================
+
+The three at once ran under ``env -i`` with ``PATH`` and ``TMPDIR`` alone,
+the same with ``TERM=dumb``, and in the machine's environment. The environment
+is therefore not what stopped the proof under ``env -i`` in the probe above;
+the CPU limit is. The time moves by a third between idle runs
+of the same command, and by a half more with every core busy, as in CI. When
+the draws were first timed the same proof took 35 to 42 s (*kirkby-pme
+verification*, Mutants in CI), and ``.ci/run`` took 1,866 s here at 403c4bc
+against 3,741 s here at ce9c3f7 and 3,825 s in CI at 0eef9b6, so this machine
+now runs at about half its earlier speed or less.
+
+The other six survivors of the draw were run again against the check's own
+mutated bench with seeds and clock ratios that the bench's runs do not use:
+``stalls`` with seeds 3 to 7, ``reset_sweep``, ``reset_core`` and
+``reset_both`` with Verilator seeds 21 to 23, ``two_jobs`` at a 7.1 ns
+``pclk`` and ``sizes``, 96 runs in all. Every run passed, as the reasons in
+*kirkby-pme verification* (Survivors) say they must, so no other seed lifts
+the draw off its bar.
+
+Decision: ``pme_top:mutants:control`` stays open in ``signoff/pending`` as a
+``tool:`` row, since the check's fixed limit, not the bench or the design,
+decides the draw. ``make seq-ops`` stands in: a proof that the sequencer
+issues only operations 1 to 8, which is why mutant 105 changes no output
+(*kirkby-pme verification*, The top's control draw and the proof's CPU limit).
+It was seen to fail on a sequencer that issues operation 9. The bench, the
+design and the draw are unchanged.
