@@ -150,3 +150,10 @@ issues only operations 1 to 8, which is why mutant 105 changes no output
 (*kirkby-pme verification*, The top's control draw and the proof's CPU limit).
 It was seen to fail on a sequencer that issues operation 9. The bench, the
 design and the draw are unchanged.
+
+With the row in place, ``.ci/run`` from a fresh clone of da033cc with an empty
+HOME and nothing else running passed in 4,096 s. The top's control draw came
+out at 13 of 20 again, shown as open under the row, with the draw over all
+modules at 26 of 30; the slice's draws passed at 26 of 30 and 18 of 20, with
+slice mutant 24 a survivor where its proof ran out, as before. ``make seq-ops``
+passed and refused the sequencer that issues operation 9.
