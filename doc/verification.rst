@@ -450,7 +450,11 @@ same with ``patience`` at 3 and at 6. ``signoff/pending`` therefore lists
 ``pme_top:mutants:control`` as a ``tool:`` row: where the proof closes, the
 check passes with a note on the row, and where it does not, the draw shows as
 failed and the run as open. The other 19 mutants of the draw and their
-verdicts do not move.
+verdicts do not move. The speed grade's top draws the same mutants from the
+same RTL and bench, and its proof of mutant 105 has the same limit, so
+``pme_top_1500:mutants:control`` is listed the same way. The final revision's
+top draws mutant 105 too, but its search took 31.7 s of its 125 s, and
+it is not listed.
 
 ``make seq-ops`` stands in for the proof. Mutant 105 holds the range term of a
 slice's command accept (``new_op <= OP_UNLOAD``) at 1. A slice registers

@@ -157,3 +157,20 @@ out at 13 of 20 again, shown as open under the row, with the draw over all
 modules at 26 of 30; the slice's draws passed at 26 of 30 and 18 of 20, with
 slice mutant 24 a survivor where its proof ran out, as before. ``make seq-ops``
 passed and refused the sequencer that issues operation 9.
+
+The two other tops draw from the same kind of RTL, and were run the same way
+from a fresh clone of 1b3428c, side by side on cores 0 to 4 and 5 to 9:
+
+=====================  =====================================================================
+run                    result
+=====================  =====================================================================
+top_1500_mutants_q     PASS, 26 of 30 and 14 of 20: mutant 105 proved equivalent, its
+                       search taking 70.5 s under the same 116 s limit as the base's
+final_top_mutants_q    PASS, 26 of 30 and 14 of 20: mutant 105 proved equivalent, its search
+                       taking 31.7 s under a 125 s limit
+=====================  =====================================================================
+
+The speed grade's draw is the base's (same RTL files and bench) and its proof
+is as close to the limit, so ``pme_top_1500:mutants:control`` is listed as a
+``tool:`` row too, with the same stand-in. The final revision's is not listed.
+
