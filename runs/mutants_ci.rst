@@ -174,3 +174,8 @@ The speed grade's draw is the base's (same RTL files and bench) and its proof
 is as close to the limit, so ``pme_top_1500:mutants:control`` is listed as a
 ``tool:`` row too, with the same stand-in. The final revision's is not listed.
 
+A second ``.ci/run`` the same way at 26cac40, with both rows, passed in 3,435
+s. This time the proof of mutant 105 closed: the top's control draw passed at
+14 of 20, and the check noted that nothing failed under the row. Both
+outcomes of the row have thus been seen in CI's own run.
+
