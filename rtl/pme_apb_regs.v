@@ -30,6 +30,7 @@ module pme_apb_regs (
   reg         pready_q;
   reg         command_active;     // a CTRL, SIZE or CMD write is waiting for the core
   reg         settings_pending;   // the settings command is owed to the core
+  reg         apb_reset_q;        // apb_reset of the cycle before
   reg         settings_active;
   reg         request;
   reg  [1:0]  held_target;
@@ -118,6 +119,12 @@ module pme_apb_regs (
   end
 
   // APB ACCESSES
+  // The settings command is owed after an APB reset only if no core reset was seen during it, since a
+  // core reset returns the core to the same values.
+  always @(posedge pclk) begin
+    apb_reset_q <= apb_reset;
+  end
+
   // Reads and writes that need no core answer complete after one access phase. A core command raises
   // its request one pclk cycle after the held value is loaded, and completes on the core's answer.
   always @(posedge pclk) begin
@@ -125,7 +132,7 @@ module pme_apb_regs (
       pready_q <= 1'b0;
       apb_pslverr <= 1'b0;
       command_active <= 1'b0;
-      settings_pending <= 1'b1;
+      settings_pending <= !core_in_reset && (settings_pending || !apb_reset_q);
       settings_active <= 1'b0;
       request <= 1'b0;
       ctrl_enable <= 1'b0;

@@ -2,7 +2,7 @@
 module pme_gin (
   input  wire         clk,
   input  wire         reset,
-  input  wire         rst_n,          // pin, holds gin_ready low from the start of a core reset
+  input  wire         core_rst_n,     // synchronizer output
   input  wire [255:0] gin_data,
   input  wire         gin_valid,
   output wire         gin_ready,
@@ -89,7 +89,15 @@ module pme_gin (
     end
   end
 
-  assign gin_ready = ready_q && rst_n;
+  // A register of its own beside the pin takes ready low one edge ahead of ready_q, at the third clk
+  // edge of a core reset, as the unit's reset register does.
+  reg ready_reset;
+
+  always @(posedge clk) begin
+    ready_reset <= !core_rst_n;
+  end
+
+  assign gin_ready = ready_q && !ready_reset;
 
   // DESTINATION
   // A job's beat goes to the slice holding its plane, an influence beat to the slice owning its share.

@@ -2,7 +2,8 @@
 module pme_pout (
   input  wire          clk,
   input  wire          reset,
-  input  wire          rst_n,          // pin, holds pout_valid low from the start of a core reset
+  input  wire          core_rst_n,     // synchronizer output
+  input  wire          rst_n,          // pin, for the overflow check only
   input  wire          scan_en,
   input  wire          enable,
   input  wire [2:0]    size,
@@ -202,7 +203,14 @@ module pme_pout (
   end
 
   assign pout_data = out_data;
-  assign pout_valid = out_valid && rst_n;
+  // As gin_ready, low from the third clk edge of a core reset.
+  reg valid_reset;
+
+  always @(posedge clk) begin
+    valid_reset <= !core_rst_n;
+  end
+
+  assign pout_valid = out_valid && !valid_reset;
 
   // CREDIT
   reg credit;

@@ -5,6 +5,7 @@ module pme_reset_sync (
   input  wire       rst_n,         // pin, asynchronous
   input  wire       presetn,       // pin, asynchronous
   output reg        apb_reset,     // pclk domain, active high
+  output wire       core_rst_n,    // clk domain, synchronizer output
 
   // clk domain, one register for each unit and each slice, so each can sit beside its loads
   output reg        seq_reset,
@@ -30,6 +31,8 @@ module pme_reset_sync (
     .d   (presetn),
     .q   (apb_rst_n_sync)
   );
+
+  assign core_rst_n = core_rst_n_sync;
 
   // DOMAIN RESETS
   always @(posedge pclk) begin

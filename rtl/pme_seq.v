@@ -481,6 +481,11 @@ module pme_seq (
     end
   end
 
-  assign status_word = {jobs, cycles, exponent, phase, enabled, g_valid, g_loading, busy};
+  // The job shows busy in the flush phase until its figures are taken, so that every word carries
+  // one state.
+  wire [3:0] status_phase = job_closing ? PHASE_FLUSH : phase;
+  wire       status_busy = busy || job_closing;
+
+  assign status_word = {jobs, cycles, exponent, status_phase, enabled, g_valid, g_loading, status_busy};
 
 endmodule

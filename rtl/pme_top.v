@@ -30,6 +30,7 @@ module pme_top (
 
   // RESETS
   wire       apb_reset;
+  wire       core_rst_n;
   wire       seq_reset;
   wire       regs_reset;
   wire       gin_reset;
@@ -43,6 +44,7 @@ module pme_top (
     .rst_n       (rst_n),
     .presetn     (presetn),
     .apb_reset   (apb_reset),
+    .core_rst_n  (core_rst_n),
     .seq_reset   (seq_reset),
     .regs_reset  (regs_reset),
     .gin_reset   (gin_reset),
@@ -126,7 +128,7 @@ module pme_top (
   pme_gin u_gin (
     .clk         (clk),
     .reset       (gin_reset),
-    .rst_n       (rst_n),
+    .core_rst_n  (core_rst_n),
     .gin_data    (gin_data),
     .gin_valid   (gin_valid),
     .gin_ready   (gin_ready),
@@ -148,6 +150,7 @@ module pme_top (
   pme_pout u_pout (
     .clk         (clk),
     .reset       (pout_reset),
+    .core_rst_n  (core_rst_n),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .enable      (pout_enable),

@@ -10,7 +10,7 @@ diff -ruN a/rtl/pme_apb_regs.v b/rtl/pme_apb_regs.v
  );
  
    localparam [1:0] TARGET_SETTINGS = 2'd3;
-@@ -39,7 +39,8 @@
+@@ -40,7 +40,8 @@
    reg         status_ack;
    reg  [15:0] status_jobs;
    reg  [31:0] status_cycles;
@@ -20,7 +20,7 @@ diff -ruN a/rtl/pme_apb_regs.v b/rtl/pme_apb_regs.v
    reg  [7:0]  status_flags;
    wire        core_in_reset;
    wire        taken_sync;
-@@ -51,7 +52,7 @@
+@@ -52,7 +53,7 @@
    reg         ack_taken;
    reg         ack_refused;
    reg         status_request;
@@ -29,7 +29,7 @@ diff -ruN a/rtl/pme_apb_regs.v b/rtl/pme_apb_regs.v
    wire        request_sync;
    wire        status_ack_sync;
  
-@@ -101,7 +102,7 @@
+@@ -102,7 +103,7 @@
    wire       answered = taken_sync || refused_sync;
    wire       transfer_active = command_active || settings_active;
  
@@ -38,7 +38,7 @@ diff -ruN a/rtl/pme_apb_regs.v b/rtl/pme_apb_regs.v
    reg  [31:0] read_value;
  
    always @* begin
-@@ -109,8 +110,8 @@
+@@ -110,8 +111,8 @@
        3'd0:    read_value = {31'd0, ctrl_enable};
        3'd1:    read_value = {29'd0, size_value};
        3'd3:    read_value = {20'd0, status_flags[7:4], 3'd0, status_flags[3:0], core_in_reset};
@@ -49,7 +49,7 @@ diff -ruN a/rtl/pme_apb_regs.v b/rtl/pme_apb_regs.v
        3'd6:    read_value = status_cycles;
        3'd7:    read_value = {16'd0, status_jobs};
        default: read_value = 32'd0;
-@@ -208,11 +209,12 @@
+@@ -215,11 +216,12 @@
        status_ack <= 1'b0;
        status_jobs <= 16'd0;
        status_cycles <= 32'd0;
@@ -786,7 +786,7 @@ diff -ruN a/rtl/pme_seq.v b/rtl/pme_seq.v
      end
    end
  
-@@ -465,22 +559,29 @@
+@@ -465,17 +559,24 @@
      end
    end
  
@@ -813,10 +813,12 @@ diff -ruN a/rtl/pme_seq.v b/rtl/pme_seq.v
          jobs <= jobs + 16'd1;
        end
      end
-   end
+@@ -486,6 +587,6 @@
+   wire [3:0] status_phase = job_closing ? PHASE_FLUSH : phase;
+   wire       status_busy = busy || job_closing;
  
--  assign status_word = {jobs, cycles, exponent, phase, enabled, g_valid, g_loading, busy};
-+  assign status_word = {jobs, cycles, exponent_a, exponent_b, phase, enabled, g_valid, g_loading, busy};
+-  assign status_word = {jobs, cycles, exponent, status_phase, enabled, g_valid, g_loading, status_busy};
++  assign status_word = {jobs, cycles, exponent_a, exponent_b, status_phase, enabled, g_valid, g_loading, status_busy};
  
  endmodule
 diff -ruN a/rtl/pme_slice.v b/rtl/pme_slice.v
@@ -965,7 +967,7 @@ diff -ruN a/rtl/pme_slice.v b/rtl/pme_slice.v
 diff -ruN a/rtl/pme_top.v b/rtl/pme_top.v
 --- a/rtl/pme_top.v
 +++ b/rtl/pme_top.v
-@@ -57,7 +57,7 @@
+@@ -59,7 +59,7 @@
    wire [2:0]  command_value;
    wire        command_answer;
    wire        command_taken;
@@ -974,7 +976,7 @@ diff -ruN a/rtl/pme_top.v b/rtl/pme_top.v
  
    pme_apb_regs u_apb_regs (
      .pclk            (pclk),
-@@ -94,6 +94,7 @@
+@@ -96,6 +96,7 @@
    wire        xbar_clear;
    wire        pout_enable;
    wire        output_last;
@@ -982,7 +984,7 @@ diff -ruN a/rtl/pme_top.v b/rtl/pme_top.v
  
    pme_seq u_seq (
      .clk             (clk),
-@@ -115,6 +116,7 @@
+@@ -117,6 +118,7 @@
      .xbar_clear      (xbar_clear),
      .pout_enable     (pout_enable),
      .output_last     (output_last),
@@ -990,7 +992,7 @@ diff -ruN a/rtl/pme_top.v b/rtl/pme_top.v
      .status_word     (status_word)
    );
  
-@@ -182,9 +184,6 @@
+@@ -185,9 +187,6 @@
    );
  
    // SLICES
