@@ -95,12 +95,10 @@ if {$mode eq "shift"} {
 }
 
 # RESETS
-# Each reset is asynchronous at its pin and feeds its domain's synchronizer. Through one gate it also
-# holds the stream outputs (rst_n) or apb_pready (presetn) low from the start of a reset, so each is
-# bounded instead of timed to a clock edge. rst_n gets two core periods, because it crosses about
-# 640 um from the north pin to the east and west stream pins; presetn gets half the APB period, which
-# leaves apb_pready 1 ns inside its 4.0 ns output budget.
-set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
+# Each reset is asynchronous at its pin. rst_n reaches only its synchronizer and gets one core period
+# to it. presetn also holds apb_pready low through one gate while the APB master is in reset, and gets
+# half the APB period, which leaves apb_pready 1 ns inside its 4.0 ns output budget.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
