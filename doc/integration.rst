@@ -184,10 +184,10 @@ APB outputs                                 ``pclk``                0 to 4.0 ns 
 ==========================================  ========  ============  ============  ======
 
 The scan ports are timed in shift mode only, with both clocks at 10 ns, and
-are false paths in function. ``rst_n`` is bounded to 1,418 ps (two core
-periods) from the pin and ``presetn`` to 5 ns, without a clock and with no hold
-check, because each also holds its stream outputs or ``apb_pready`` low from
-the start of a reset. Inside the block, each slice port takes 60% of the
+are false paths in function. ``rst_n`` is bounded to 709 ps (one core
+period) from the pin to its synchronizer, which is its only load, and
+``presetn`` to 5 ns, without a clock and with no hold check, because it also
+holds ``apb_pready`` low through a gate from the start of its reset. Inside the block, each slice port takes 60% of the
 period for the top's wire and ``rst_n`` 30%. These budgets are closed inside
 the block and ask nothing of the chip.
 
@@ -200,10 +200,15 @@ Resets and modes
   for at least 4 ``pclk`` cycles (*kirkby-pme interface*, Resets). The
   lengths count cycles of a running clock, because every flop resets
   synchronously behind its domain's synchronizer.
-- No port accepts a transfer while the logic behind it is in reset:
-  ``gin_ready`` and ``pout_valid`` are low while the core is in reset, and
-  ``apb_pready`` is low while the APB side is. An access or beat in the first
-  cycle after a reset ends is handled normally.
+- No port accepts a transfer while the logic behind it is in reset.
+  ``gin_ready`` and ``pout_valid`` come from ``clk`` registers of the
+  synchronized core reset, so they change only at ``clk`` edges. Each keeps
+  its value through the third rising ``clk`` edge after ``rst_n`` falls (the
+  fourth where ``rst_n`` falls inside the first edge's setup and hold window)
+  and is low after it, so the last beat of either stream can be taken at that
+  edge. ``apb_pready`` is low while ``presetn`` is low and while the APB side
+  is in reset. An access or beat in the first cycle after a reset ends is
+  handled normally.
 - The effect of each reset alone, and of both together, is given in
   *kirkby-pme interface*, Resets.
 - In function the chip must hold ``scan_en`` and ``scan_mode`` at 0. Shift
@@ -225,7 +230,7 @@ the same files as the base.
 What differs:
 
 - Timing views: the Liberty views and SDC files are at 666 ps, and the
-  ``rst_n`` bound is two core periods, 1,332 ps. The views must be read with
+  ``rst_n`` bound is one core period, 666 ps. The views must be read with
   the speed grade's netlists and SPEF, not the base's: every cell of the
   standard-cell area is placed and routed anew.
 - Threshold mix: the signed-off slice is 10.4% SLVT by cell count and the

@@ -45,34 +45,39 @@ Registers
 
 Every register is 32 bits at a word-aligned address. A read or write of any
 other address completes with ``apb_pslverr`` high and has no effect. Writes
-to read-only registers are ignored and complete without error.
+to read-only registers are ignored and complete without error. A read, or a
+write that is no core command, completes with no wait state, or up to two in
+the first three ``pclk`` cycles after ``presetn`` rises. A core command
+completes within 8 ``pclk`` cycles. Bits of CTRL and SIZE outside their fields
+are ignored and read 0.
 
-=======  ========  ======  ===========  ==================================================
-address  name      access  reset        fields
-=======  ========  ======  ===========  ==================================================
-0x000    CTRL      RW      0x00000000   bit 0 ``enable``
-0x004    SIZE      RW      0x00000000   bit 0 ``nx32``, bit 1 ``ny32``, bit 2 ``nz32`` (0 for 16 points, 1 for 32)
-0x008    CMD       W       --           bit 0 ``load_g``: write 1 to start an influence load; reads 0
-0x00C    STATUS    RO      0x00000001   see below
-0x010    EXP_A     RO      0x00000000   signed exponent of grid A, last job
-0x014    EXP_B     RO      0x00000000   signed exponent of grid B, last job
-0x018    CYCLES    RO      0x00000000   cycle count of the last job
-0x01C    JOBS      RO      0x00000000   jobs completed since the core reset, 16 bits, wrapping to 0
-=======  ========  ======  ===========  ==================================================
+=======  ========  ======  ==================================  ==================================================
+address  name      access  reset                               fields
+=======  ========  ======  ==================================  ==================================================
+0x000    CTRL      RW      0x00000000                          bit 0 ``enable``
+0x004    SIZE      RW      0x00000000                          bit 0 ``nx32``, bit 1 ``ny32``, bit 2 ``nz32`` (0 for 16 points, 1 for 32)
+0x008    CMD       W       --                                  bit 0 ``load_g``: write 1 to start an influence load; reads 0
+0x00C    STATUS    RO      0x00000000, bit 0 follows the core  see below
+0x010    EXP_A     RO      0x00000000                          signed exponent of grid A, last job
+0x014    EXP_B     RO      0x00000000                          signed exponent of grid B, last job
+0x018    CYCLES    RO      0x00000000                          cycle count of the last job
+0x01C    JOBS      RO      0x00000000                          jobs completed since the core reset, 16 bits, wrapping to 0
+=======  ========  ======  ==================================  ==================================================
 
 STATUS fields:
 
-====  ==============  ================================================================
-bit   name            meaning
-====  ==============  ================================================================
-0     core_reset      the core is in reset, as seen from ``pclk``
-1     busy            a job is active
-2     g_loading       an influence load is active
-3     g_valid         G is loaded for the current size
-4     enabled         the core's enable
-7:5   --              0
-11:8  phase           the sequencer's phase, for debug
-====  ==============  ================================================================
+=====  ==============  ================================================================
+bit    name            meaning
+=====  ==============  ================================================================
+0      core_reset      the core is in reset, as seen from ``pclk``
+1      busy            a job is active
+2      g_loading       an influence load is active
+3      g_valid         G is loaded for the current size
+4      enabled         the core's enable
+7:5    --              0
+11:8   phase           the sequencer's phase, for debug
+31:12  --              0
+=====  ==============  ================================================================
 
 CTRL, SIZE and CMD are *core commands*. A write to one of them is passed to the
 core as a four-phase request and acknowledge, with the written value held until
@@ -85,13 +90,15 @@ answer is one of:
 The core refuses a core command while a job or an influence load is active.
 While the core is in reset, as seen from ``pclk``, a core command completes
 with ``apb_pslverr`` high at once, and one already waiting completes so as soon
-as the reset is seen. A read of CTRL and SIZE returns the value last taken by
+as the reset is seen. The register file and STATUS.core_reset follow each edge
+of ``rst_n`` within 3 ``pclk`` cycles. A command answered by the core before
+the reset is seen completes as answered, and its copy is then reset. A read of CTRL and SIZE returns the value last taken by
 the core. The read-only registers return the core's status as last received.
 
 Status crosses from ``clk`` to ``pclk`` the same way, as a held word with a
 four-phase request. The core sends the current word again each time the
 previous handshake has returned to idle, whether or not it has changed. A read
-returns the last word received, so it may lag the core by a few ``pclk``
+returns the last word received, so it may lag the core by up to 12 ``pclk``
 cycles.
 
 Operation
@@ -100,15 +107,19 @@ Operation
 Influence load. A write of 1 to ``CMD.load_g`` while the core is idle starts
 the load. ``gin_ready`` is then high until ``Nx Ny Nz / 8`` beats of G have been
 accepted, in the order given in *kirkby-pme specification*, Load and unload.
-STATUS.g_valid is then set. Every taken write of SIZE clears it, even with
+STATUS.g_valid is then set. A taken CMD.load_g clears it. The load stays
+active, with STATUS.g_loading set, for up to 32 ``clk`` cycles after its last G
+beat, while the G words are written. Every taken write of SIZE clears it, even with
 an unchanged value, and so do the settings command and a core reset.
 
 Job. With CTRL.enable set, STATUS.g_valid set and no job active, ``gin_ready``
-is high. The first accepted beat starts a job: ``Nx Ny Nz / 4`` beats, grid A
+is high. It rises within 32 ``clk`` cycles of a load's last G beat, of a job's
+last potential-out beat, or of a taken write that sets CTRL.enable. The first accepted beat starts a job: ``Nx Ny Nz / 4`` beats, grid A
 then grid B. ``gin_ready`` stays high until the last beat of grid B is
 accepted, then low until the job ends. Potential-out beats then leave in the
 same order. A job ends when its last potential-out beat is accepted, and
-CYCLES, EXP_A, EXP_B and JOBS are updated. Two jobs may use one influence
+CYCLES, EXP_A, EXP_B and JOBS are updated. STATUS.busy clears in the same
+status word that carries them. Two jobs may use one influence
 load.
 
 ``pout_ready`` may be held low for any time. No beat is lost, and the job
@@ -128,6 +139,7 @@ CMD.load_g while the core is in reset                       ``apb_pslverr``, no 
 APB reads at any time                                       complete in one access, never refused
 ``pout_ready`` low for any time                             the engine waits, no beat is lost or repeated
 grid-in beat while ``gin_ready`` is low                     not a transfer; the tile holds it
+settings command waiting when a job ends                    taken before a next job starts; ``gin_ready`` stays low
 ==========================================================  ======================================================
 
 Resets
@@ -136,9 +148,9 @@ Resets
 =====================  ======================================================================================
 reset                  effect
 =====================  ======================================================================================
-``rst_n`` alone        the core returns to idle: job and influence load abandoned, enable 0, size 16x16x16, G invalid, pipelines and FIFO emptied, ``gin_ready`` and ``pout_valid`` low from the first ``clk`` edge of the reset. The register file sees STATUS.core_reset, completes any waiting core command with ``apb_pslverr``, and sets its CTRL and SIZE copies to their reset values, so that both sides agree.
-``presetn`` alone      the register file returns to its reset values, with ``apb_pready`` low while it is in reset. It then sends a settings command (enable 0, size 16x16x16) to the core, which takes it once no job or influence load is active. Until it is taken, core commands are refused. A running job completes normally.
-both together          both domains return to reset values; no settings command is needed.
+``rst_n`` alone        the core returns to idle: job and influence load abandoned, enable 0, size 16x16x16, G invalid, pipelines and FIFO emptied, ``gin_ready`` and ``pout_valid`` low from the third ``clk`` edge after ``rst_n`` falls (below). The register file sees STATUS.core_reset, completes any waiting core command with ``apb_pslverr``, and sets its CTRL and SIZE copies to their reset values, so that both sides agree.
+``presetn`` alone      the register file returns to its reset values, with ``apb_pready`` low while it is in reset. It then sends a settings command (enable 0, size 16x16x16) to the core, which takes it once no job or influence load is active. With no job or influence load active it is taken within 10 ``pclk`` cycles after ``presetn`` rises. A core command in flight when ``presetn`` falls may or may not be taken, and a load that it starts keeps the settings command waiting until its G beats arrive or a core reset. Until it is taken, core commands are refused. A running job completes normally.
+both together          both domains return to reset values; no settings command is needed, whichever reset is released first.
 =====================  ======================================================================================
 
 Minimum lengths. ``rst_n`` must be held low for at least 64 ``clk`` cycles,
@@ -149,9 +161,14 @@ After a reset ends, the first access or beat in the next cycle is handled
 normally: an APB access may start in the first ``pclk`` cycle after
 ``presetn`` rises, and a grid beat is taken when ``gin_ready`` is high.
 
-No port accepts a transfer while the logic behind it is in reset:
-``gin_ready`` and ``pout_valid`` are low while the core is in reset, and
-``apb_pready`` answers as above.
+No port accepts a transfer while the logic behind it is in reset.
+``gin_ready`` and ``pout_valid`` come from ``clk`` registers of the
+synchronized core reset. Each keeps its value through the third rising ``clk``
+edge after ``rst_n`` falls and is low after it until the core leaves reset, so
+the last beat of either stream can be taken at that edge. Where ``rst_n``
+falls inside the setup and hold window of the first edge, this can be the
+fourth edge. ``apb_pready`` is low while ``presetn`` is low and while the
+register file is in reset.
 
 Final revision
 --------------

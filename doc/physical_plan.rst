@@ -606,8 +606,8 @@ unchanged and rebuild bit for bit.
   ``PME_PORT_SHARES``, ``PME_RESET_SHARE``), which the flow and the sign-off
   configurations set; without them they are the base's. The top's port
   budgets stay at their absolute values (grid-in 285 ps, potential-out
-  355 ps, APB 4.0 ns), and ``rst_n`` keeps its bound of two core periods
-  (1,332 ps).
+  355 ps, APB 4.0 ns), and ``rst_n`` keeps its bound of one core period to
+  its synchronizer (666 ps).
 - Budget: a slice stage keeps about 483 ps of logic and wire with LVT flops,
   and a path across the top's tree branches about 459 ps; pin to register
   room at the top falls to 381 ps (grid-in) and 311 ps (potential-out).

@@ -304,7 +304,8 @@ Grid-in beats arrive in the order x fastest, then y, then z, grid A before
 grid B. Beat ``i`` of a grid holds row ``y``, plane ``z`` and words
 ``m = 4w .. 4w + 3`` of that row. It goes to slice ``z / P`` and is written at
 four addresses that differ in bits 0 and 1, which lie in four different banks.
-Potential-out beats leave in the same order, grid A first. An unload beat reads
+Potential-out beats leave in the same order, grid A first. They leave at up to
+one a cycle. An unload beat reads
 four banks in one cycle.
 
 The influence function arrives on grid-in after the load command, as
