@@ -159,7 +159,7 @@ equiv-slice: $(SLICE_SYNTH)
 	$(call equiv_run,pme_slice,$(SLICE_SYNTH),$(SLICE_DIR)/synth/stages,$(SLICE_FILES),$(SLICE_LIBS),$(shell realpath -m $(SLICE_DIR))/equiv)
 
 early-slice: $(SLICE_DIR)/placed.def
-	signoff run $(SLICE_SIGNOFF) --early $< --out build/signoff/pme_slice.early
+	signoff run $(SLICE_SIGNOFF) --early $< --out build/signoff/$(SLICE_LEVEL).early
 
 # The whole sign-off of the routed slice
 signoff-slice: $(SLICE_DIR)/final.def $(SLICE_DIR)/final.gds

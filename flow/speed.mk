@@ -148,20 +148,25 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_ro
 endif
 
 # STEPS
-.PHONY: route-slice-1500 route-top-1500 flow-1500 flow-1500-ci gds-1500 signoff-slice-1500 signoff-top-1500 image-1500
+.PHONY: route-slice-1500 route-top-1500 flow-1500 flow-1500-ci gds-1500 signoff-slice-1500 signoff-top-1500 image-1500 \
+	early-slice-1500 early-top-1500
 route-slice-1500:
 	$(s1500_make) route-slice views-slice
 route-top-1500: route-slice-1500
 	$(s1500_make) route-top
+early-slice-1500:
+	$(s1500_make) early-slice
+early-top-1500:
+	$(s1500_make) early-top
 gds-1500: route-top-1500
 	$(s1500_make) gds-slice gds-top
 flow-1500:
-	$(s1500_make) route-slice views-slice check-slice gate-slice equiv-slice-routed
-	$(s1500_make) route-top check-top gate-top equiv-top-routed
+	$(s1500_make) route-slice views-slice check-slice early-slice gate-slice equiv-slice-routed
+	$(s1500_make) route-top check-top early-top gate-top equiv-top-routed
 # In CI each level's stage databases go once its netlist is proved.
 flow-1500-ci:
-	$(s1500_make) route-slice views-slice check-slice gate-slice equiv-slice-routed prune-slice
-	$(s1500_make) route-top check-top gate-top equiv-top-routed prune-top
+	$(s1500_make) route-slice views-slice check-slice early-slice gate-slice equiv-slice-routed prune-slice
+	$(s1500_make) route-top check-top early-top gate-top equiv-top-routed prune-top
 
 # The whole sign-off of each level, in folders of their own
 signoff-slice-1500:

@@ -144,7 +144,7 @@ check-top: $(TOP_CHECK_DB) $(call content,flow/top/check_floorplan.tcl)
 	$(top_layout) flow/top/check_floorplan.tcl 2>&1 | tee $(TOP_DIR)/logs/check.log; test $${PIPESTATUS[0]} -eq 0
 
 early-top: $(TOP_DIR)/placed.def
-	signoff run $(TOP_SIGNOFF) --early $<
+	signoff run $(TOP_SIGNOFF) --early $< --out build/signoff/$(TOP_LEVEL).early
 
 # The whole sign-off of the routed top; the slice's own whole run must come first.
 signoff-top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds views-slice

@@ -80,16 +80,20 @@ endif
 # STEPS
 # Each level of the final revision through detailed routing, with the base's checks and gates; the
 # base's routed levels come first, since the final one starts from them.
-.PHONY: route-slice-final route-top-final flow-final gds-final signoff-slice-final signoff-top-final
+.PHONY: route-slice-final route-top-final flow-final gds-final signoff-slice-final signoff-top-final early-slice-final early-top-final
 route-slice-final: rtl-final
 	$(final_make) route-slice views-slice
 route-top-final: route-slice-final
 	$(final_make) route-top
+early-slice-final: rtl-final
+	$(final_make) early-slice
+early-top-final: rtl-final
+	$(final_make) early-top
 gds-final: route-top-final
 	$(final_make) gds-slice gds-top
 flow-final: rtl-final
-	$(final_make) route-slice views-slice check-slice gate-slice equiv-slice equiv-slice-routed
-	$(final_make) route-top check-top gate-top equiv-top-routed
+	$(final_make) route-slice views-slice check-slice early-slice gate-slice equiv-slice equiv-slice-routed
+	$(final_make) route-top check-top early-top gate-top equiv-top-routed
 
 # The whole sign-off of each level of the final revision, in folders of their own
 signoff-slice-final: rtl-final tb-final
