@@ -106,6 +106,28 @@ set half [expr {$::env(CENTRE_GUIDE) / 2}]
 guide centre [expr {$middle - $half}] [expr {$middle + $half}] {u_xbar.exchange_* u_xbar.count* u_xbar.u_gate*
     u_seq.* u_apb_regs.* u_reset_sync.*} {u_seq.seq_cmd_valid* u_seq.seq_clk_en* u_reset_sync.slice_rst_n*}
 
+# Slice resets: each slice's reset register in a small region beside that slice's rst_n pin. Its
+# two-pin net leaves the placer free to keep it at the synchronizer, and a register left there missed
+# the slice's reset setup by over 100 ps, after which setup repair gave up on the whole top. The region
+# stays small because the legalization stage adds to a region every repair buffer that stands in it.
+set reset_reach [ord::microns_to_dbu 10]
+set reset_rows [ord::microns_to_dbu 2.7]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_slice_([0-7])$} [$inst getName] -> slice]} continue
+    set box [[$inst findITerm rst_n] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $strip_low + $reset_rows), $strip_high)}]
+    set region [odb::dbRegion_create $block slice_reset_$slice]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {$pin_x - $reset_reach}] [expr {$pin_y - $reset_rows}] \
+        [expr {$pin_x + $reset_reach}] $pin_y
+    set register [$block findInst "u_reset_sync.slice_rst_n\\\[$slice\\\]\$_DFF_P_"]
+    if {$register eq "NULL"} { error "no reset register for slice $slice" }
+    $region addInst $register
+    puts [format "slice_reset_%d: x %.1f, y %.1f to %.1f um" $slice [ord::dbu_to_microns $pin_x] \
+        [ord::dbu_to_microns [expr {$pin_y - $reset_rows}]] [ord::dbu_to_microns $pin_y]]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
