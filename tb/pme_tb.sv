@@ -20,6 +20,7 @@ module pme_tb;
 
   // LIMITS
   localparam int CORE_RESET_CYCLES = 64;
+  localparam int STREAM_RESET_EDGE = 3;     // core reset edge from which gin_ready and pout_valid are low
   localparam int APB_RESET_CYCLES  = 4;
   localparam int PAIR_CYCLES_MAX   = 56000;
   localparam int PAIR_CYCLES_EXACT = 44522;  // schedule and phase changes, no stalls
@@ -309,13 +310,14 @@ module pme_tb;
 
     if ($isunknown({gin_ready, pout_valid}))
       fail("gin_ready or pout_valid is unknown");
-    if (core_reset_edges > 0) begin
+    // A beat can still be taken at each edge up to STREAM_RESET_EDGE, so the model is flushed only after it.
+    if (core_reset_edges >= STREAM_RESET_EDGE) begin
       if (gin_ready)
-        fail("gin_ready is high after the first clk edge of the core reset");
+        fail("gin_ready is high after the third clk edge of the core reset");
       if (pout_valid)
-        fail("pout_valid is high after the first clk edge of the core reset");
+        fail("pout_valid is high after the third clk edge of the core reset");
     end
-    if (core_reset_edges == 1)
+    if (core_reset_edges == STREAM_RESET_EDGE)
       flush_core();
 
     if (idle_check && !(gin_ready && !pout_valid))
@@ -744,7 +746,7 @@ module pme_tb;
     @(posedge clk);
     #(clk_period_ns * (0.1 + 0.8 * random_below(1000) / 1000.0));
     rst_n = 1'b0;
-    while (core_reset_edges < 1)
+    while (core_reset_edges < STREAM_RESET_EDGE)
       @(posedge clk);
     @(negedge clk);
     @(posedge clk);
@@ -1248,7 +1250,7 @@ module pme_tb;
           #(clk_period_ns * (0.1 + 0.8 * random_below(1000) / 1000.0));
           rst_n = 1'b0;
           reset_cycle = cycle;
-          while (core_reset_edges < 1)
+          while (core_reset_edges < STREAM_RESET_EDGE)
             @(posedge clk);
           @(negedge clk);
           @(posedge clk);

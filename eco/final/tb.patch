@@ -25,8 +25,8 @@
  module pme_tb;
  
    // REGISTER MAP
-@@ -22,7 +41,10 @@
-   localparam int CORE_RESET_CYCLES = 64;
+@@ -23,7 +42,10 @@
+   localparam int STREAM_RESET_EDGE = 3;     // core reset edge from which gin_ready and pout_valid are low
    localparam int APB_RESET_CYCLES  = 4;
    localparam int PAIR_CYCLES_MAX   = 56000;
 -  localparam int PAIR_CYCLES_EXACT = 44522;  // schedule and phase changes, no stalls
@@ -37,7 +37,7 @@
    localparam int APB_WAIT_LIMIT    = 200;   // pclk cycles for one access
    localparam int POLL_LIMIT        = 60;    // register reads while waiting for status
  
-@@ -162,7 +184,7 @@
+@@ -163,7 +185,7 @@
    task automatic read_case(input string name);
      int points;
      string folder;
@@ -46,7 +46,7 @@
      for (int i = 0; i < 5; i++)
        case_info[i] = 32'hFFFFFFFF;
      $readmemh({folder, "info.hex"}, case_info);
-@@ -278,6 +300,8 @@
+@@ -279,6 +301,8 @@
    int          job_count_at  [0:63];
    real         job_from_ns   [0:63];
    real         job_to_ns     [0:63];
@@ -55,7 +55,7 @@
  
    always @(posedge clk)
      core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
-@@ -299,6 +323,8 @@
+@@ -300,6 +324,8 @@
      enable_maybe = 1'b0;
      size_now = '0;
      jobs_since_reset = 0;
@@ -64,7 +64,7 @@
      pout_hold = 1'b0;
      grid_flush = 1'b1;
    endtask
-@@ -375,6 +401,9 @@
+@@ -377,6 +403,9 @@
            job_count_at[jobs_done] = jobs_since_reset;
            job_from_ns[jobs_done] = job_first_ns;
            job_to_ns[jobs_done] = $realtime;
@@ -74,7 +74,7 @@
            jobs_done++;
            job_active = 1'b0;
            grid_done = 1'b0;
-@@ -401,6 +430,247 @@
+@@ -403,6 +432,247 @@
        grid_take = 1'b0;
    end
  
@@ -322,7 +322,7 @@
    // GRID-IN DRIVER
    int grid_gap_percent = 0;
    int grid_long_gap_permille = 0;
-@@ -660,6 +930,9 @@
+@@ -662,6 +932,9 @@
        apb_read(ADDR_CYCLES, cycles);
        apb_read(ADDR_EXP_A, exp_a);
        apb_read(ADDR_EXP_B, exp_b);
@@ -332,7 +332,7 @@
        if (jobs == job_count_at[number] && cycles == job_cycles[number] && exp_a == job_exp_a[number]
            && exp_b == job_exp_b[number] && (status[7:0] & status_mask) == status_value)
          return;
-@@ -670,6 +943,55 @@
+@@ -672,6 +945,55 @@
                     status_mask, status_value));
    endtask
  
@@ -388,7 +388,7 @@
    localparam logic [7:0] STATUS_ALL = 8'hFF;
    localparam logic [7:0] STATUS_DONE = STATUS_G_VALID | STATUS_ENABLED;
  
-@@ -701,6 +1023,8 @@
+@@ -703,6 +1025,8 @@
      expect_read(ADDR_EXP_B, 32'h0, "EXP_B after power-up");
      expect_read(ADDR_CYCLES, 32'h0, "CYCLES after power-up");
      expect_read(ADDR_JOBS, 32'h0, "JOBS after power-up");
@@ -397,7 +397,7 @@
    endtask
  
    task automatic set_size();
-@@ -787,6 +1111,7 @@
+@@ -789,6 +1113,7 @@
      expect_read(ADDR_CTRL, 32'h0, {"CTRL ", what});
      expect_read(ADDR_SIZE, 32'h0, {"SIZE ", what});
      expect_read(ADDR_JOBS, 32'h0, {"JOBS ", what});
@@ -405,7 +405,7 @@
    endtask
  
    // TESTS
-@@ -848,9 +1173,11 @@
+@@ -850,9 +1175,11 @@
      queue_job();
      read_case("s161616b");
      queue_job();
@@ -417,7 +417,7 @@
      wait_job(1, job_limit());
      check_results(1, STATUS_ALL, STATUS_DONE);
      $display("job 1 (s161616b): %0d cycles", job_cycles[1]);
-@@ -867,16 +1194,26 @@
+@@ -869,16 +1196,26 @@
      check_results(2, STATUS_ALL, STATUS_DONE);
    endtask
  
@@ -445,7 +445,7 @@
      read_case("asym");
      set_size();
      load_influence();
-@@ -884,6 +1221,34 @@
+@@ -886,6 +1223,34 @@
      run_job();
    endtask
  
@@ -480,7 +480,7 @@
    // Commands that a job or an influence load must refuse, with no effect.
    task automatic refused_commands(input string when);
      logic error;
-@@ -1060,10 +1425,16 @@
+@@ -1062,10 +1427,16 @@
      logic [31:0] data;
      logic [11:0] address;
      logic active_before;
@@ -497,7 +497,7 @@
      if (address == ADDR_STATUS && active_before && job_active && (data[4:0] & ~STATUS_BUSY) != STATUS_DONE)
        fail($sformatf("STATUS reads %08h during a job", data));
      if (address == ADDR_STATUS && active_before && job_active && !data[1])
-@@ -1076,6 +1447,7 @@
+@@ -1078,6 +1449,7 @@
    task automatic test_reset_core();
      logic error;
      logic [31:0] data;
@@ -505,7 +505,7 @@
      power_up();
      read_case("s161616");
      set_size();
-@@ -1100,14 +1472,19 @@
+@@ -1102,14 +1474,19 @@
      expect_read(ADDR_CTRL, 32'h0, "CTRL after a core reset");
      expect_read(ADDR_SIZE, 32'h0, "SIZE after a core reset");
      expect_read(ADDR_JOBS, 32'h0, "JOBS after a core reset");
@@ -525,7 +525,7 @@
      expect_read(ADDR_CTRL, 32'h0, "CTRL during a core reset");
      expect_read(ADDR_SIZE, 32'h0, "SIZE during a core reset");
      command_load_g(error);
-@@ -1121,6 +1498,7 @@
+@@ -1123,6 +1500,7 @@
      wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
      check_core_reset_values_after_load("after a long core reset");
      enable();
@@ -533,7 +533,7 @@
      run_job();
    endtask
  
-@@ -1129,6 +1507,7 @@
+@@ -1131,6 +1509,7 @@
      expect_read(ADDR_CTRL, 32'h0, {"CTRL ", what});
      expect_read(ADDR_SIZE, 32'h0, {"SIZE ", what});
      expect_read(ADDR_JOBS, 32'h0, {"JOBS ", what});
@@ -541,7 +541,7 @@
    endtask
  
    // APB reset alone: the job goes on, and the settings command is taken once the core is idle.
-@@ -1166,6 +1545,7 @@
+@@ -1168,6 +1547,7 @@
      assert_apb_reset();
      release_apb_reset();
      apb_read(ADDR_STATUS, data, 1'b1);
@@ -549,7 +549,7 @@
      wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
      poll_status(STATUS_ENABLED | STATUS_G_VALID | STATUS_G_LOADING | STATUS_BUSY, 8'h00, "after the settings command that followed an influence load");
      load_g_when_taken(1'b0);
-@@ -1331,6 +1711,7 @@
+@@ -1333,6 +1713,7 @@
        "sizes": test_sizes();
        "two_jobs": test_two_jobs();
        "fullscale": test_fullscale();
@@ -557,7 +557,7 @@
        "stalls": test_stalls();
        "reset_core": test_reset_core();
        "reset_apb": test_reset_apb();
-@@ -1341,6 +1722,9 @@
+@@ -1343,6 +1724,9 @@
        default: fail({"unknown test ", test_name});
      endcase
      wait_cycles(20);
