@@ -44,7 +44,8 @@
       "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+12 +pclk_ns=9.93",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+13",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+14 +pclk_ns=10.07",
-      "+test=idle"
+      "+test=idle",
+      "+test=status_end,reset_order,reset_stream"
     ]
   },
   "spec": "doc/specification.rst",

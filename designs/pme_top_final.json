@@ -38,7 +38,7 @@
       "+test=sizes",
       "+test=two_jobs +pclk_ns=12.5",
       "+test=fullscale",
-      "+test=scaling",
+      "+test=scaling,status_end,reset_order,reset_stream",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2 +pclk_ns=10.07",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",

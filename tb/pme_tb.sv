@@ -229,24 +229,30 @@ module pme_tb;
     end
   endtask
 
-  task automatic queue_job();
+  // Zero grids give zero potentials at the case's size.
+  task automatic queue_job(input logic zero_grids = 1'b0);
     beat_t beat;
     expected_t expected;
     for (int i = 0; i < case_grid_beats; i++) begin
-      beat.data = case_grid[i];
+      beat.data = zero_grids ? '0 : case_grid[i];
       beat.influence = 1'b0;
       beat.first = (i == 0);
       beat.last = (i == case_grid_beats - 1);
       grid_queue.push_back(beat);
-      expected.data = case_pot[i];
+      expected.data = zero_grids ? '0 : case_pot[i];
       expected.last = (i == case_grid_beats - 1);
       pot_queue.push_back(expected);
     end
-    job_case[jobs_queued] = case_name;
-    job_exp_a[jobs_queued] = case_info[3];
-    job_exp_b[jobs_queued] = case_info[4];
+    job_case[jobs_queued] = zero_grids ? "zero" : case_name;
+    job_exp_a[jobs_queued] = zero_grids ? zero_grid_exponent() : case_info[3];
+    job_exp_b[jobs_queued] = zero_grids ? zero_grid_exponent() : case_info[4];
     jobs_queued++;
   endtask
+
+  // Every stage shifts by one, so zero grids have the exponent of any grid, lx + ly + lz.
+  function automatic logic [31:0] zero_grid_exponent();
+    return 32'(12 + case_info[0][0] + case_info[0][1] + case_info[0][2]);
+  endfunction
 
   // CORE STATE AS THE BENCH KNOWS IT
   // Each flag is 1 while the design may be in that state, so gin_ready is judged only where it must be low.
@@ -550,8 +556,8 @@ module pme_tb;
     enable_maybe = error ? enable_before : value[0];
   endtask
 
-  task automatic write_size(input logic [31:0] value, output logic error);
-    apb_write(ADDR_SIZE, value, error);
+  task automatic write_size(input logic [31:0] value, output logic error, input logic at_once = 1'b0);
+    apb_write(ADDR_SIZE, value, error, at_once);
     if (!error) begin
       g_valid_maybe = 1'b0;
       size_now = value;
@@ -1316,18 +1322,245 @@ module pme_tb;
     wait_cycles(100);
   endtask
 
+  // STATUS AT A JOB'S END
+  // The status word crosses in a handshake that repeats every six pclk cycles, and a job's end that
+  // meets it in one clk cycle of that period can be reported by a word that mixes two jobs. Each job's
+  // last potential-out beat is held to place its end in the period. The first job's end is the
+  // reference, and each later end halves the part of the period that holds the phase at which the word
+  // showing busy clear moves on to the next handshake.
+  localparam int STATUS_ROUND_PCLK = 6;   // pclk cycles of one status handshake
+  localparam int STATUS_END_JOBS   = 12;   // most jobs of the search
+  localparam int LAST_BEAT_HOLD    = 100;  // longest hold, in clk cycles
+
+  logic status_polling = 1'b0;
+  int   status_jobs_read = 0;
+  real  busy_clear_ns [0:63];  // issue of the first STATUS read showing busy clear after the job
+  int   last_beat_held [0:63];
+
+  // Reads back to back: STATUS, and once it shows busy clear after a job, JOBS, CYCLES, EXP_A and EXP_B.
+  task automatic poll_job_ends();
+    logic [31:0] status, jobs, cycles, exp_a, exp_b;
+    logic ended;
+    real issued;
+    int number;
+    apb_read(ADDR_STATUS, status);
+    while (status_polling) begin
+      ended = jobs_done > status_jobs_read;
+      issued = $realtime;
+      apb_read(ADDR_STATUS, status, 1'b1);
+      if (!ended || status[1])
+        continue;
+      apb_read(ADDR_JOBS, jobs, 1'b1);
+      apb_read(ADDR_CYCLES, cycles, 1'b1);
+      apb_read(ADDR_EXP_A, exp_a, 1'b1);
+      apb_read(ADDR_EXP_B, exp_b, 1'b1);
+      number = status_jobs_read;
+      if (jobs != job_count_at[number] || cycles != job_cycles[number] || exp_a != job_exp_a[number] || exp_b != job_exp_b[number])
+        fail($sformatf("job %0d (%s), last beat held %0d cycles: STATUS %08h, then JOBS %0d CYCLES %0d EXP_A %0d EXP_B %0d, expected %0d %0d %0d %0d",
+                       number, job_case[number], last_beat_held[number], status, jobs, cycles, $signed(exp_a), $signed(exp_b),
+                       job_count_at[number], job_cycles[number], $signed(job_exp_a[number]), $signed(job_exp_b[number])));
+      busy_clear_ns[number] = issued;
+      status_jobs_read++;
+    end
+  endtask
+
+  function automatic real status_phase(input real time_ns, input real from_ns);
+    real period;
+    period = STATUS_ROUND_PCLK * pclk_period_ns;
+    return (time_ns - from_ns) - period * $floor((time_ns - from_ns) / period);
+  endfunction
+
+  // Holds the job's last potential-out beat so that it is accepted at the clk edge whose phase lies
+  // inside (low, high) and nearest its middle.
+  task automatic hold_last_beat(input real from_ns, input real low, input real high, output int hold);
+    int unsigned taken;
+    real middle, phase, distance, best;
+
+    // Checked just after the monitor's sample, so that the hold reaches the driver at the next rising edge
+    while (pot_queue.size() != 1) begin
+      @(negedge clk);
+      #0.01;
+    end
+    taken = cycle;
+
+    middle = (low + high) / 2.0;
+    hold = -1;
+    best = 0.0;
+    for (int h = 0; h <= LAST_BEAT_HOLD; h++) begin
+      phase = status_phase((taken + 1 + h) * clk_period_ns, from_ns);
+      distance = phase > middle ? phase - middle : middle - phase;
+      if (phase > low && phase < high && (hold < 0 || distance < best)) begin
+        hold = h;
+        best = distance;
+      end
+    end
+    if (hold < 0)
+      hold = 0;
+    pout_stall_until = taken + hold;
+  endtask
+
+  task automatic test_status_end();
+    real period, low, high, phase, delay, reference_delay;
+    int first, number, hold;
+    string holds;
+    period = STATUS_ROUND_PCLK * pclk_period_ns;
+    power_up();
+    read_case("fullscale");
+    set_size();
+    load_influence();
+    enable();
+    pout_stall_percent = 0;
+    pout_long_stall_permille = 0;
+    first = jobs_done;
+    status_jobs_read = jobs_done;
+    status_polling = 1'b1;
+    low = 0.0;
+    high = period;
+    holds = "";
+    fork
+      poll_job_ends();
+      begin
+        for (int k = 0; k < STATUS_END_JOBS && high - low > clk_period_ns; k++) begin
+          number = jobs_queued;
+          queue_job(k % 2 == 0);
+          hold_last_beat(k == 0 ? 0.0 : job_to_ns[first], low, high, hold);
+          last_beat_held[number] = hold;
+          holds = {holds, $sformatf(" %0d", hold)};
+          while (status_jobs_read <= number) begin
+            @(posedge clk);
+            if (cycle > job_first_cycle + job_limit())
+              fail($sformatf("job %0d (%s) not ended, or STATUS not showing busy clear, %0d cycles after its start",
+                             number, job_case[number], job_limit()));
+          end
+
+          // The word that shows the job's end comes one handshake later when the end is past the phase
+          // at which a handshake takes it.
+          delay = busy_clear_ns[number] - job_to_ns[number];
+          if (k == 0) begin
+            reference_delay = delay;
+          end else begin
+            phase = status_phase(job_to_ns[number], job_to_ns[first]);
+            if (delay - (reference_delay - phase) > period / 2.0)
+              high = phase;
+            else
+              low = phase;
+          end
+        end
+        status_polling = 1'b0;
+      end
+    join
+    $display("status end: %0d jobs, last beat held%s cycles, handshake phase between %0.3f and %0.3f ns",
+             jobs_done - first, holds, low, high);
+  endtask
+
+  // RESET ORDER
+  // Both resets together with rst_n released first. The register file then sees the core out of reset
+  // before its own reset ends, so no settings command is owed and a core command must be taken at once.
+  task automatic test_reset_order();
+    int later [0:3] = '{4, 23, 9, 16};  // pclk cycles from rst_n rising to presetn rising
+    logic error;
+    logic [31:0] data;
+    string what;
+    power_up();
+    read_case("s161616");
+    for (int i = 0; i < 4; i++) begin
+      @(posedge pclk);
+      #(pclk_period_ns * (0.1 + 0.8 * random_below(1000) / 1000.0));
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      release_core_reset(CORE_RESET_CYCLES);
+      repeat (later[i]) @(posedge pclk);
+      #(pclk_period_ns * (0.1 + 0.8 * random_below(1000) / 1000.0));
+      presetn = 1'b1;
+      what = $sformatf("in the first access after presetn rose %0d pclk cycles after rst_n", later[i]);
+      if (i >= 2) begin
+        apb_read(ADDR_STATUS, data, 1'b1);
+        what = $sformatf("after a STATUS read of %08h, presetn having risen %0d pclk cycles after rst_n", data, later[i]);
+      end
+      if (i % 2 == 0) begin
+        write_size(32'h5, error, 1'b1);
+        expect_taken(error, {"SIZE write ", what});
+        expect_read(ADDR_SIZE, 32'h5, {"SIZE after its write ", what});
+      end else begin
+        write_ctrl(32'h1, error, 1'b1);
+        expect_taken(error, {"CTRL write ", what});
+        expect_read(ADDR_CTRL, 32'h1, {"CTRL after its write ", what});
+      end
+    end
+  endtask
+
+  // STREAM OUTPUTS IN A CORE RESET
+  // rst_n falls between two clk edges. gin_ready and pout_valid may change only at a clk edge, keep their
+  // values at the first two edges of the reset and are low from the third.
+  task automatic stream_reset(input real fraction, input string what);
+    logic [1:0] held, now;
+    real edge_ns;
+    @(posedge clk);
+    edge_ns = $realtime;
+    #0.001;
+    held = {gin_ready, pout_valid};
+    #(clk_period_ns * fraction - 0.001);
+    rst_n = 1'b0;
+    #0.001;
+    now = {gin_ready, pout_valid};
+    if (now !== held)
+      fail($sformatf("%s: gin_ready and pout_valid went from %b to %b as rst_n fell, %0.3f ns after a clk edge",
+                     what, held, now, clk_period_ns * fraction));
+    for (int k = 1; k <= STREAM_RESET_EDGE; k++) begin
+      #(edge_ns + k * clk_period_ns - 0.005 - $realtime);
+      now = {gin_ready, pout_valid};
+      if (now !== held)
+        fail($sformatf("%s: gin_ready and pout_valid went from %b to %b between clk edges %0d and %0d of the core reset",
+                       what, held, now, k - 1, k));
+      @(posedge clk);
+      #0.001;
+      now = {gin_ready, pout_valid};
+      if (k < STREAM_RESET_EDGE && now !== held)
+        fail($sformatf("%s: gin_ready and pout_valid went from %b to %b at clk edge %0d of the core reset",
+                       what, held, now, k));
+      if (k == STREAM_RESET_EDGE && now !== 2'b00)
+        fail($sformatf("%s: gin_ready and pout_valid read %b after clk edge %0d of the core reset", what, now, k));
+    end
+    release_core_reset(CORE_RESET_CYCLES);
+  endtask
+
+  task automatic test_reset_stream();
+    real fractions [0:2] = '{0.05, 0.5, 0.95};
+    power_up();
+    read_case("s161616");
+    set_size();
+
+    // idle with gin_ready high
+    for (int i = 0; i < 3; i++) begin
+      push_influence();
+      load_g_when_taken(1'b0);
+      wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
+      enable();
+      wait_gin_ready(2000, "for a job with G loaded and enable set");
+      stream_reset(fractions[i], "idle and ready");
+    end
+
+    // A stall first fills the potential-out FIFO, so that pout_valid stays high through the reset's first edges.
+    for (int i = 0; i < 2; i++) begin
+      push_influence();
+      load_g_when_taken(1'b0);
+      wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
+      enable();
+      queue_job();
+      wait_pot_beats(300, job_limit());
+      pout_stall_until = cycle + 60;
+      wait_cycles(64);
+      if (!(pout_valid && pout_ready))
+        fail("pout_valid and pout_ready are not both high in mid-unload after a stall");
+      stream_reset(fractions[2 - 2 * i], "in mid-unload");
+    end
+  endtask
+
   // MAIN
   int seed = 1;
+  string tests = "";  // one test, or several separated by commas that run one after another
 
-  initial begin : main
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if (!$value$plusargs("seed=%d", seed))
-      seed = 1;
-    random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
-    if (random_state == 0)
-      random_state = 32'h1;
-    $display("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", test_name, seed, clk_period_ns, pclk_period_ns);
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "sizes": test_sizes();
@@ -1340,8 +1573,31 @@ module pme_tb;
       "reset_sweep": test_reset_sweep();
       "idle": test_idle();
       "xcheck": test_xcheck();
+      "status_end": test_status_end();
+      "reset_order": test_reset_order();
+      "reset_stream": test_reset_stream();
       default: fail({"unknown test ", test_name});
     endcase
+  endtask
+
+  initial begin : main
+    int from;
+    if (!$value$plusargs("test=%s", tests))
+      tests = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h2545F491 ^ (seed * 32'h9E3779B9);
+    if (random_state == 0)
+      random_state = 32'h1;
+    $display("test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", tests, seed, clk_period_ns, pclk_period_ns);
+    from = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i < tests.len() && tests[i] != ",")
+        continue;
+      test_name = tests.substr(from, i - 1);
+      from = i + 1;
+      run_test();
+    end
     wait_cycles(20);
     pass();
   end

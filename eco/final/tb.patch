@@ -46,7 +46,19 @@
      for (int i = 0; i < 5; i++)
        case_info[i] = 32'hFFFFFFFF;
      $readmemh({folder, "info.hex"}, case_info);
-@@ -279,6 +301,8 @@
+@@ -249,9 +271,9 @@
+     jobs_queued++;
+   endtask
+ 
+-  // Every stage shifts by one, so zero grids have the exponent of any grid, lx + ly + lz.
++  // Only the first forward stage shifts zero grids, which gives the lowest exponent, 2 - (lx + ly + lz).
+   function automatic logic [31:0] zero_grid_exponent();
+-    return 32'(12 + case_info[0][0] + case_info[0][1] + case_info[0][2]);
++    return 32'(2 - (12 + case_info[0][0] + case_info[0][1] + case_info[0][2]));
+   endfunction
+ 
+   // CORE STATE AS THE BENCH KNOWS IT
+@@ -285,6 +307,8 @@
    int          job_count_at  [0:63];
    real         job_from_ns   [0:63];
    real         job_to_ns     [0:63];
@@ -55,7 +67,7 @@
  
    always @(posedge clk)
      core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
-@@ -300,6 +324,8 @@
+@@ -306,6 +330,8 @@
      enable_maybe = 1'b0;
      size_now = '0;
      jobs_since_reset = 0;
@@ -64,7 +76,7 @@
      pout_hold = 1'b0;
      grid_flush = 1'b1;
    endtask
-@@ -377,6 +403,9 @@
+@@ -383,6 +409,9 @@
            job_count_at[jobs_done] = jobs_since_reset;
            job_from_ns[jobs_done] = job_first_ns;
            job_to_ns[jobs_done] = $realtime;
@@ -74,7 +86,7 @@
            jobs_done++;
            job_active = 1'b0;
            grid_done = 1'b0;
-@@ -403,6 +432,247 @@
+@@ -409,6 +438,247 @@
        grid_take = 1'b0;
    end
  
@@ -322,7 +334,7 @@
    // GRID-IN DRIVER
    int grid_gap_percent = 0;
    int grid_long_gap_permille = 0;
-@@ -662,6 +932,9 @@
+@@ -668,6 +938,9 @@
        apb_read(ADDR_CYCLES, cycles);
        apb_read(ADDR_EXP_A, exp_a);
        apb_read(ADDR_EXP_B, exp_b);
@@ -332,7 +344,7 @@
        if (jobs == job_count_at[number] && cycles == job_cycles[number] && exp_a == job_exp_a[number]
            && exp_b == job_exp_b[number] && (status[7:0] & status_mask) == status_value)
          return;
-@@ -672,6 +945,55 @@
+@@ -678,6 +951,55 @@
                     status_mask, status_value));
    endtask
  
@@ -388,7 +400,7 @@
    localparam logic [7:0] STATUS_ALL = 8'hFF;
    localparam logic [7:0] STATUS_DONE = STATUS_G_VALID | STATUS_ENABLED;
  
-@@ -703,6 +1025,8 @@
+@@ -709,6 +1031,8 @@
      expect_read(ADDR_EXP_B, 32'h0, "EXP_B after power-up");
      expect_read(ADDR_CYCLES, 32'h0, "CYCLES after power-up");
      expect_read(ADDR_JOBS, 32'h0, "JOBS after power-up");
@@ -397,7 +409,7 @@
    endtask
  
    task automatic set_size();
-@@ -789,6 +1113,7 @@
+@@ -795,6 +1119,7 @@
      expect_read(ADDR_CTRL, 32'h0, {"CTRL ", what});
      expect_read(ADDR_SIZE, 32'h0, {"SIZE ", what});
      expect_read(ADDR_JOBS, 32'h0, {"JOBS ", what});
@@ -405,7 +417,7 @@
    endtask
  
    // TESTS
-@@ -850,9 +1175,11 @@
+@@ -856,9 +1181,11 @@
      queue_job();
      read_case("s161616b");
      queue_job();
@@ -417,7 +429,7 @@
      wait_job(1, job_limit());
      check_results(1, STATUS_ALL, STATUS_DONE);
      $display("job 1 (s161616b): %0d cycles", job_cycles[1]);
-@@ -869,16 +1196,26 @@
+@@ -875,16 +1202,26 @@
      check_results(2, STATUS_ALL, STATUS_DONE);
    endtask
  
@@ -445,7 +457,7 @@
      read_case("asym");
      set_size();
      load_influence();
-@@ -886,6 +1223,34 @@
+@@ -892,6 +1229,34 @@
      run_job();
    endtask
  
@@ -480,7 +492,7 @@
    // Commands that a job or an influence load must refuse, with no effect.
    task automatic refused_commands(input string when);
      logic error;
-@@ -1062,10 +1427,16 @@
+@@ -1068,10 +1433,16 @@
      logic [31:0] data;
      logic [11:0] address;
      logic active_before;
@@ -497,7 +509,7 @@
      if (address == ADDR_STATUS && active_before && job_active && (data[4:0] & ~STATUS_BUSY) != STATUS_DONE)
        fail($sformatf("STATUS reads %08h during a job", data));
      if (address == ADDR_STATUS && active_before && job_active && !data[1])
-@@ -1078,6 +1449,7 @@
+@@ -1084,6 +1455,7 @@
    task automatic test_reset_core();
      logic error;
      logic [31:0] data;
@@ -505,7 +517,7 @@
      power_up();
      read_case("s161616");
      set_size();
-@@ -1102,14 +1474,19 @@
+@@ -1108,14 +1480,19 @@
      expect_read(ADDR_CTRL, 32'h0, "CTRL after a core reset");
      expect_read(ADDR_SIZE, 32'h0, "SIZE after a core reset");
      expect_read(ADDR_JOBS, 32'h0, "JOBS after a core reset");
@@ -525,7 +537,7 @@
      expect_read(ADDR_CTRL, 32'h0, "CTRL during a core reset");
      expect_read(ADDR_SIZE, 32'h0, "SIZE during a core reset");
      command_load_g(error);
-@@ -1123,6 +1500,7 @@
+@@ -1129,6 +1506,7 @@
      wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
      check_core_reset_values_after_load("after a long core reset");
      enable();
@@ -533,7 +545,7 @@
      run_job();
    endtask
  
-@@ -1131,6 +1509,7 @@
+@@ -1137,6 +1515,7 @@
      expect_read(ADDR_CTRL, 32'h0, {"CTRL ", what});
      expect_read(ADDR_SIZE, 32'h0, {"SIZE ", what});
      expect_read(ADDR_JOBS, 32'h0, {"JOBS ", what});
@@ -541,7 +553,7 @@
    endtask
  
    // APB reset alone: the job goes on, and the settings command is taken once the core is idle.
-@@ -1168,6 +1547,7 @@
+@@ -1174,6 +1553,7 @@
      assert_apb_reset();
      release_apb_reset();
      apb_read(ADDR_STATUS, data, 1'b1);
@@ -549,7 +561,7 @@
      wait_g_load(g_loads_done + 1, 4 * case_g_beats + 2000);
      poll_status(STATUS_ENABLED | STATUS_G_VALID | STATUS_G_LOADING | STATUS_BUSY, 8'h00, "after the settings command that followed an influence load");
      load_g_when_taken(1'b0);
-@@ -1333,6 +1713,7 @@
+@@ -1566,6 +1946,7 @@
        "sizes": test_sizes();
        "two_jobs": test_two_jobs();
        "fullscale": test_fullscale();
@@ -557,9 +569,9 @@
        "stalls": test_stalls();
        "reset_core": test_reset_core();
        "reset_apb": test_reset_apb();
-@@ -1343,6 +1724,9 @@
-       default: fail({"unknown test ", test_name});
-     endcase
+@@ -1599,6 +1980,9 @@
+       run_test();
+     end
      wait_cycles(20);
 +    if (slice_ports_on)
 +      $display("slice ports: %0d stage shifts checked, lane command classes 0, 1 and 2 seen %0d, %0d and %0d times",
