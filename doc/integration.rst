@@ -202,11 +202,11 @@ Resets and modes
   synchronously behind its domain's synchronizer.
 - No port accepts a transfer while the logic behind it is in reset.
   ``gin_ready`` and ``pout_valid`` come from ``clk`` registers of the
-  synchronized core reset, so they change only at ``clk`` edges. Each keeps
-  its value through the third rising ``clk`` edge after ``rst_n`` falls (the
-  fourth where ``rst_n`` falls inside the first edge's setup and hold window)
-  and is low after it, so the last beat of either stream can be taken at that
-  edge. ``apb_pready`` is low while ``presetn`` is low and while the APB side
+  synchronized core reset, so they change only at ``clk`` edges. Both work
+  as outside a reset through the third rising ``clk`` edge after ``rst_n``
+  falls (the fourth where ``rst_n`` falls inside the first edge's setup and
+  hold window) and are low after it, so the last beat of either stream can be
+  taken at that edge. ``apb_pready`` is low while ``presetn`` is low and while the APB side
   is in reset. An access or beat in the first cycle after a reset ends is
   handled normally.
 - The effect of each reset alone, and of both together, is given in

@@ -163,9 +163,9 @@ normally: an APB access may start in the first ``pclk`` cycle after
 
 No port accepts a transfer while the logic behind it is in reset.
 ``gin_ready`` and ``pout_valid`` come from ``clk`` registers of the
-synchronized core reset. Each keeps its value through the third rising ``clk``
-edge after ``rst_n`` falls and is low after it until the core leaves reset, so
-the last beat of either stream can be taken at that edge. Where ``rst_n``
+synchronized core reset. Both work as outside a reset through the third rising
+``clk`` edge after ``rst_n`` falls and are low after it until the core leaves
+reset, so the last beat of either stream can be taken at that edge. Where ``rst_n``
 falls inside the setup and hold window of the first edge, this can be the
 fourth edge. ``apb_pready`` is low while ``presetn`` is low and while the
 register file is in reset.
