@@ -114,8 +114,20 @@ $(TOP_DIR)/9_grouted.odb: $(TOP_DIR)/8_repaired.odb $(call content,flow/top/grou
 	$(call top_corner_run,9_grouted,grouted)
 $(TOP_DIR)/10_routed.odb: $(TOP_DIR)/9_grouted.odb $(call content,flow/top/routed.tcl $(ROUTED_HOOK) $(top_stage))
 	$(call top_corner_run,10_routed,routed)
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(call content,flow/top/eco.tcl $(ROUTED_HOOK) $(top_stage))
+
+# The last stage is the ECO on the routed top. Flat timing of both routed levels at FF then reads the
+# hold at the core clock's outputs, and the port hold ECO holds each output by what flat timing reads
+# it short of the top's own figure: the top's port budget counts from its own registers' mean
+# arrival, and over both levels the slices' registers set it.
+TOP_FLAT_PORTS = $(TOP_DIR)/reports/flat_ports_fast.txt
+$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(SLICE_DIR)/final.v \
+		$(call content,flow/top/eco.tcl flow/top/flat_ports.tcl flow/top/final_eco.tcl $(ROUTED_HOOK) $(top_stage))
 	$(call top_corner_run,11_eco,eco)
+	taskset -c $(TOP_CPUS) env LIB_FILES='$(call asap7_libs,FF,$(TOP_VTS))' SLICE_NETLIST=$(SLICE_DIR)/final.v \
+		SLICE_SPEF=$(SLICE_DIR)/final_fast.spef TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
+		TOP_SDC=$(TOP_SDC) FLAT_PORTS_OUT=$(TOP_FLAT_PORTS) $(pnr_run) flow/top/flat_ports.tcl 2>&1 \
+		| tee $(TOP_DIR)/logs/11_flat_ports.log; test $${PIPESTATUS[0]} -eq 0
+	export FLAT_PORTS=$(TOP_FLAT_PORTS); $(call top_corner_run,12_final_eco,final_eco)
 route-top: $(TOP_DIR)/final.def
 
 # Insertion and skew over both levels on the routed top

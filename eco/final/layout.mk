@@ -62,19 +62,6 @@ $(TOP_DIR)/2_pins.odb: $(TOP_DIR)/1_floorplan.odb
 # from routed runs (run record Final top clock line). The tree is built again when it changes.
 TOP_CLOCK_LINE_REACH = $(FINAL_CLOCK_LINE_REACH)
 $(TOP_DIR)/7_cts.odb: $(call content,eco/final/layout.mk)
-
-# The last stage is the base's ECO, then flat timing of both routed levels at FF reads the hold at
-# the core clock's outputs, and a port hold ECO of the final revision's own holds each output by
-# what flat timing reads it short of the top's own figure.
-FINAL_FLAT_PORTS = $(TOP_DIR)/reports/flat_ports_fast.txt
-$(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(SLICE_DIR)/final.v \
-		$(call content,flow/top/eco.tcl flow/top/flat_ports.tcl flow/top/final_eco.tcl $(ROUTED_HOOK) $(top_stage))
-	$(call top_corner_run,11_eco,eco)
-	taskset -c $(TOP_CPUS) env LIB_FILES='$(call asap7_libs,FF,$(TOP_VTS))' SLICE_NETLIST=$(SLICE_DIR)/final.v \
-		SLICE_SPEF=$(SLICE_DIR)/final_fast.spef TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
-		TOP_SDC=$(TOP_SDC) FLAT_PORTS_OUT=$(FINAL_FLAT_PORTS) $(pnr_run) flow/top/flat_ports.tcl 2>&1 \
-		| tee $(TOP_DIR)/logs/11_flat_ports.log; test $${PIPESTATUS[0]} -eq 0
-	export FLAT_PORTS=$(FINAL_FLAT_PORTS); $(call top_corner_run,12_final_eco,final_eco)
 endif
 
 # STEPS

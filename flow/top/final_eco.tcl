@@ -1,4 +1,4 @@
-# FINAL REVISION: PORT HOLD ECO ON THE ROUTED TOP
+# PORT HOLD ECO ON THE ROUTED TOP
 # Runs after the base's ECO stage and rewrites its outputs.
 source [file join [file dirname [info script]] load.tcl]
 source $::env(ROUTED_HOOK)

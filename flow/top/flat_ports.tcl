@@ -1,4 +1,4 @@
-# FINAL REVISION: HOLD AT THE CORE CLOCK'S OUTPUT PORTS OVER BOTH ROUTED LEVELS
+# HOLD AT THE CORE CLOCK'S OUTPUT PORTS OVER BOTH ROUTED LEVELS
 # One session at the fast corner, with the routed top and the routed slice linked flat and each slice
 # given the slice's parasitics, under the specification's uncertainty and derates.
 set_thread_count $::env(THREADS)
