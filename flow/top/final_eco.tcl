@@ -26,18 +26,38 @@ if {[dict size $flat_slack] != [llength $outputs]} {
     error "final eco: flat hold for [dict size $flat_slack] of [llength $outputs] outputs"
 }
 extract_for_timing $rules
+set edge [at_mean_arrival clk]
 set widest 0.0
+set gaps {}
 set held 0
 foreach end [find_timing_paths -path_delay min -to $outputs -group_path_count 1000 -endpoint_path_count 1] {
     set port [get_full_name [get_property $end endpoint]]
     set gap [expr {[get_property $end slack] - [dict get $flat_slack $port]}]
     if {$gap > 0} {
-        set_output_delay {*}[at_mean_arrival clk] -min [expr {-$gap}] [get_property $end endpoint]
+        set_output_delay {*}$edge -min [expr {-$gap}] [get_property $end endpoint]
+        dict set gaps $port $gap
         set widest [expr {max($widest, $gap)}]
         incr held
     }
 }
-puts [format "final eco: %d outputs held by what flat timing reads them short, at most %.1f ps" $held $widest]
+
+# The mean arrival that a delay set here counts from is not the one that the constraints gave: on the
+# base top it stood 10.3 ps earlier, and gin_ready moved by 18.3 of its 28.6 ps. Each held output is
+# therefore read again and moved by what it still stands from flat timing's figure.
+set moved 0
+foreach end [find_timing_paths -path_delay min -to $outputs -group_path_count 1000 -endpoint_path_count 1] {
+    set port [get_full_name [get_property $end endpoint]]
+    if {![dict exists $gaps $port]} continue
+    set rest [expr {[get_property $end slack] - [dict get $flat_slack $port]}]
+    if {abs($rest) > 0.1} {
+        dict set gaps $port [expr {[dict get $gaps $port] + $rest}]
+        set_output_delay {*}$edge -min [expr {-[dict get $gaps $port]}] [get_property $end endpoint]
+        set widest [expr {max($widest, [dict get $gaps $port])}]
+        incr moved
+    }
+}
+puts [format "final eco: %d outputs held by what flat timing reads them short, at most %.1f ps, %d moved again" \
+    $held $widest $moved]
 report_stage final_eco_start
 
 set setup_margin 20
