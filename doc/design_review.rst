@@ -518,6 +518,17 @@ in control logic).
      - Passed from random start states on the RTL and both netlists, with
        ``pclk`` at 9.93 ns for the APB reset and 10.07 ns for the sweep (run
        slice_signoff).
+   * - ``+test=status_end,reset_order,reset_stream``
+     - one run of three tests: STATUS polled across job ends placed over the
+       status handshake, with JOBS, CYCLES, EXP_A and EXP_B read as soon as
+       busy reads clear; a core command in the first access after both resets
+       with ``rst_n`` released first; ``gin_ready`` and ``pout_valid`` as
+       ``rst_n`` falls between ``clk`` edges, against the third edge
+     - Failed on the RTL before commit a8308e5 in both revisions and passed
+       after it (run record *Top layouts after the status, reset and
+       stream-output mends*). In the final revision the three follow
+       ``+test=scaling`` in its run, since the sign-off command allows 12 bench
+       runs.
    * - ``+test=idle``
      - idle activity for the power figure
      - Passed (run slice_signoff). Idle power was 4.80 mW against 282.50 mW
