@@ -14,9 +14,11 @@ proc worst {kind} {
 
 # OUTPUT PORT HOLD
 # The output ports' budget counts from the mean register arrival. Here that mean is over the top's
-# own registers, but over both levels the slices' registers set it. Each core-clock output therefore
-# holds here by what flat timing of both routed levels read it short of this stage's own figure, so
-# that the repair's margin stands over both levels too.
+# own registers, but over both levels the slices' registers set it. Each core-clock output that flat
+# timing of both routed levels reads under the hold margin therefore holds here by what flat timing
+# read it short of this stage's own figure, so that the repair's margin stands over both levels too.
+# The others keep their budget: held to a narrow figure, they are padded by the repair, which on the
+# base top broke flat setup at pout_data[30] by 8.9 ps.
 set flat_slack {}
 set channel [open $::env(FLAT_PORTS)]
 foreach line [split [string trim [read $channel]] \n] { dict set flat_slack {*}$line }
@@ -26,6 +28,8 @@ if {[dict size $flat_slack] != [llength $outputs]} {
     error "final eco: flat hold for [dict size $flat_slack] of [llength $outputs] outputs"
 }
 extract_for_timing $rules
+set setup_margin 20
+set hold_margin 4
 set edge [at_mean_arrival clk]
 set widest 0.0
 set gaps {}
@@ -33,7 +37,7 @@ set held 0
 foreach end [find_timing_paths -path_delay min -to $outputs -group_path_count 1000 -endpoint_path_count 1] {
     set port [get_full_name [get_property $end endpoint]]
     set gap [expr {[get_property $end slack] - [dict get $flat_slack $port]}]
-    if {$gap > 0} {
+    if {$gap > 0 && [dict get $flat_slack $port] < $hold_margin} {
         set_output_delay {*}$edge -min [expr {-$gap}] [get_property $end endpoint]
         dict set gaps $port $gap
         set widest [expr {max($widest, $gap)}]
@@ -60,8 +64,6 @@ puts [format "final eco: %d outputs held by what flat timing reads them short, a
     $held $widest $moved]
 report_stage final_eco_start
 
-set setup_margin 20
-set hold_margin 4
 if {[worst max] < $setup_margin || [worst min] < $hold_margin} {
     remove_fillers
     repair_on_routes $setup_margin $hold_margin $rules
