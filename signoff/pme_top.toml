@@ -29,13 +29,7 @@ sdc = ["constraints/pme_top.sdc"]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 to = ["u_reset_sync.u_sync_core.sync_stage1*", "u_reset_sync.u_sync_apb.sync_stage1*"]
-reason = "both resets are asynchronous at the pin, and each reaches only its own domain's synchronizer, behind which every register of that domain is reset"
-
-[[crossing]]
-scheme = "other"
-from = ["presetn"]
-to = ["apb_pready"]
-reason = "presetn is the APB bus reset and resets the master too, which ignores apb_pready while presetn is low; the gate holds apb_pready low from the start of the reset, before the register file's synchronized reset arrives"
+reason = "both resets are asynchronous at the pin, and each reaches only its own domain's synchronizer, behind which every register of that domain is reset; presetn also gates apb_pready, which ends at a port and no register: presetn is the APB bus reset and resets the master too, which ignores apb_pready while presetn is low, and the gate holds apb_pready low from the start of the reset, before the register file's synchronized reset arrives"
 
 [[crossing]]
 scheme = "synchroniser"
