@@ -265,30 +265,31 @@ Seen to fail:
 Last run
 --------
 
-Run in the release run of 1.0 (run record *Release 1.0, one clean run*), on
-the routed slice and the routed top (``final.odb`` of each, extracted), after
-the top's register branch was given its wire line (run record *Top register
-branch against the slices across corners*). The figures equal those of the
-base's own release run (run record *Release run of the base revision*).
+Run with ``make own-checks`` on the routed slice and the routed top
+(``final.odb`` of each, extracted), laid out at commit 192cf14 (run record
+*Top layouts after the status, reset and stream-output mends*). The slice is release 1.1's layout;
+the top is laid out again after the RTL mends, with the port hold ECO as its
+last stage.
 
 =============  =======  ==============================================================
 check          verdict  figures
 =============  =======  ==============================================================
-scan-shift     PASS     slice 2 chains (5935, 5934); top 19 chains, all 105,062 flops
+scan-shift     PASS     slice 2 chains (5935, 5934); top 19 chains, all 105,065 flops
 xcheck         PASS     2,261 core and 161 APB cycles after reset, none unknown
-flat-timing    PASS     setup +13.5 ps (func, slow), hold +0.8 ps (func, fast)
-clock-tree     PASS     insertion 598.0 ps (func, slow), skew 38.0 ps (func, fast)
+flat-timing    PASS     setup +13.3 ps (func, slow), hold +5.9 ps (func, fast)
+clock-tree     PASS     insertion 613.9 ps (func, slow), skew 45.5 ps (func, slow)
 utilization    PASS     58.5% at the floorplan, 66.1% at the end, channels 10.10 um
-slvt-share     PASS     slice 10.0%, top 20.3%, both levels 11.0%
-idle-power     PASS     4.85 mW idle against 282.34 mW at full load, 1.7%, estimate
-gate-enables   PASS     11 of 11 bench runs
+slvt-share     PASS     slice 10.0%, top 21.8%, both levels 11.2%
+idle-power     PASS     4.76 mW idle against 282.40 mW at full load, 1.7%, 193 of 193 root
+                        gates clocked, estimate
+gate-enables   PASS     12 of 12 bench runs
 =============  =======  ==============================================================
 
-Before the wire line, flat timing missed hold by 17.6 ps at 255 of the top's
-output ports at FF and TT, because the top's registers took their clock about
-26 ps before the slices' at FF while the two balanced at SS. The worst hold
-is now +0.8 ps at ``pout_data[145]`` at FF, a thin margin that rests on the
-router's layer choice for the line's two nets.
+The top's registers take their clock from a wire line tuned against the
+slices' (run record *Top register branch against the slices across corners*).
+With the mended ``gin_ready`` gate, flat timing read that output's hold at
+-4.0 ps at FF; the port hold ECO now holds it, and the worst flat hold is
++5.9 ps.
 
 The slice alone passes both timing checks on its extracted layout, with
 3.0 ps of setup slack (func, slow), 5.9 ps of hold slack (func, fast), 344.5 ps
@@ -312,8 +313,8 @@ crossbar and output-chain gates, 34 in all at ``LANES = 2``. A gate that stays
 open changes no port, so the bench cannot see it, and sign-off's design check
 refuses a bench that reaches inside the design. ``make gate-enables`` therefore
 builds the bench with ``checks/gates/pme_gate_watch.sv`` in Verilator and
-repeats sign-off's eleven runs (``make gate-enables-final``: the final
-revision's twelve). The watcher binds a probe into every ``pme_clock_gate``,
+repeats sign-off's twelve runs in each revision (``make gate-enables-final``
+for the final revision). The watcher binds a probe into every ``pme_clock_gate``,
 which reports its enable, and one into every slice, which reports the slice's
 ``rst_n``, ``seq_cmd`` and ``seq_done`` ports. A judge bound into the bench
 reads them at each rising ``clk`` edge together with the bench's own view of
@@ -590,8 +591,10 @@ The final revision's testbench is the base's with a patch,
 ``build/final/tb/``. The base's bench stays as it is. The patched bench reads
 the model's final cases in ``tests/cases_final`` (*Reference model*, Final
 revision cases), so every run compares the potentials and both exponents of
-each job with the model's block-scaled results. It keeps the base's eleven
-runs and adds ``+test=scaling`` as the twelfth.
+each job with the model's block-scaled results. It keeps the base's first eleven
+runs, and its twelfth runs ``+test=scaling`` and then the three tests of the
+base's twelfth (``+test=scaling,status_end,reset_order,reset_stream``), since
+the sign-off command allows 12 bench runs.
 
 ===============  ==============================  ==================================================================
 run              final cases                     added checks

@@ -1,0 +1,122 @@
+Top layouts after the status, reset and stream-output mends
+===========================================================
+
+Three faults of ``pme_top``'s own logic were mended in the base RTL and in the
+final revision's patch (commit a8308e5), so the three tops were laid out again
+from their floorplans: ``pme_top``, ``pme_top_final`` and ``pme_top_1500``.
+The slices' RTL did not change, and the three slices rebuilt with the DEF MD5s
+of their signed-off layouts (base ``2be6780937973140a70225559d9225e5``, final
+``9e9b6e045c0ea8ce38c280a662aacc01``, speed grade
+``d5ff96ca7c20e728c09c3b33c269999e``).
+
+The mends
+---------
+
+- The status word carried busy clear one ``clk`` cycle before the job's
+  CYCLES, exponents and JOBS were taken. It now shows busy and the flush phase
+  until the figures are taken (``rtl/pme_seq.v``). The bench's ``status_end``
+  failed before the mend at job 8 in the base (STATUS 0x18, then JOBS 8,
+  CYCLES 10463, expected 9 and 10462) and at job 11 in the final revision.
+- The register file owed a settings command after any APB reset, unless the
+  core reset was still seen when the APB reset ended. It now owes none once a
+  core reset has been seen during the APB reset (``rtl/pme_apb_regs.v``).
+  ``reset_order`` failed before the mend: a SIZE write in the first access
+  after ``presetn`` rose 4 ``pclk`` cycles after ``rst_n`` was refused with
+  ``apb_pslverr``.
+- ``gin_ready`` and ``pout_valid`` were gated by the ``rst_n`` pin. Each is now
+  gated by a ``clk`` register of the synchronized reset beside its pin
+  (``ready_reset`` in ``u_gin``, ``valid_reset`` in ``u_pout``), so both fall
+  after the third ``clk`` edge of a core reset. ``reset_stream`` failed before
+  the mend: both outputs fell 0.035 ns after ``rst_n``, between edges. The
+  ``rst_n`` bound in ``constraints/pme_top.sdc`` is now one core period to
+  the synchronizer, its only load; routed, that path has 395 ps to spare at
+  SS.
+
+The three tests share one bench run (``+test=status_end,reset_order,reset_stream``),
+because the sign-off command allows at most 12 bench runs and the final
+revision already had 12; in the final revision they follow ``scaling`` in its
+run.
+
+First layout
+------------
+
+The base top passed its gate. The final top and the speed grade missed setup
+at SS by 160.4 and 149.7 ps, all on the slice-to-FIFO merge
+(``u_slice_0/pout_data[248]`` to ``u_pout.west_data[248]``, five hold buffers
+on the D pin)::
+
+    gate pme_top_final: FAIL slow setup slack -160.36 ps, not listed as pme_top_final:slack
+    gate pme_top_1500: FAIL slow setup slack -149.70 ps, not listed as pme_top_1500:slack
+
+The hold buffers were not the cause. At the tree stage that endpoint had
++40.3 ps of hold at FF, and on the routed final top +93.7 ps with the buffers.
+The setup repair after the tree had stopped early. Its log gave the worst end
+as ``u_reset_sync.slice_rst_n[7]`` to ``u_slice_7/rst_n`` at -121.5 ps, took
+the target as out of reach and left 362 ends missing, which hold repair then
+padded. Global placement had left the reset registers of slices 3 and 7 at
+the synchronizer, about x = 357 um, where the base's run had put them beside
+their slices' pins at x = 675 um. Each register's net has two pins, so the
+placer is free to put it anywhere between the synchronizer and the slice,
+and the new reset fan-out to the stream units changed where it stopped.
+
+Fix
+---
+
+Each slice's reset register is now held in a region beside its slice's
+``rst_n`` pin (``flow/top/global.tcl``). A first try with regions 20 um wide
+over the strip's height stopped in legalization (``DPL-0036``, 843 cells):
+the detail stage adds to a region every repair buffer that stands inside it,
+and over the strip's full height that was far more than a region holds. The
+regions are now 20 x 2.7 um at the pin.
+
+=================  ====================  ====================
+gate, SS / FF      first layout          with reset regions
+=================  ====================  ====================
+``pme_top``        +20.6 / +10.6 ps      +15.8 / +11.2 ps
+``pme_top_final``  -160.4 / +11.7 ps     +24.2 / +11.7 ps
+``pme_top_1500``   -149.7 / +10.4 ps     +13.8 / +10.4 ps
+=================  ====================  ====================
+
+The figures are the flow's own at its last stage (``make gate-top`` and its
+final and speed-grade forms), each with no router violation. A rebuild of
+the base top from its slice gave the same DEF MD5
+(``ca2c71cf3b799fa5877e4dc7f0dbabc9``).
+
+Flat timing and the port hold ECO
+---------------------------------
+
+``make own-checks`` on that base top failed flat timing on hold::
+
+    flat-timing: FAIL, worst setup slack 13.5 ps (func slow, TNS 0.0), worst hold slack -4.0 ps (func fast, TNS -4.0), ...
+
+The path is ``u_gin.ready_q`` to ``gin_ready``, through the mended gate (a
+NOR2 of two register outputs, 12.0 ps at FF). The top's own figure for that
+output was +24.6 ps, because its port budget counts from the top's own
+registers, while over both levels the slices' registers set it. The final
+revision and the speed grade already had a port hold ECO for that gap; the
+base had none, so the stage moved from the final revision's make file into
+the base's (commit 5094c78). Two faults of the ECO then showed:
+
+- A delay set in the ECO counts from a mean arrival 10.3 ps from the
+  constraints' own, so ``gin_ready`` was held by 18.3 of its 28.6 ps and
+  flat timing still read -4.0 ps. Each held output is now read again and
+  moved by the rest (commit 7db82a2).
+- Held exactly, all 258 outputs stood at narrow hold margins, which the
+  repair padded with delay cells (an HB1xp67 of 112.8 ps at SS on
+  ``pout_data[30]``), and flat setup fell to -8.9 ps (TNS -89.3 ps) while
+  flat hold rose to +5.9 ps. Only the outputs that flat timing reads under
+  the 4 ps hold margin are now held (commit 192cf14): ``gin_ready`` alone in
+  the base, 254 outputs in the final revision, none in the speed grade's
+  stage before its own port ECO.
+
+================  =====================  =====================
+flat timing       setup, func SS         hold, func FF
+================  =====================  =====================
+no port ECO       +13.5 ps               -4.0 ps
+every output      -8.9 ps                +5.9 ps
+under the margin  +13.3 ps               +5.9 ps
+================  =====================  =====================
+
+The base's other own checks passed on the last layout (scan shift, four-state
+run, clock tree at 613.9 ps insertion and 45.5 ps skew, utilization, SLVT
+share 21.8% at the top, idle power 1.7% as an estimate).
