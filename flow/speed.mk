@@ -41,7 +41,7 @@ s1500_make = $(MAKE) SLICE_DIR=$(S1500_SLICE_DIR) TOP_DIR=$(S1500_TOP_DIR) PME_P
 	PME_PORT_SHARE=$(S1500_PORT_SHARE) PME_RESET_SHARE=$(S1500_RESET_SHARE) PME_PORT_SHARES='$(S1500_PORT_SHARES)' \
 	SLICE_SIGNOFF=signoff/pme_slice_1500.toml TOP_SIGNOFF=signoff/pme_top_1500.toml \
 	SLICE_LEVEL=pme_slice_1500 TOP_LEVEL=pme_top_1500 EQUIV_ROUTED_DIR=$(S1500_DIR)/equiv_routed \
-	TOP_CLOCK_LINE_REACH=$(S1500_CLOCK_LINE_REACH) TOP_PORT_HOLD_EXACT=0
+	TOP_CLOCK_LINE_REACH=$(S1500_CLOCK_LINE_REACH)
 
 # The constraints read the period and shares from the environment of every step.
 ifdef PME_PERIOD_PS
@@ -141,7 +141,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_ro
 		SLICE_SPEF=$(SLICE_DIR)/final_fast.spef TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
 		TOP_SDC=$(TOP_SDC) FLAT_PORTS_OUT=$(S1500_FLAT_PORTS) $(pnr_run) flow/top/flat_ports.tcl 2>&1 \
 		| tee $(TOP_DIR)/logs/12_flat_ports.log; test $${PIPESTATUS[0]} -eq 0
-	export FLAT_PORTS=$(S1500_FLAT_PORTS) PORT_HOLD_EXACT=$(TOP_PORT_HOLD_EXACT); $(call top_corner_run,13_final_eco,final_eco)
+	export FLAT_PORTS=$(S1500_FLAT_PORTS); $(call top_corner_run,13_final_eco,final_eco)
 	{ $(call s1500_flat_port_slack,SS,slow); } & slow=$$!; { $(call s1500_flat_port_slack,FF,fast); } && wait $$slow
 	export FLAT_PORT_SLACK_SLOW=$(TOP_DIR)/reports/flat_port_slack_slow.txt \
 		FLAT_PORT_SLACK_FAST=$(TOP_DIR)/reports/flat_port_slack_fast.txt; $(call top_corner_run,14_port_eco,port_eco)

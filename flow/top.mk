@@ -120,7 +120,6 @@ $(TOP_DIR)/10_routed.odb: $(TOP_DIR)/9_grouted.odb $(call content,flow/top/route
 # it short of the top's own figure: the top's port budget counts from its own registers' mean
 # arrival, and over both levels the slices' registers set it.
 TOP_FLAT_PORTS = $(TOP_DIR)/reports/flat_ports_fast.txt
-TOP_PORT_HOLD_EXACT ?= 1
 $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_routed.odb $(SLICE_DIR)/final.v \
 		$(call content,flow/top/eco.tcl flow/top/flat_ports.tcl flow/top/final_eco.tcl $(ROUTED_HOOK) $(top_stage))
 	$(call top_corner_run,11_eco,eco)
@@ -128,7 +127,7 @@ $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/10_ro
 		SLICE_SPEF=$(SLICE_DIR)/final_fast.spef TOP_NETLIST=$(TOP_DIR)/final.v TOP_SPEF=$(TOP_DIR)/final.spef \
 		TOP_SDC=$(TOP_SDC) FLAT_PORTS_OUT=$(TOP_FLAT_PORTS) $(pnr_run) flow/top/flat_ports.tcl 2>&1 \
 		| tee $(TOP_DIR)/logs/11_flat_ports.log; test $${PIPESTATUS[0]} -eq 0
-	export FLAT_PORTS=$(TOP_FLAT_PORTS) PORT_HOLD_EXACT=$(TOP_PORT_HOLD_EXACT); $(call top_corner_run,12_final_eco,final_eco)
+	export FLAT_PORTS=$(TOP_FLAT_PORTS); $(call top_corner_run,12_final_eco,final_eco)
 route-top: $(TOP_DIR)/final.def
 
 # Insertion and skew over both levels on the routed top

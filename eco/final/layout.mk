@@ -21,7 +21,7 @@ final_make = $(MAKE) SLICE_DIR=$(FINAL_SLICE_DIR) TOP_DIR=$(FINAL_TOP_DIR) SLICE
 	SLICE_DENSITY=$(FINAL_SLICE_DENSITY) SLICE_UTIL_FLOORPLAN=$(FINAL_UTIL_FLOORPLAN) \
 	SLICE_UTIL_PLACED=$(FINAL_UTIL_PLACED) SLICE_SIGNOFF=signoff/pme_slice_final.toml \
 	TOP_SIGNOFF=signoff/pme_top_final.toml SLICE_LEVEL=pme_slice_final TOP_LEVEL=pme_top_final \
-	EQUIV_ROUTED_DIR=$(FINAL_DIR)/equiv_routed TOP_PORT_HOLD_EXACT=0
+	EQUIV_ROUTED_DIR=$(FINAL_DIR)/equiv_routed
 
 # The base's floorplan of each level, from its routed DEF
 # They are taken out again only when the base's DEF changes in content.

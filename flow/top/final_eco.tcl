@@ -18,10 +18,7 @@ proc worst {kind} {
 # timing of both routed levels reads under the hold margin therefore holds here by what flat timing
 # read it short of this stage's own figure, so that the repair's margin stands over both levels too.
 # The others keep their budget: held to a narrow figure, they are padded by the repair, which on the
-# base top broke flat setup at pout_data[30] by 8.9 ps. With PORT_HOLD_EXACT at 0 every output that
-# flat timing reads short is held by the first step alone, as the final revision and the speed grade
-# need: held exactly, the final top's 254 outputs were padded until flat setup fell to -5.4 ps.
-set exact [expr {[info exists ::env(PORT_HOLD_EXACT)] && $::env(PORT_HOLD_EXACT)}]
+# base top broke flat setup at pout_data[30] by 8.9 ps.
 set flat_slack {}
 set channel [open $::env(FLAT_PORTS)]
 foreach line [split [string trim [read $channel]] \n] { dict set flat_slack {*}$line }
@@ -40,7 +37,7 @@ set held 0
 foreach end [find_timing_paths -path_delay min -to $outputs -group_path_count 1000 -endpoint_path_count 1] {
     set port [get_full_name [get_property $end endpoint]]
     set gap [expr {[get_property $end slack] - [dict get $flat_slack $port]}]
-    if {$gap > 0 && (!$exact || [dict get $flat_slack $port] < $hold_margin)} {
+    if {$gap > 0 && [dict get $flat_slack $port] < $hold_margin} {
         set_output_delay {*}$edge -min [expr {-$gap}] [get_property $end endpoint]
         dict set gaps $port $gap
         set widest [expr {max($widest, $gap)}]
@@ -54,7 +51,7 @@ foreach end [find_timing_paths -path_delay min -to $outputs -group_path_count 10
 set moved 0
 foreach end [find_timing_paths -path_delay min -to $outputs -group_path_count 1000 -endpoint_path_count 1] {
     set port [get_full_name [get_property $end endpoint]]
-    if {!$exact || ![dict exists $gaps $port]} continue
+    if {![dict exists $gaps $port]} continue
     set rest [expr {[get_property $end slack] - [dict get $flat_slack $port]}]
     if {abs($rest) > 0.1} {
         dict set gaps $port [expr {[dict get $gaps $port] + $rest}]
