@@ -791,6 +791,14 @@ places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of t
 gate-enables   PASS     12 of 12 bench runs
 =============  =======  ========================================================================
 
+On the final top laid out again after the RTL mends (run record *Top layouts
+after the status, reset and stream-output mends*), ``make own-checks-final``
+passed scan shift, both four-state runs, the clock tree (626.3 ps insertion,
+77.8 ps skew), utilization and the SLVT share (21.6% at the top), and failed
+flat timing at -5.4 ps of setup (func, slow, TNS -123.0 ps) with +4.3 ps of
+hold; the table above is the release run's, on the top before the mends.
+Its idle-power and places checks had not ended when these notes were written; the clock-gate enable check runs on the RTL and passed its 12 runs in the local CI run at commit 25207b6.
+
 The first routed final layouts missed flat hold by 7.6 ps at ``pout_data`` at
 FF: the port's reference comes from the slices' registers, which the final
 slice clocks later than the top's own registers follow. The final top's clock

@@ -120,3 +120,23 @@ under the margin  +13.3 ps               +5.9 ps
 The base's other own checks passed on the last layout (scan shift, four-state
 run, clock tree at 613.9 ps insertion and 45.5 ps skew, utilization, SLVT
 share 21.8% at the top, idle power 1.7% as an estimate).
+
+The final top's flat timing
+---------------------------
+
+The final revision already held its outputs by the port hold ECO. On its new
+layout flat timing read 232 of its 258 core-clock outputs below zero before
+the ECO (down to -11.7 ps at ``pout_data[148]``), against none in the base but
+``gin_ready``. Neither form of the ECO closes it::
+
+    first step alone:   flat-timing: FAIL, worst setup slack 3.0 ps (func slow, TNS 0.0), worst hold slack -12.0 ps (func fast, TNS -1267.3), ...
+    held exactly:       flat-timing: FAIL, worst setup slack -5.4 ps (func slow, TNS -123.0), worst hold slack 4.3 ps (func fast, TNS 0.0), ...
+
+Held exactly, 254 outputs are held by up to 59.8 ps, and the repair's delay
+cells (an HB4xp67 of 106.4 ps at SS on ``pout_data[242]``) take the outputs'
+flat setup. The final revision keeps the exact form, whose miss is on setup at
+SS and 5.4 ps deep, and the miss stands in ``signoff/pending``
+(``flat-timing-final``). The top's register branch line (150 um, run record
+*Final top clock line*) was tuned on the layout before the mends, and the
+offset between the top's registers and the slices' that it sets is the next
+thing to read; it was not changed in this session.
