@@ -140,3 +140,28 @@ SS and 5.4 ps deep, and the miss stands in ``signoff/pending``
 *Final top clock line*) was tuned on the layout before the mends, and the
 offset between the top's registers and the slices' that it sets is the next
 thing to read; it was not changed in this session.
+
+Sign-off
+--------
+
+Whole runs, one at a time in one build folder, with other layouts, own checks
+and a local CI run beside them:
+
+- mends_slice_release_1 (``make signoff-slice``, 30 minutes): SIGNOFF PASS at
+  ``pme_slice``, 29 passed, the figures equal to the record (setup +2.0 ps,
+  hold +5.3 ps, IR drop 0.51%, mutants 26 of 30 and 18 of 20).
+- mends_final_slice_release_1 (``make signoff-slice-final``, 52 minutes):
+  SIGNOFF PASS at ``pme_slice_final``, 30 passed.
+- mends_top_record_1 (``make signoff-top SIGNOFF_BARS=--record``): stopped
+  after ``crossings`` failed on the separate entry for presetn's gate on
+  ``apb_pready`` ("matches no crossing that an earlier entry has not taken");
+  the reason now stands in the reset entry.
+- mends_top_record_2: stopped at the landing after 90 minutes. Passed:
+  design, structure, bench (16 items), coverage, equivalence, rtl, gate-level
+  simulation (24), grid, macros, power, IR drop, LVS and DRC. Open: the
+  control draw of mutants, 13 of 20, with mutant 105 proved equivalent and
+  mutant 110 a survivor (``rtl/pme_lane.v:207``, ``stage1_issues`` stuck at
+  1), which the local CI run at commit 25207b6 caught. Not reached: crossings,
+  slack, clocks, electrical and the rest. ``pme_top`` is not signed off.
+- Not run: the final top's and the speed grade's whole sign-offs, and the
+  speed grade's own checks.
