@@ -106,3 +106,40 @@ Open
 - The final top's layout of final_top_4 differs from the one signed off in
   the earlier release run, so its sign-off figures come from the release
   run of 1.0 (run record *Release 1.0*).
+
+After the RTL mends
+-------------------
+
+The top's RTL mends (run record *Top RTL mends*) gave the final top a new
+placement, and on it the 150 um line left the top's registers 18.0 ps (SS) and
+17.1 ps (FF) before the slices' (``make clock-offset`` on the final folders).
+Flat timing then read 232 of the 258 core-clock outputs below zero before the
+port hold ECO (down to -11.7 ps at ``pout_data[148]``), and the ECO's delay
+cells took the outputs' flat setup to -5.4 ps.
+
+Runs line_160_m to line_185_m rebuilt the final top from its clock tree on
+that placement with the line's reach alone changed, at 4 threads each in
+folders of their own, and were read by the clock offset, the flat hold of the
+outputs before the port hold ECO, the ECO's count, and the flat timing and
+clock tree checks in func mode:
+
+===========  ========  ========  ==============  ============  ===========  ==========  ========
+run          offset    offset    outputs' flat   outputs held  flat setup   flat hold   skew
+             SS        FF        hold before     by the ECO    SS           FF
+===========  ========  ========  ==============  ============  ===========  ==========  ========
+line_150_m   -18.0 ps  -17.1 ps  -11.7 ps        254, 59.8 ps  -5.4 ps      +4.3 ps     n/a
+line_160_m   +7.8 ps   +5.1 ps   +2.7 ps         21, 25.8 ps   +3.0 ps      +4.2 ps     74.5 ps
+line_165_m   +6.1 ps   +2.7 ps   +0.4 ps         75, 38.2 ps   -1.7 ps      +4.3 ps     n/a
+line_170_m   +12.5 ps  +8.6 ps   +5.2 ps         0             +3.0 ps      +1.6 ps     65.7 ps
+line_185_m   n/a       n/a       +22.7 ps        0             n/a          n/a         n/a
+===========  ========  ========  ==============  ============  ===========  ==========  ========
+
+The line's routed delay does not follow its length (150 to 160 um moved the
+registers by 26 ps, 160 to 165 um by -2 ps), as the open item above says of
+the router's layer choice. At 165 um the ECO held ``pout_valid`` and its delay
+cells cost 1.7 ps of its flat setup; at 170 um the top's registers sat late
+enough that ``pout_ready``'s flat hold into ``u_pout.skid_select[1]`` fell to
++1.6 ps. The final revision takes 160 um (``FINAL_CLOCK_LINE_REACH``): the
+flat setup left is inside the final slice (+3.0 ps, as before), and the worst
+flat hold is at the ECO's margin. The final top rebuilt in its own folder with
+that setting gave the same DEF as line_160_m (MD5 ``18de5f93...``).

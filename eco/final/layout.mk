@@ -15,8 +15,10 @@ FINAL_SLICE_DENSITY   ?= 0.76
 FINAL_UTIL_FLOORPLAN  ?= 0.66
 FINAL_UTIL_PLACED     ?= 0.76
 
-# The final top's register branch line (um), against the base's TOP_CLOCK_LINE_REACH
-FINAL_CLOCK_LINE_REACH ?= 150
+# The final top's register branch line (um), against the base's TOP_CLOCK_LINE_REACH. Read again
+# from routed runs on the final top's placement after the top's RTL mends (run record Final top
+# clock line, After the RTL mends).
+FINAL_CLOCK_LINE_REACH ?= 160
 final_make = $(MAKE) SLICE_DIR=$(FINAL_SLICE_DIR) TOP_DIR=$(FINAL_TOP_DIR) SLICE_FILES='$(FINAL_RTL)' \
 	SLICE_DENSITY=$(FINAL_SLICE_DENSITY) SLICE_UTIL_FLOORPLAN=$(FINAL_UTIL_FLOORPLAN) \
 	SLICE_UTIL_PLACED=$(FINAL_UTIL_PLACED) SLICE_SIGNOFF=signoff/pme_slice_final.toml \
