@@ -474,6 +474,32 @@ registers was read in the RTL and is not part of the proof. The stand-in covers
 mutant 105 alone, and the final revision's sequencer, which the final RTL patch
 changes, is not proved by it.
 
+Since the top's RTL mends the draw's 21st control mutant, which replaces 105
+once 105 is proved, is mutant 110: ``stage1_issues`` stuck at 1 as the
+condition of the issue registers' second branch in ``rtl/pme_lane.v`` (line
+207), in one lane of slice 7. In mends_top_record_3 105 was proved, 110's
+proof ran out of the same 116 s of CPU (70 s of its search), and the bench did
+not catch it, so the draw stood at 13 of 20 with 105 proved as well. It
+therefore stands at 13 unless both proofs close, and the ``tool:`` rows of
+``pme_top`` and ``pme_top_1500`` say so.
+
+Reasoning, not a proof, says that 110 changes no output. The mutant loads the
+issue registers from stage 1 in every cycle that opens no second half, where
+the RTL holds them. ``issue_valid`` is not mutated, so it is high only in a
+cycle after one in which a branch loaded the registers, and both branches load
+every issue register from stage 1 and stage 2, which the mutant leaves alone.
+Below the issue stage the multiplier and the tag pipeline load in every cycle,
+and ``out_word`` loads only when ``emit_p``, ``emit_product``, ``emit_q`` or
+``emit_word`` is high; each of these reads results of the slot that it emits
+and of the slot issued the cycle before, which is a valid slot, because a
+second half (``stage2_opens``) always follows a cycle in which
+``stage1_issues`` was high. Values loaded in the other cycles therefore reach
+no output. Two own proofs were tried on one lane beside its mutated copy, from
+a start of zeros with every input free: PDR in SymbiYosys gave no answer in 15
+minutes, and k-induction (depth 12) had not closed the base case at step 8, the
+first one in which a multiplier's result reaches ``out_word``, after 5
+minutes. Neither is kept, and no own check stands in for 110.
+
 Better tests
 ~~~~~~~~~~~~
 
