@@ -460,12 +460,15 @@ cells are placed anew, since the patch touches all 16 lanes.
   the same footprint.
 - The final slices clock their registers about 20 ps later behind their
   pins than the base's, at SS and FF alike, so the top's register branch
-  takes a 150 um wire line against the base's 140 um. The top's registers
-  then sit 1.3 ps (SS) and 6.2 ps (FF) ahead of the slices' in flat timing.
+  takes a longer wire line than the base's 140 um: 160 um on the final top's
+  placement after the RTL mends. The top's registers then sit 7.8 ps (SS)
+  and 5.1 ps (FF) after the slices' in flat timing. The line's routed delay
+  does not follow its length closely (150 um left them 18 ps early on the
+  same placement), so a new placement needs the reach read again.
 - The few picoseconds left at the core-clock outputs are mended by the top's
-  last ECO stage, which holds each output by what flat timing of both routed
-  levels at FF reads it short of the top's own figure (at most 33.4 ps), and
-  repairs to the usual margin.
+  last ECO stage, which holds each output that flat timing of both routed
+  levels at FF reads under its margin by what it reads it short of the top's
+  own figure (21 outputs, at most 25.8 ps), and repairs to the usual margin.
 
 Figures and runs are in the run records *Final revision layout ECO* and
 *Final top clock line*.

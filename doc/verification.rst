@@ -793,37 +793,34 @@ In both the bench itself stopped at its read of EXP_A after power-up.
 Last run of the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The release run (run record *Release 1.0, one clean run*) ran ``make
-own-checks-final`` and ``make gate-enables-final`` in a clean clone at commit
-c1e1c3b after both revisions were laid out, the final one with its two ECO
-stages and the retuned clock line (run records *Final revision layout ECO*,
-*Final top clock line*):
+``make own-checks-final`` ran on the final top laid out again after the RTL
+mends, with its clock line at 160 um (run records *Top layouts after the
+status, reset and stream-output mends*, *Final top clock line*, After the RTL
+mends), and on the final slice of release 1.0, which did not change:
 
 =============  =======  ========================================================================
 check          verdict  figures
 =============  =======  ========================================================================
-scan-shift     PASS     slice 2 chains (6030, 6030); top 19 chains, all 106,666 flops
+scan-shift     PASS     slice 2 chains (6030, 6030); top 19 chains, all 106,669 flops
 xcheck         PASS     2,430 core and 173 APB cycles after reset, none unknown, scale flags and
                         exponents included (``xcheck-scaling``)
-flat-timing    PASS     setup +3.0 ps (func, slow); hold +4.3 ps (func, fast)
-clock-tree     PASS     insertion 609.9 ps (func, slow), skew 59.9 ps (func, slow)
+flat-timing    PASS     setup +3.0 ps (func, slow); hold +4.2 ps (func, fast); 6 sessions
+clock-tree     PASS     insertion 621.8 ps (func, slow), skew 74.5 ps (func, slow)
 utilization    PASS     61.7% at the floorplan (64% +/- 3), 68.7% at the end, channels 10.10 um
-slvt-share     PASS     slice 8.7%, top 20.0%, both levels 9.8%
-idle-power     PASS     4.92 mW idle against 293.05 mW at full load, 1.7%, 218 of 218 root gates
+slvt-share     PASS     slice 8.7%, top 19.6%, both levels 9.7%
+idle-power     PASS     4.82 mW idle against 292.93 mW at full load, 1.6%, 198 of 198 root gates
                         clocked, estimate
 places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of the slice, and 8
                         slices, 643 pins, 196,346 supply wires and the die of the top, as in the
                         base
-gate-enables   PASS     12 of 12 bench runs
 =============  =======  ========================================================================
 
-On the final top laid out again after the RTL mends (run record *Top layouts
-after the status, reset and stream-output mends*), ``make own-checks-final``
-passed scan shift, both four-state runs, the clock tree (626.3 ps insertion,
-77.8 ps skew), utilization and the SLVT share (21.6% at the top), and failed
-flat timing at -5.4 ps of setup (func, slow, TNS -123.0 ps) with +4.3 ps of
-hold; the table above is the release run's, on the top before the mends.
-Its idle-power and places checks had not ended when these notes were written; the clock-gate enable check runs on the RTL and passed its 12 runs in the local CI run at commit 25207b6.
+The clock-gate enable check (``make gate-enables-final``) runs on the RTL and
+was not run again in this session; it passed its 12 runs in the local CI run
+at commit 25207b6, after the mends. On the same placement with the 150 um
+line of release 1.0, flat timing had failed at -5.4 ps of setup (func, slow,
+TNS -123.0 ps) with +4.3 ps of hold, and the clock tree read 626.3 ps and
+77.8 ps.
 
 The first routed final layouts missed flat hold by 7.6 ps at ``pout_data`` at
 FF: the port's reference comes from the slices' registers, which the final
@@ -854,21 +851,23 @@ The first idle-power run failed as it should: the bench ran at its default
 0.709 ns (constraints 0.666 ns)"). The power runs now take the bench's
 ``+period_ns`` plusarg from ``CHECK_PLUSARGS``.
 
-On the layouts of top_1500_signoff_3 in the working tree (run record *Speed
-grade closure*; the release run's figures are in the run record *Release 1.1,
-one clean run*):
+On the speed grade's top laid out again after the RTL mends (run record *Top
+layouts after the status, reset and stream-output mends*) and its slice of
+release 1.1, which did not change, ``make own-checks-1500`` gave (the release
+run's figures, on the top before the mends, are in the run record *Release
+1.1, one clean run*):
 
 =============  =======  ========================================================================
 check          verdict  figures
 =============  =======  ========================================================================
-scan-shift     PASS     slice 2 chains (5,935, 5,934); top 19 chains, all 105,062 flops
+scan-shift     PASS     slice 2 chains (5,935, 5,934); top 19 chains, all 105,065 flops
 xcheck         PASS     2,261 core and 161 APB cycles after reset, none unknown
-flat-timing    PASS     setup +0.2 ps (func, slow, ``gin_data[134]`` into the top);
-                        hold +3.8 ps (func, fast, inside the slices); shift mode met
-clock-tree     PASS     insertion 616.4 ps (func, slow), skew 56.6 ps (func, slow)
+flat-timing    PASS     setup +8.7 ps (func, slow, inside the slices); hold +3.8 ps (func and
+                        shift, fast, inside the slices); 6 sessions
+clock-tree     PASS     insertion 619.3 ps (func, slow), skew 58.2 ps (func, slow)
 utilization    PASS     59.1% at the floorplan (59% +/- 1), 65.4% at the end, channels 10.10 um
-slvt-share     PASS     slice 10.4%, top 22.8%, both levels 11.6%
-idle-power     PASS     5.01 mW idle against 296.22 mW at full load, 1.7%, 204 of 204 root gates
+slvt-share     PASS     slice 10.4%, top 25.0%, both levels 11.9%
+idle-power     PASS     4.96 mW idle against 296.17 mW at full load, 1.7%, 177 of 177 root gates
                         clocked at 0.666 ns, estimate
 places         PASS     20 SRAMs, 807 pins, 64,670 supply wires and the die of the slice, and 8
                         slices, 643 pins, 196,346 supply wires and the die of the top, as in the

@@ -127,7 +127,7 @@ clock tree checks in func mode:
 run          offset    offset    outputs' flat   outputs held  flat setup   flat hold   skew
              SS        FF        hold before     by the ECO    SS           FF
 ===========  ========  ========  ==============  ============  ===========  ==========  ========
-line_150_m   -18.0 ps  -17.1 ps  -11.7 ps        254, 59.8 ps  -5.4 ps      +4.3 ps     n/a
+line_150_m   -18.0 ps  -17.1 ps  -11.7 ps        254, 59.8 ps  -5.4 ps      +4.3 ps     77.8 ps
 line_160_m   +7.8 ps   +5.1 ps   +2.7 ps         21, 25.8 ps   +3.0 ps      +4.2 ps     74.5 ps
 line_165_m   +6.1 ps   +2.7 ps   +0.4 ps         75, 38.2 ps   -1.7 ps      +4.3 ps     n/a
 line_170_m   +12.5 ps  +8.6 ps   +5.2 ps         0             +3.0 ps      +1.6 ps     65.7 ps

@@ -55,19 +55,19 @@ pme_top,bench_idle_to_ns,3850.22
 pme_top,bench_pair_cycles,44522
 pme_top,bench_workload_from_ns,2103.6
 pme_top,bench_workload_to_ns,33669
-pme_top,cell_area_um2,7186.53
+pme_top,cell_area_um2,7342.93
 pme_top,core_area_um2,58037.2
 pme_top,die_area_um2,419687
-pme_top,excepted_endpoints,22038
+pme_top,excepted_endpoints,22096
 pme_top,exceptions,12
-pme_top,hold_slack_ns,0.010475
-pme_top,max_delays_ns,17.127
+pme_top,hold_slack_ns,0.00979
+pme_top,max_delays_ns,15.709
 pme_top,period_ns,0.709
-pme_top,power_mw,1196.28
-pme_top,setup_slack_ns,0.024528
-pme_top,synth_cells,23858
-pme_top,timed_endpoints,59760
-pme_top,wire_length_um,1.3756e+06
+pme_top,power_mw,1196.31
+pme_top,setup_slack_ns,0.015927
+pme_top,synth_cells,24033
+pme_top,timed_endpoints,59865
+pme_top,wire_length_um,1.37971e+06
 pme_top_1500,bench_idle_from_ns,954.045
 pme_top_1500,bench_idle_to_ns,3618.05
 pme_top_1500,bench_pair_cycles,44522

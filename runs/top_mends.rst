@@ -134,12 +134,13 @@ the ECO (down to -11.7 ps at ``pout_data[148]``), against none in the base but
 
 Held exactly, 254 outputs are held by up to 59.8 ps, and the repair's delay
 cells (an HB4xp67 of 106.4 ps at SS on ``pout_data[242]``) take the outputs'
-flat setup. The final revision keeps the exact form, whose miss is on setup at
-SS and 5.4 ps deep, and the miss stands in ``signoff/pending``
-(``flat-timing-final``). The top's register branch line (150 um, run record
-*Final top clock line*) was tuned on the layout before the mends, and the
-offset between the top's registers and the slices' that it sets is the next
-thing to read; it was not changed in this session.
+flat setup. The cause was the top's register branch line (150 um), tuned on
+the layout before the mends: on the new placement it left the top's registers
+18.0 ps (SS) and 17.1 ps (FF) before the slices'. At 160 um they sit 7.8 and
+5.1 ps after them, the ECO holds 21 outputs by at most 25.8 ps, and
+``make own-checks-final`` passes every check, flat timing at +3.0 ps setup
+(inside the final slice) and +4.2 ps hold (run record *Final top clock line*,
+After the RTL mends, runs line_150_m to line_185_m).
 
 Sign-off
 --------
@@ -163,5 +164,15 @@ and a local CI run beside them:
   mutant 110 a survivor (``rtl/pme_lane.v:207``, ``stage1_issues`` stuck at
   1), which the local CI run at commit 25207b6 caught. Not reached: crossings,
   slack, clocks, electrical and the rest. ``pme_top`` is not signed off.
-- Not run: the final top's and the speed grade's whole sign-offs, and the
-  speed grade's own checks.
+- mends_top_record_3 (``signoff run signoff/pme_top.toml --record``, 110
+  minutes, alone on the machine for its first 25 minutes, then beside the
+  final top's layout runs and own checks): SIGNOFF OPEN at ``pme_top``, 28
+  passed, open: mutants. Setup +15.9 ps at SS (``pout_ready`` to a FIFO
+  clock gate's enable), hold +9.8 ps at FF (``pout_ready`` to
+  ``u_pout.out_valid``), output hold +54.1 ps at FF, IR drop 1.13%, clock
+  slew 40.9 ps at TT, crossings 10 of 10 with the narrowed reset entry. The
+  draw over all modules passed at 26 of 30; the control draw read 13 of 20:
+  mutant 105 was proved equivalent and its replacement, mutant 110, was
+  undecided at the proof's CPU limit (70 s of its search) and not caught by
+  the bench. ``signoff/pending`` gives the reason (a ``tool:`` row), and the
+  figures are in ``runs/signoff.csv``.
