@@ -179,3 +179,13 @@ s. This time the proof of mutant 105 closed: the top's control draw passed at
 14 of 20, and the check noted that nothing failed under the row. Both
 outcomes of the row have thus been seen in CI's own run.
 
+
+After the top's RTL mends (commit a8308e5) the draw's 21st control mutant,
+which takes 105's place once 105 is proved, is mutant 110 (``stage1_issues``
+stuck at 1 in ``rtl/pme_lane.v``, line 207). In mends_top_record_3 105 was
+proved, 110's proof ran out of the same 116 s (70 s of its search), and the
+bench did not catch it: 13 of 20. The draw therefore stands at 13 of 20 unless
+both proofs close; the rows of ``pme_top`` and ``pme_top_1500`` say so, and
+*kirkby-pme verification* gives the reasoning for 110 and the own proofs that
+were tried and not kept. The final revision's draw passed in
+mends_final_top_record_1 (its RTL differs, so its draw does too).

@@ -91,16 +91,16 @@ pme_top_final,bench_idle_to_ns,3850.22
 pme_top_final,bench_pair_cycles,44522
 pme_top_final,bench_workload_from_ns,2103.6
 pme_top_final,bench_workload_to_ns,33669
-pme_top_final,cell_area_um2,7389.99
+pme_top_final,cell_area_um2,7337.69
 pme_top_final,core_area_um2,58037.2
 pme_top_final,die_area_um2,419687
-pme_top_final,excepted_endpoints,22358
+pme_top_final,excepted_endpoints,22464
 pme_top_final,exceptions,12
-pme_top_final,hold_slack_ns,0.010137
-pme_top_final,max_delays_ns,17.127
+pme_top_final,hold_slack_ns,0.010086
+pme_top_final,max_delays_ns,15.709
 pme_top_final,period_ns,0.709
-pme_top_final,power_mw,1206.88
-pme_top_final,setup_slack_ns,0.029615
-pme_top_final,synth_cells,24225
-pme_top_final,timed_endpoints,60364
-pme_top_final,wire_length_um,1.38896e+06
+pme_top_final,power_mw,1206.79
+pme_top_final,setup_slack_ns,0.016239
+pme_top_final,synth_cells,24241
+pme_top_final,timed_endpoints,60541
+pme_top_final,wire_length_um,1.38537e+06

@@ -176,3 +176,17 @@ and a local CI run beside them:
   undecided at the proof's CPU limit (70 s of its search) and not caught by
   the bench. ``signoff/pending`` gives the reason (a ``tool:`` row), and the
   figures are in ``runs/signoff.csv``.
+- mends_final_top_record_1 (``signoff run signoff/pme_top_final.toml
+  --record -j 10``, 112 minutes, on the final top with the 160 um line, beside
+  the base top's run for its first 27 minutes and the speed grade's slice and
+  top runs later): SIGNOFF PASS at ``pme_top_final``, 30 passed. Setup
+  +16.2 ps at SS (``u_slice_3/pout_data[206]`` into ``u_pout.east_data``),
+  hold +10.1 ps at FF (``pout_ready`` to ``u_pout.skid_select[3]``), output
+  hold +51.9 ps at FF, IR drop 1.25%, clock slew 48.5 ps at TT, port skew
+  7.8 ps, mutants 26 of 30 and 14 of 20 (the control draw on its bar, one
+  mutant proved equivalent), the pins, pin order and outline frozen.
+- mends_slice_1500_release_1 (``signoff run signoff/pme_slice_1500.toml
+  --release -j 6``, 57 minutes, beside the final top's run): SIGNOFF PASS at
+  ``pme_slice_1500``, 30 passed, the record's figures (setup +0.1 ps at
+  ``seq_cmd[10]``, hold +4.1 ps, IR drop 0.57%, mutants 26 of 30 and 18 of
+  20).
