@@ -103,6 +103,24 @@ seq-ops:
 	  echo "seq-ops: FAIL, the proof passed a sequencer that issues operation 9"; exit 1; \
 	else echo "seq-ops: the sequencer that issues operation 9 was refused, as it must be"; fi
 
+# The lane's output slots: a proof that each word a lane's output register takes is built from results
+# of slots that issued in valid cycles. With the lane's datapath loading in every cycle below its issue
+# registers, that is why the top's control mutant 110 (the issue registers' second load condition
+# stuck at 1, so that they also load in cycles that issue nothing) changes no output. It stands in where
+# sign-off's own proof of that mutant is cut off by its CPU limit (signoff/pending). Each run also gives
+# the proof a lane whose second half opens after any valid input, which it must refuse.
+LANE_SLOTS_DIR ?= build/checks/lane_slots
+
+.PHONY: lane-slots
+lane-slots:
+	python3 checks/formal/lane_slots.py rtl/pme_lane.v $(LANE_SLOTS_DIR)/rtl
+	mkdir -p $(LANE_SLOTS_DIR)/bad
+	sed "s/      stage2_opens <= stage1_opens;/      stage2_opens <= stage1_valid;/" rtl/pme_lane.v > $(LANE_SLOTS_DIR)/bad/pme_lane.v
+	grep -q "stage2_opens <= stage1_valid;" $(LANE_SLOTS_DIR)/bad/pme_lane.v || { echo "lane-slots: FAIL, the bad lane was not written"; exit 1; }
+	if python3 checks/formal/lane_slots.py $(LANE_SLOTS_DIR)/bad/pme_lane.v $(LANE_SLOTS_DIR)/bad/out; then \
+	  echo "lane-slots: FAIL, the proof passed a lane that opens a second half after any valid input"; exit 1; \
+	else echo "lane-slots: the lane that opens a second half after any valid input was refused, as it must be"; fi
+
 # MUTANTS
 # The top's draw and the slice's side by side, each on cores of its own with a thread for each core.
 # The check limits its proofs in CPU seconds, and with both levels on three shared cores a slice mutant
@@ -163,7 +181,7 @@ ci:
 	  $(MAKE) flow-1500-ci SLICE_CPUS=8-14 TOP_CPUS=8-11 EQUIV_ROUTED_CPUS=12-14 > build/flow-1500.log 2>&1; } & side=$$!; \
 	{ taskset -c 0-7 $(MAKE) flow-ci TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 && echo ok > build/base_routed.done || echo failed > build/base_routed.done; } ; \
 	grep -qx ok build/base_routed.done || status=1; \
-	taskset -c 0-7 $(MAKE) lint model bench bench-final seq-ops gate-enables gate-enables-final flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 \
+	taskset -c 0-7 $(MAKE) lint model bench bench-final seq-ops lane-slots gate-enables gate-enables-final flow-final TOP_CPUS=0-3 EQUIV_ROUTED_CPUS=4-6 \
 	  GATE_ENABLES_CPUS=0-7 GATE_ENABLES_THREADS=8 || status=1; \
 	wait $$side || { status=1; echo "speed grade failed or did not start:"; tail -30 build/flow-1500.log; }; \
 	if [ "$$(cat build/mutants.rc)" = 0 ]; then grep -E "^(PASS|FAIL|ERROR) |SIGNOFF" build/mutants.log; else status=1; cat build/mutants.log; fi; \
@@ -185,7 +203,7 @@ signoff:
 	$(MAKE) signoff-slice & slice=$$!; \
 	{ $(MAKE) route-top gds-top SLICE_CPUS=8-14 TOP_CPUS=8-11 && \
 	  $(MAKE) gds-final SLICE_CPUS=8-14 TOP_CPUS=8-11 && \
-	  $(MAKE) own-checks gate-enables seq-ops CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11; } || status=1; \
+	  $(MAKE) own-checks gate-enables seq-ops lane-slots CHECK_CPUS=8-11 SLICE_CPUS=8-14 TOP_CPUS=8-11; } || status=1; \
 	wait $$slice || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-slice-final & slice=$$!; \

@@ -483,22 +483,33 @@ not catch it, so the draw stood at 13 of 20 with 105 proved as well. It
 therefore stands at 13 unless both proofs close, and the ``tool:`` rows of
 ``pme_top`` and ``pme_top_1500`` say so.
 
-Reasoning, not a proof, says that 110 changes no output. The mutant loads the
-issue registers from stage 1 in every cycle that opens no second half, where
-the RTL holds them. ``issue_valid`` is not mutated, so it is high only in a
-cycle after one in which a branch loaded the registers, and both branches load
-every issue register from stage 1 and stage 2, which the mutant leaves alone.
-Below the issue stage the multiplier and the tag pipeline load in every cycle,
-and ``out_word`` loads only when ``emit_p``, ``emit_product``, ``emit_q`` or
-``emit_word`` is high; each of these reads results of the slot that it emits
-and of the slot issued the cycle before, which is a valid slot, because a
-second half (``stage2_opens``) always follows a cycle in which
-``stage1_issues`` was high. Values loaded in the other cycles therefore reach
-no output. Two own proofs were tried on one lane beside its mutated copy, from
-a start of zeros with every input free: PDR in SymbiYosys gave no answer in 15
-minutes, and k-induction (depth 12) had not closed the base case at step 8, the
-first one in which a multiplier's result reaches ``out_word``, after 5
-minutes. Neither is kept, and no own check stands in for 110.
+``make lane-slots`` stands in for 110's proof. The mutant loads the issue
+registers from stage 1 in every cycle that opens no second half, where the RTL
+holds them. ``issue_valid`` is not mutated, so it is high only in a cycle
+after one in which a branch loaded the registers, and both branches load every
+issue register from stage 1 and stage 2, which the mutant leaves alone: in
+every valid issue cycle the mutant's issue registers equal the RTL's. Below
+them the multiplier, the tag pipeline and the result registers load in every
+cycle, so each slot's results depend on its own issue cycle alone (read in the
+RTL, not proved). ``out_word`` loads only when ``emit_p``, ``emit_product``,
+``emit_q`` or ``emit_word`` is high, and what remains is that those words are
+built only from results of slots issued in valid cycles: p' and the second
+half of a phase or influence word read the result register of the slot before
+their own, and q' reads those of the two slots before. ``checks/formal/lane_slots.py``
+proves that of ``pme_lane`` by PDR in SymbiYosys (harness
+``checks/formal/pme_lane_slots.sv``; the emit conditions and ``result_valid``
+are brought out as ports by ``expose``), from a start of zeros with every
+input, the reset included, free. It passes in about 3 seconds. In each run it
+is also given a lane whose second half opens after any valid input
+(``stage2_opens <= stage1_valid``), and must fail: the proof finds a
+counterexample at step 7.
+
+Two direct proofs of equivalence were tried first, on one lane beside its
+mutated copy from a start of zeros: PDR gave no answer in 15 minutes, and
+k-induction (depth 12) had not closed the base case at step 8, the first in
+which a multiplier's result reaches ``out_word``, after 5 minutes. Neither is
+kept. The stand-in proves one lane; the slices' lanes are instances of the
+same module.
 
 Better tests
 ~~~~~~~~~~~~

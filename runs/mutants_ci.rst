@@ -186,6 +186,7 @@ stuck at 1 in ``rtl/pme_lane.v``, line 207). In mends_top_record_3 105 was
 proved, 110's proof ran out of the same 116 s (70 s of its search), and the
 bench did not catch it: 13 of 20. The draw therefore stands at 13 of 20 unless
 both proofs close; the rows of ``pme_top`` and ``pme_top_1500`` say so, and
-*kirkby-pme verification* gives the reasoning for 110 and the own proofs that
-were tried and not kept. The final revision's draw passed in
+``make lane-slots`` stands in for 110's proof (*kirkby-pme verification*,
+The top's control draw and the proof's CPU limit), after two direct proofs of
+its equivalence on one lane gave no answer. The final revision's draw passed in
 mends_final_top_record_1 (its RTL differs, so its draw does too).

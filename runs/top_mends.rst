@@ -162,7 +162,8 @@ and a local CI run beside them:
   simulation (24), grid, macros, power, IR drop, LVS and DRC. Open: the
   control draw of mutants, 13 of 20, with mutant 105 proved equivalent and
   mutant 110 a survivor (``rtl/pme_lane.v:207``, ``stage1_issues`` stuck at
-  1), which the local CI run at commit 25207b6 caught. Not reached: crossings,
+  1), which the local CI run at commit 25207b6 did not draw, since its proof
+  of 105 was cut off and 105 stayed a survivor there. Not reached: crossings,
   slack, clocks, electrical and the rest. ``pme_top`` is not signed off.
 - mends_top_record_3 (``signoff run signoff/pme_top.toml --record``, 110
   minutes, alone on the machine for its first 25 minutes, then beside the
