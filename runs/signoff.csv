@@ -73,19 +73,19 @@ pme_top_1500,bench_idle_to_ns,3618.05
 pme_top_1500,bench_pair_cycles,44522
 pme_top_1500,bench_workload_from_ns,1984.01
 pme_top_1500,bench_workload_to_ns,31635
-pme_top_1500,cell_area_um2,7119.01
+pme_top_1500,cell_area_um2,7235.56
 pme_top_1500,core_area_um2,58037.2
 pme_top_1500,die_area_um2,419687
-pme_top_1500,excepted_endpoints,22138
+pme_top_1500,excepted_endpoints,22044
 pme_top_1500,exceptions,12
-pme_top_1500,hold_slack_ns,0.000551
-pme_top_1500,max_delays_ns,16.998
+pme_top_1500,hold_slack_ns,0.003261
+pme_top_1500,max_delays_ns,15.666
 pme_top_1500,period_ns,0.666
-pme_top_1500,power_mw,1246.98
-pme_top_1500,setup_slack_ns,0.018012
-pme_top_1500,synth_cells,23901
-pme_top_1500,timed_endpoints,59910
-pme_top_1500,wire_length_um,1.38201e+06
+pme_top_1500,power_mw,1246.93
+pme_top_1500,setup_slack_ns,0.003984
+pme_top_1500,synth_cells,23933
+pme_top_1500,timed_endpoints,59787
+pme_top_1500,wire_length_um,1.38396e+06
 pme_top_final,bench_idle_from_ns,1014.23
 pme_top_final,bench_idle_to_ns,3850.22
 pme_top_final,bench_pair_cycles,44522

@@ -191,3 +191,15 @@ and a local CI run beside them:
   ``pme_slice_1500``, 30 passed, the record's figures (setup +0.1 ps at
   ``seq_cmd[10]``, hold +4.1 ps, IR drop 0.57%, mutants 26 of 30 and 18 of
   20).
+- mends_top_1500_record_1 (``signoff run signoff/pme_top_1500.toml --record
+  -j 10``, 115 minutes, beside the final top's run for its first 14 minutes,
+  paused 8.5 minutes by a memory guard while both ran, and beside a local CI
+  run for its last 54): SIGNOFF OPEN at ``pme_top_1500``, 29 passed, open:
+  mutants. Setup +4.0 ps at SS (``u_gin.slice_valid[3]`` to
+  ``u_slice_3/gin_valid``), hold +3.3 ps at FF (``pout_ready`` to
+  ``u_pout.skid_select[2]``), output hold +63.0 ps at FF, IR drop 1.35%,
+  clock slew 24.3 ps at TT, port skew 21.3 ps (limit 33.3 ps). The control
+  draw read 13 of 20 exactly as the base's: 105 proved equivalent, 110
+  undecided and not caught; its ``tool:`` row in ``signoff/pending`` gives
+  the reason (the run quoted the row's text before ``make lane-slots`` was
+  added).
