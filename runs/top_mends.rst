@@ -145,8 +145,10 @@ After the RTL mends, runs line_150_m to line_185_m).
 Sign-off
 --------
 
-Whole runs, one at a time in one build folder, with other layouts, own checks
-and a local CI run beside them:
+Whole runs in one build folder. Up to mends_top_record_2 they ran one at a
+time, with other layouts, own checks and a local CI run beside them; from
+mends_top_record_3 on, two ran at once where memory allowed, and each item
+says what ran beside it:
 
 - mends_slice_release_1 (``make signoff-slice``, 30 minutes): SIGNOFF PASS at
   ``pme_slice``, 29 passed, the figures equal to the record (setup +2.0 ps,
